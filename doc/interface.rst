@@ -72,11 +72,14 @@ Byte  Content
 The node forwards every byte one cycle later on ``cfg_out_data``, with
 ``cfg_out_frame`` one cycle behind ``cfg_in_frame``. Byte 0 is forwarded less
 one (mod 256). A frame whose byte 0 arrives as zero is addressed to this node.
-A write takes effect when byte 4 arrives. A read replaces bytes 3 and 4 in the
-forwarded frame with the register's value, as it stood when byte 2 arrived.
-Frames of other lengths are forwarded unchanged (apart from byte 0) and are
-otherwise ignored. Frames are separated by at least one cycle with
-``cfg_in_frame`` low. An unknown address reads as zero and ignores writes.
+A write takes effect in the cycle after the frame ends, and only if the frame
+was exactly five bytes long. A read replaces bytes 3 and 4 in the forwarded
+frame with the register's value, as it stood when byte 2 arrived, whatever the
+frame's length turns out to be. Frames are separated by at least one cycle
+with ``cfg_in_frame`` low. A frame that is running when the ring reset is
+released is dropped whole, and a frame whose byte 0 arrives in the first
+cycle after the release is taken. An unknown address reads as zero and
+ignores writes.
 
 Registers
 ---------
@@ -125,7 +128,7 @@ When ``busy`` clears, ``TBL_DATA0`` to ``TBL_DATA3`` hold the result. A write to
 Table  Content            Word
 =====  =================  ============================================================
 0      noise table        the 64-bit word at the address, four 16-bit bins; read clears it
-1      baseline table     ``{32'b0, BQ, BI}`` at ``{freq_sel, coil}``
+1      baseline table     ``{32'b0, BQ, BI}`` at ``{freq_sel, coil}``, undefined until written
 2      dsp status         ``{flags[15:0], dropped[15:0], sets[31:0]}``, address ignored
 3      none               zero
 =====  =================  ============================================================

@@ -5,17 +5,9 @@ package sonora_pkg;
   // lane count, chosen at the first synthesis
   localparam int N_LANES = 4;
 
-  // sample set
-  localparam int N_CHANNELS = 10;
-  localparam int N_COIL_CHANNELS = 8;
-  localparam int SAMPLE_BITS = 12;
-  localparam int N_GROUPS = 16;
-  localparam int N_COILS = 128;
-
-  // LMS filter
+  // LMS filter of each channel
   localparam int N_REFS = 2;
   localparam int N_TAPS = 8;
-  localparam int TAP_BITS = 16;
 
   // windows of a group
   localparam logic [1:0] WINDOW_BURST = 2'd0;
@@ -38,8 +30,6 @@ package sonora_pkg;
     logic [3:0] group;
   } tag_t;
 
-  localparam int TAG_BITS = $bits(tag_t);
-
   // settings sent from the ring to the sequencer's shadow copy
   typedef struct packed {
     logic [3:0]  mu;
@@ -56,7 +46,5 @@ package sonora_pkg;
     logic        calibrate;
     logic        run;
   } settings_t;
-
-  localparam int SETTINGS_BITS = $bits(settings_t);
 
 endpackage

@@ -1,0 +1,274 @@
+Design review
+=============
+
+The plan of the block was reviewed before any design work, against the
+requirements alone. Each finding came with a concrete case that fails, and
+all have been fixed. The tables below give the case, its severity, the fix
+as the specification and the floorplan now state it, and what covers it.
+
+A finding is serious when the block would give wrong results or miss closure
+in ordinary use, and minor when the failure needs an unusual case or only loses
+a check. Testbench runs are named by their plusarg (``test=edges``), sign-off
+checks by their name in the sign-off command (``crossings``). Where a check
+outside the testbench has not been run on the design yet, or does not exist
+yet, the row says so. Results are recorded with the runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The sequencer labelled each set with the group and window it was
+       driving at that moment, but the front end returns a set at least one
+       tick later. With a latency of one set, the first set after a group
+       change carried group g's coils under group g+1's label. The lanes then
+       adapted g+1's taps with g's samples, and the first listen set still
+       held the drive.
+     - serious
+     - The sequencer keeps the tags of the last four ticks and writes each set
+       with the tag from ``AFE_LAT`` ticks earlier (0 to 3, reset value 1).
+     - ``test=workload`` (latency 1) and ``test=latency2`` (latency 2), with
+       the bench's front end delaying by the same amount
+   * - R2
+     - Each FIFO side was reset by the reset of its domain only. A dsp reset with both
+       pointers at 6 left the write pointer at 6 and the read pointer at 0. The
+       read side then saw seven sets in a four-entry FIFO and replayed old
+       entries. An afe reset alone failed the other way round.
+     - serious
+     - A reset of either domain clears both pointers and both synchronized
+       copies through a clear handshake, each side in its own clock. Sets in
+       the FIFO at the reset are lost and show as a gap in the tags. Sets that
+       arrive while the dsp side is in reset or clearing are discarded and
+       counted.
+     - ``test=reset_dsp``, ``test=reset_afe`` and ``test=reset_all`` (resets
+       in mid-traffic, at each pointer value, tag index and set counters
+       checked), ``crossings`` (not yet run)
+   * - R3
+     - No memory was initialized. The kit model starts unknown. The first
+       set of each group read unknown taps and wrote them back, and the LMS
+       loop never recovered. In silicon, random taps would make the first
+       scans report noise as a pen.
+     - serious
+     - After ``rst_dsp_n`` is released the lane controller writes zero to all
+       256 words of the four tap banks, the noise table and the amplitude buffer,
+       in parallel with the gates held open, before it accepts a set. The
+       baseline table is left as it is and its valid flags are cleared.
+     - ``test=reset_dsp`` (first scan after reset against the model from zero
+       taps), four-state simulation (not yet run)
+   * - R4
+     - A scan cut short by a reset, or missing a set, was still reported. An
+       afe reset in group 9 restarts at group 0, and the centroid then reported
+       from a half whose Y coils 80 to 127 were two scans old. A calibration
+       scan left the reported half stale.
+     - serious
+     - A half is complete only if all sets from the scan start to the end of
+       group 15's listen window arrived in order, none stopped, none after a
+       discard and no dsp reset in between. An incomplete half or a
+       calibration scan gives a report with ``valid`` clear.
+     - ``test=reset_afe`` and ``test=reset_dsp`` (reset mid-scan),
+       ``test=calibrate``, ``valid`` compared with the model
+   * - R5
+     - Settings reached the afe domain unsynchronized and acted at once. A
+       drive frequency change during group 5's burst drove half a burst off
+       resonance while the tags switched baselines mid-group, and a 16-bit NCO
+       increment could be sampled half old and half new.
+     - serious
+     - Settings cross by a four-phase handshake into the sequencer's shadow
+       copy, which is loaded only at a scan start. The settings the dsp side
+       uses (``mu``, ``freq_sel``, ``calibrate``) travel in each set's tag, so
+       both domains change on the same set.
+     - ``test=ring`` (settings written at random points of a scan, new values
+       seen from the next scan on), ``crossings`` (not yet run)
+   * - R6
+     - In test mode each domain took its reset from its port, but the
+       front end and the ring do not drive their resets during chip test. A
+       front end holding ``rst_afe_n`` low would clear chain 6 for the whole
+       shift.
+     - serious
+     - With ``tst_mode`` at 1 every domain's reset comes from ``rst_dsp_n``,
+       forced inactive while ``scan_en`` is 1.
+     - Scan shift simulation through all eight chains with ``rst_afe_n`` and
+       ``rst_ring_n`` held low (not yet run)
+   * - R7
+     - The middle row needed 702.83 + 400 + 702.83 = 1,805.7 um of a
+       1,809.7 um wide core, which left 4 um for all keep-outs. Ring pins at
+       mid-height sat behind the banks.
+     - serious
+     - Banks flush with the west and east core edges, 40 um kept clear at each
+       bank's inner end and a centre column of at least 320 um. Ring pins on
+       the north part of the west and east edges.
+     - Size checks in the floorplan script, floorplan check
+       (``scripts/check_floorplan.tcl``) in CI, ``placement`` and
+       ``routing`` (none run yet)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - The noise estimator's gate shut on the first burst set while its
+       window-end update was still due, and a ring read of the noise table
+       during a burst waited up to 576 cycles.
+     - minor
+     - The gate is open in idle windows, while a window-end update or a ring
+       access is pending, and during the memory clear.
+     - ``test=ring`` (noise table read during a burst ends within 40
+       ``clk_dsp`` cycles plus two synchronizer delays each way)
+   * - R9
+     - Interpolation neighbours crossed the axis ends (coil 63 took Y coil 64,
+       coil 127 carried into the half bit) and a flat top divided by zero.
+     - minor
+     - A neighbour beyond an axis end is taken as zero (refined by S1 below),
+       the offset is limited to half a coil, and a divisor that is not
+       positive reports no pen.
+     - ``test=edges`` (pen at both ends of each axis, and flat tops)
+   * - R10
+     - A newer report replaced the one in the output register while
+       ``rpt_valid`` was high. An MCU with a registered ``rpt_ready`` then
+       took the wrong report.
+     - minor
+     - ``rpt_data`` is held while ``rpt_valid`` is high and ``rpt_ready``
+       low. A newer report waits in a second register, replaces an older
+       waiting one, and carries ``overrun``.
+     - ``test=report`` (random ``rpt_ready``, stability assertion)
+   * - R11
+     - With ``N_LANES`` at 5 the bank word rule named coils of the next group.
+     - minor
+     - The plan defines five lanes as pairs on lanes 0 to 2 and channels 6
+       and 7 alone on lanes 3 and 4. Four lanes are in use, and the
+       specification describes only those.
+     - ``test=workload`` at the lane count in use
+   * - R12
+     - A pulse-count register loaded only through the chain has D equal to Q
+       in the RTL, so synthesis folds it away and only one pulse count can be
+       programmed.
+     - minor
+     - ``u_count_flop`` is a kit scan flip-flop (``sg13g2_sdfrbpq_1``)
+       instantiated in the controller.
+     - Planned: controller check at both pulse counts on the scan-inserted
+       netlist
+   * - R13
+     - The controllers' switch enable flip-flops could be stitched into a
+       chain and turn ``scan_clk`` off mid-shift, and their raw-clock
+       flip-flops had no clock in shift mode.
+     - minor
+     - The seven flip-flops of each controller stay out of the chains and are
+       listed in the specification. ``clk_dsp`` and ``clk_afe`` are defined at
+       their pins in shift mode.
+     - ``constrained`` in shift mode and scan shift simulation (neither
+       run yet)
+   * - R14
+     - 16-bit noise bins wrapped on the second addition, and a wrapped bin could
+       read as quiet.
+     - minor
+     - Bins add with saturation and are cleared when read.
+     - ``test=noise`` (a loud run saturates a bin and the read clears it)
+   * - R15
+     - An asynchronous reset can cut an SRAM write short and leave a wrong
+       baseline.
+     - minor
+     - SRAM address, data and enable flip-flops are reset synchronously. A dsp
+       reset also clears both baseline valid flags, so a cut write is not used
+       before the next calibration.
+     - ``test=reset_dsp`` (a dsp reset in each cycle of a calibration
+       write)
+   * - R16
+     - ``scan_en`` was held constant in all modes, and its 16 ns budget was
+       never timed.
+     - minor
+     - ``scan_en`` is left free in shift mode and timed at 16 ns against
+       ``scan_clk``.
+     - ``sdc`` and ``constrained`` in shift mode (not yet run)
+   * - R17
+     - A 16x12 multiply alone takes 4.0 to 5.3 ns at the slow corner, against
+       4.5 ns of logic and wire in a stage.
+     - minor
+     - Three stages per multiply-accumulate of the filter and two for the
+       update multiply.
+     - ``slack`` at the slow corner (not yet run)
+   * - R18
+     - IR drop was planned at the typical corner while the targets are set at
+       the slow corner.
+     - minor
+     - Power and IR drop are taken at ``slow_1p08V_125C`` in the
+       specification's limits.
+     - ``ir`` (not yet run)
+
+Second review
+-------------
+
+A later review of the plan found five more cases. Their fixes are in the
+specification, and three of them refine fixes of the first review (S1 refines
+R9, S2 refines R2 and S3 refines R5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the end coil's value standing in for the missing neighbour,
+       a pen between coils 0 and 1 (``C = 1000``, ``R = 900``) gives
+       ``num = -100`` and ``den = 200``, so the offset is clamped to -0.5
+       coil. Positions near an axis end were all pushed outwards.
+     - serious
+     - A missing neighbour is taken as zero. The same pen then gives +0.41
+       coil.
+     - ``test=edges``
+   * - S2
+     - A reset of one domain changed the FIFO pointers and synchronized copies
+       of the other domain asynchronously, while that domain was running. An
+       afe reset could clear the dsp side's copy of the write pointer in the
+       middle of a ``clk_dsp`` cycle and leave the read side with a torn
+       value.
+     - serious
+     - Each side clears its pointer and its copy of the far pointer in its
+       own clock, on a request from the reset side that is held until
+       acknowledged. The reset side transfers nothing until the acknowledge
+       has fallen.
+     - ``test=reset_afe``, ``test=reset_dsp``
+   * - S3
+     - After a reset of the afe or the dsp domain alone, the two sides ran
+       with different settings. After an afe reset, for example, the sequencer
+       drove at the reset frequency while the dsp side still used the
+       programmed one to pick its baselines.
+     - serious
+     - The settings the dsp side needs travel in each set's tag. An afe or
+       ring reset invalidates the sequencer's shadow copy, the ring node then
+       resends all settings, and the sequencer starts no scan without valid
+       settings.
+     - ``test=reset_afe``, ``test=reset_ring``, ``test=latency2``
+   * - S4
+     - A baseline that was never measured, or whose calibration failed, still
+       gave valid reports.
+     - serious
+     - Each drive frequency has a baseline valid flag. It is cleared by a dsp
+       reset and at the start of a calibration scan, and set only at the end
+       of a complete one. Reports at a frequency whose flag is clear are
+       invalid.
+     - ``test=calibrate``
+   * - S5
+     - The correlator integrates against the drive phase, but the tag did not
+       carry it.
+     - serious
+     - The NCO restarts at phase zero at each burst and the tag carries its
+       phase. The bench's front end makes the coil samples from the block's
+       drive outputs, and a wrong phase shows in the reports.
+     - ``test=workload``

@@ -1,0 +1,156 @@
+// I/Q integration of the eight coil channels against the sine table.
+// One 12 x 8 multiplier is shared by sixteen steps per set, I then Q for
+// channels 0 to 7, and each product is added into a rotating bank of sixteen
+// 27-bit sums. The sum of a step is at the bank's tail in the cycle after its
+// addition, scaled and saturated to 16 bits, so the caller sees a window's
+// final sums as they are formed.
+
+module iq_integrator
+  import sine_table_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               start,
+  input  logic               start_clear,
+  input  logic [95:0]        samples,
+  input  logic [7:0]         phase,
+  output logic               sum_valid,
+  output logic [3:0]         sum_step,
+  output logic signed [15:0] sum
+);
+
+  // set registers
+  logic [95:0] channel_queue;
+  logic [7:0]  set_phase;
+  logic        set_clear;
+  logic        stepping;
+  logic [3:0]  step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_queue <= '0;
+      set_phase <= '0;
+      set_clear <= 1'b0;
+      stepping <= 1'b0;
+      step <= '0;
+    end else if (start) begin
+      channel_queue <= samples;
+      set_phase <= phase;
+      set_clear <= start_clear;
+      stepping <= 1'b1;
+      step <= '0;
+    end else if (stepping) begin
+      step <= step + 4'd1;
+      if (step == 4'd15) begin
+        stepping <= 1'b0;
+      end
+      if (step[0]) begin
+        channel_queue <= {12'd0, channel_queue[95:12]};
+      end
+    end
+  end
+
+  // operands: cos8 for I, sin8 for Q
+  logic [7:0]         table_phase;
+  logic               operand_valid;
+  logic signed [11:0] operand_sample;
+  logic signed [7:0]  operand_trig;
+
+  assign table_phase = step[0] ? set_phase : set_phase + 8'd64;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_sample <= '0;
+      operand_trig <= '0;
+    end else begin
+      operand_valid <= stepping;
+      operand_sample <= channel_queue[11:0];
+      operand_trig <= sin8(table_phase);
+    end
+  end
+
+  // partial products of the upper and lower trig nibbles
+  logic               product_valid;
+  logic signed [15:0] product_high;
+  logic signed [15:0] product_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_high <= '0;
+      product_low <= '0;
+    end else begin
+      product_valid <= operand_valid;
+      product_high <= operand_sample * $signed(operand_trig[7:4]);
+      product_low <= operand_sample * $signed({1'b0, operand_trig[3:0]});
+    end
+  end
+
+  // full product
+  logic               term_valid;
+  logic signed [19:0] term;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term <= '0;
+    end else begin
+      term_valid <= product_valid;
+      term <= {product_high, 4'd0} + {{4{product_low[15]}}, product_low};
+    end
+  end
+
+  // Accumulate into the rotating bank. Each entry keeps its sum in carry-save
+  // form, the upper 14 bits and the lower 13 bits with the carry between them
+  // held back until the entry's next addition, so that no carry runs through
+  // all 27 bits in one cycle.
+  logic [13:0] bank_high [16];
+  logic        bank_carry [16];
+  logic [12:0] bank_low [16];
+  logic [13:0] high_addend;
+  logic        carry_addend;
+  logic [12:0] low_addend;
+  logic [13:0] low_sum;
+  logic [13:0] high_sum;
+
+  assign high_addend = set_clear ? 14'd0 : bank_high[0];
+  assign carry_addend = set_clear ? 1'b0 : bank_carry[0];
+  assign low_addend = set_clear ? 13'd0 : bank_low[0];
+  assign low_sum = {1'b0, low_addend} + {1'b0, term[12:0]};
+  assign high_sum = high_addend + {{7{term[19]}}, term[19:13]} + {13'd0, carry_addend};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        bank_high[entry] <= '0;
+        bank_carry[entry] <= 1'b0;
+        bank_low[entry] <= '0;
+      end
+      sum_valid <= 1'b0;
+      sum_step <= 4'd15;
+    end else begin
+      sum_valid <= term_valid;
+      if (term_valid) begin
+        for (int entry = 0; entry < 15; entry++) begin
+          bank_high[entry] <= bank_high[entry + 1];
+          bank_carry[entry] <= bank_carry[entry + 1];
+          bank_low[entry] <= bank_low[entry + 1];
+        end
+        bank_high[15] <= high_sum;
+        bank_carry[15] <= low_sum[13];
+        bank_low[15] <= low_sum[12:0];
+        sum_step <= sum_step + 4'd1;
+      end
+    end
+  end
+
+  // resolve the tail's carry, scale by 1/64 and saturate
+  logic [13:0]        tail_high;
+  logic signed [20:0] scaled;
+
+  assign tail_high = bank_high[15] + {13'd0, bank_carry[15]};
+  assign scaled = {tail_high, bank_low[15][12:6]};
+  assign sum = (scaled[20:15] == {6{scaled[15]}}) ? scaled[15:0] : {scaled[20], {15{~scaled[20]}}};
+
+endmodule
