@@ -1,0 +1,95 @@
+# Sonora-EMR at-speed capture mode
+
+source [file join [file dirname [info script]] sonora_common.sdc]
+
+# clk_dsp
+create_clock -name clk_dsp -period 6.944 [get_ports clk_dsp]
+set_clock_uncertainty -setup 0.21 [get_clocks clk_dsp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]
+
+# clk_afe
+create_clock -name clk_afe -period 20.833 [get_ports clk_afe]
+set_clock_uncertainty -setup 0.625 [get_clocks clk_afe]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_afe]
+
+# scan_clk, ring domain
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# Test controls
+# The test controller holds tst_mode high through shift and capture, so the
+# controllers pass their switch and the ring mux passes scan_clk.
+set_case_analysis 1 [get_ports tst_mode]
+# scan_en stays low from the end of shift until the capture pulses are over,
+# so every scan flop takes D and the scan gates hold scan_clk off both trees.
+set_case_analysis 0 [get_ports scan_en]
+
+# After the clock tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Coil front end
+set_input_delay -clock clk_afe -max 9.4 $afe_inputs
+set_input_delay -clock clk_afe -min 0.0 $afe_inputs
+set_output_delay -clock clk_afe -max 8.3 $afe_outputs
+set_output_delay -clock clk_afe -min 0.0 $afe_outputs
+
+# MCU reports
+set outside [at_mean_arrival clk_dsp]
+set_input_delay {*}$outside -max 3.1 $rpt_inputs
+set_input_delay {*}$outside -min 0.0 $rpt_inputs
+set_output_delay {*}$outside -max 3.1 $rpt_outputs
+set_output_delay {*}$outside -min 0.0 $rpt_outputs
+
+# Configuration ring, on scan_clk
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 25.0 $cfg_inputs
+set_input_delay {*}$outside -min 0.0 $cfg_inputs
+set_output_delay {*}$outside -max 25.0 $cfg_outputs
+set_output_delay {*}$outside -min 0.0 $cfg_outputs
+
+# Scan ports
+# These delays only give the ports a clock, by chain domain. The false paths
+# below cut them.
+set_input_delay -clock clk_dsp 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay -clock clk_afe 0.0 [get_ports {scan_in[6]}]
+set_input_delay -clock scan_clk 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_dsp 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock clk_afe 0.0 [get_ports {scan_out[6]}]
+set_output_delay -clock scan_clk 0.0 [get_ports {scan_out[7]}]
+# With scan_en low the chain heads select D, and the tester samples the chain
+# ends only in the next shift, so the scan ports carry nothing in this mode.
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs
+
+# Asynchronous inputs
+# In test mode rst_dsp_n resets every domain directly, with the synchronizers
+# bypassed, and each trigger enters its controller's synchronizer. We bound
+# them by one period of the fastest receiving clock and skip hold, which has no
+# meaning for a signal that has no clock.
+set_max_delay 6.944 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_false_path -hold -from [get_ports rst_dsp_n]
+set_max_delay 6.944 -ignore_clock_latency -from [get_ports tst_trig_dsp]
+set_false_path -hold -from [get_ports tst_trig_dsp]
+set_max_delay 20.833 -ignore_clock_latency -from [get_ports tst_trig_afe]
+set_false_path -hold -from [get_ports tst_trig_afe]
+
+# Crossings
+# Every crossing goes through a two-stage synchronizer or carries data held
+# stable by a synchronized handshake or Gray pointer. We bound each by one
+# period of the faster clock so that the held data settles before its
+# qualifier is seen, and skip hold between the unrelated clocks.
+set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks clk_dsp]
+set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_afe]
+set_max_delay 6.944 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_dsp]
+set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks scan_clk]
+set_max_delay 20.833 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_afe]
+set_max_delay 20.833 -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks clk_afe] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_afe]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_afe]
+set_false_path -hold -from [get_clocks clk_afe] -to [get_clocks scan_clk]
