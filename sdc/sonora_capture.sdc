@@ -66,10 +66,11 @@ set_false_path -to $scan_outputs
 
 # Asynchronous inputs
 # In test mode rst_dsp_n resets every domain directly, with the synchronizers
-# bypassed, and each trigger enters its controller's synchronizer. We bound
-# them by one period of the fastest receiving clock and skip hold, which has no
-# meaning for a signal that has no clock.
-set_max_delay 6.944 -ignore_clock_latency -from [get_ports rst_dsp_n]
+# bypassed. The tester holds it for at least the minimum reset length of four
+# clk_dsp cycles with the clocks stopped, so that is its bound. Each trigger
+# enters its controller's synchronizer and is bounded by one period of that
+# clock. Hold has no meaning for a signal that has no clock.
+set_max_delay 27.776 -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
 set_max_delay 6.944 -ignore_clock_latency -from [get_ports tst_trig_dsp]
 set_false_path -hold -from [get_ports tst_trig_dsp]

@@ -68,16 +68,19 @@ set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs
 
 # Asynchronous inputs
-# Each reset asserts at once and is released through its own two-stage
-# synchronizer, and each trigger enters its controller's synchronizer. We bound
-# them by one period of the receiving clock and skip hold, which has no meaning
-# for a signal that has no clock.
-set_max_delay 6.944 -ignore_clock_latency -from [get_ports rst_dsp_n]
+# A reset asserts at once and is released through its own two-stage
+# synchronizer, so its assertion only has to reach every flip-flop within the
+# reset's minimum length of four cycles of its own clock. The release is timed
+# by recovery and removal from the synchronizer's last stage. Hold has no
+# meaning for a signal that has no clock.
+set_max_delay 27.776 -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
-set_max_delay 20.833 -ignore_clock_latency -from [get_ports rst_afe_n]
+set_max_delay 83.332 -ignore_clock_latency -from [get_ports rst_afe_n]
 set_false_path -hold -from [get_ports rst_afe_n]
-set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_max_delay 200.0 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
+# Each trigger enters its controller's synchronizer, bounded by one period of
+# that clock.
 set_max_delay 6.944 -ignore_clock_latency -from [get_ports tst_trig_dsp]
 set_false_path -hold -from [get_ports tst_trig_dsp]
 set_max_delay 20.833 -ignore_clock_latency -from [get_ports tst_trig_afe]
