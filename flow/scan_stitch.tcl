@@ -1,217 +1,138 @@
-# Scan chain stitching by placement, sourced after global placement
+# Scan stitching by placement, sourced after global placement. Each chain
+# holds the flops of one clock domain: chains 0 to 3 a lane each, topped up
+# with the nearest other dsp flops to an even length, 4 and 5 the rest of
+# the dsp domain split west and east, 6 the afe and 7 the ring domain.
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set scan_masters [dict values $scan_twin]
 
-set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
-set chain_count 8
-
-# Clock roots, found by the cell that drives them
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set roots [dict create]
-foreach {domain instance} {dsp u_occ_dsp.u_bypass afe u_occ_afe.u_bypass ring u_ring_mux.u_mux} {
-  set inst [$block findInst $instance]
-  if {$inst eq "NULL"} {
-    error "scan_stitch: clock root $instance not found"
-  }
-  dict set roots [[[$inst findITerm X] getNet] getName] $domain
-}
-
-# Walk a clock pin up through gates and buffers to its root
-proc clock_domain {iterm roots} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    if {[dict exists $roots [$net getName]]} {
-      return [dict get $roots [$net getName]]
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set next ""
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL"} {
-        set next [$input getNet]
-        break
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
-# The controllers' own flops stay out of every chain
-proc is_controller_flop {name} {
-  if {![string match "u_occ_*" $name]} {
-    return 0
-  }
-  return [expr {![string match "*u_count_flop*" $name]}]
-}
-
-# Sort flops by rows of 40 um, alternating direction, so neighbours in a chain are close
-proc placement_order {insts dbu} {
-  set band [expr {40 * $dbu}]
+# Serpentine order over horizontal bands of 20 um keeps each link short.
+proc placement_order {insts} {
+  set band [dbu 20.0]
   set keyed {}
   foreach inst $insts {
-    lassign [$inst getLocation] x y
+    lassign [centre_of $inst] x y
     set row [expr {$y / $band}]
-    set along [expr {($row % 2) ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-# Collect flops by domain and lane
+# Flops by domain
+set domain_flops [dict create dsp {} afe {} ring {}]
 set lane_flops [dict create 0 {} 1 {} 2 {} 3 {}]
-set dsp_flops {}
-set afe_flops {}
-set ring_flops {}
+set other_dsp {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
     continue
   }
-  set name [$inst getName]
-  if {[is_controller_flop $name]} {
-    continue
+  set domain [clock_domain $inst]
+  if {$domain eq ""} {
+    error "[plain_name $inst] has no clock root"
   }
-  set domain [clock_domain [$inst findITerm CLK] $roots]
-  switch -- $domain {
-    dsp {
-      if {[regexp {^u_lane\[(\d)\]} $name -> lane]} {
-        dict lappend lane_flops $lane $inst
-      } else {
-        lappend dsp_flops $inst
-      }
-    }
-    afe {
-      lappend afe_flops $inst
-    }
-    ring {
-      lappend ring_flops $inst
-    }
-    default {
-      error "scan_stitch: no clock domain found for $name"
-    }
+  if {$domain ne "dsp"} {
+    dict lappend domain_flops $domain $inst
+  } elseif {[regexp {^u_lane\[(\d+)\]\.} [plain_name $inst] -> lane]} {
+    dict lappend lane_flops $lane $inst
+  } else {
+    lappend other_dsp $inst
   }
 }
+set dsp_count [expr {[llength $other_dsp] + [llength [concat {*}[dict values $lane_flops]]]}]
+set target [expr {int(ceil($dsp_count / 6.0))}]
 
-# Balance: lanes topped up to the mean dsp chain length, the rest split over chains 4 and 5
-set dsp_total [llength $dsp_flops]
-foreach lane {0 1 2 3} {
-  incr dsp_total [llength [dict get $lane_flops $lane]]
-}
-set target [expr {($dsp_total + 5) / 6}]
-set dsp_flops [placement_order $dsp_flops $dbu]
+# Chains 0 to 3: each lane, topped up with the dsp flops nearest its region
 set chains [dict create]
 foreach lane {0 1 2 3} {
   set members [dict get $lane_flops $lane]
-  set need [expr {$target - [llength $members]}]
-  if {$need > 0} {
-    lappend members {*}[lrange $dsp_flops 0 [expr {$need - 1}]]
-    set dsp_flops [lrange $dsp_flops $need end]
+  set missing [expr {$target - [llength $members]}]
+  if {$missing > 0} {
+    set region_box [lindex [[$block findRegion lane$lane] getBoundaries] 0]
+    set centre_x [expr {([$region_box xMin] + [$region_box xMax]) / 2}]
+    set centre_y [expr {([$region_box yMin] + [$region_box yMax]) / 2}]
+    set by_distance [lsort -real -index 0 [lmap inst $other_dsp {
+      lassign [centre_of $inst] x y
+      list [expr {hypot($x - $centre_x, $y - $centre_y)}] $inst
+    }]]
+    set taken [lmap item [lrange $by_distance 0 [expr {$missing - 1}]] {lindex $item 1}]
+    set members [concat $members $taken]
+    set other_dsp [lmap inst $other_dsp {if {$inst in $taken} continue; set inst}]
   }
-  dict set chains $lane $members
+  dict set chains $lane [placement_order $members]
 }
-set half [expr {([llength $dsp_flops] + 1) / 2}]
-dict set chains 4 [lrange $dsp_flops 0 [expr {$half - 1}]]
-dict set chains 5 [lrange $dsp_flops $half end]
-dict set chains 6 $afe_flops
-dict set chains 7 $ring_flops
 
-# Stitch, and record each chain's order for the shift simulation
-set chain_file [open $::env(SCAN_CHAIN_FILE) w]
-set scan_en_net [[$block findBTerm scan_en] getNet]
-set buffer_master [$db findMaster sg13g2_buf_2]
-foreach chain [lsort -integer [dict keys $chains]] {
-  set members [placement_order [dict get $chains $chain] $dbu]
-  if {[llength $members] == 0} {
-    error "scan_stitch: chain $chain is empty"
-  }
+# Chains 4 and 5: the remaining dsp flops, west half and east half
+set by_x [lsort -integer -index 0 [lmap inst $other_dsp {list [lindex [centre_of $inst] 0] $inst}]]
+set half [expr {[llength $by_x] / 2}]
+dict set chains 4 [placement_order [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 1}]]
+dict set chains 5 [placement_order [lmap item [lrange $by_x $half end] {lindex $item 1}]]
+dict set chains 6 [placement_order [dict get $domain_flops afe]]
+dict set chains 7 [placement_order [dict get $domain_flops ring]]
 
-  # A chain must not end on a synchronizer's first stage, whose output may be
-  # metastable when the chain is read. Move the nearest other flop to the end.
-  for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
-    if {![string match "*stage1*" [[lindex $members $position] getName]]} {
-      break
-    }
+# A chain must not end on a synchronizer's first stage, which would make
+# scan_out an unsynchronized crossing.
+dict for {chain members} $chains {
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [first_sync_stage [lindex $members $last]]} {
+    incr last -1
   }
-  if {$position < 0} {
-    error "scan_stitch: chain $chain holds only synchronizer first stages"
-  }
-  set last [lindex $members $position]
-  set members [concat [lreplace $members $position $position] [list $last]]
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  dict set chains $chain $members
+}
 
-  set in_term [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$in_term getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $in_term connect $previous
+# Links: scan_in -> SCD ... Q -> SCD ... Q -> scan_out. The order goes to
+# the chain file for the shift simulation, a line a chain.
+set chain_file [expr {[info exists ::env(SCAN_CHAIN_FILE)] ? $::env(SCAN_CHAIN_FILE) : "$build_dir/scan_chains.txt"}]
+set order [open $chain_file w]
+set summary [open $report_dir/scan_chains.txt w]
+dict for {chain members} $chains {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  if {[$input getNet] eq "NULL"} {
+    $input connect [odb::dbNet_create $block [$input getName]]
   }
-
+  set previous [$input getNet]
   foreach inst $members {
-    set scd [$inst findITerm SCD]
-    set sce [$inst findITerm SCE]
-    $scd disconnect
-    $scd connect $previous
-    $sce disconnect
-    $sce connect $scan_en_net
-    set q [[$inst findITerm Q] getNet]
-    if {$q eq "NULL"} {
-      set q [odb::dbNet_create $block "[$inst getName]_scan_q"]
-      [$inst findITerm Q] connect $q
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "[$inst getName]_q"]
     }
-    set previous $q
+    set previous [$q getNet]
   }
+  puts $order "chain $chain [llength $members] [lmap inst $members {$inst getName}]"
 
-  # Output buffer in place of the RTL's tie-off
-  set out_term [$block findBTerm "scan_out\[$chain\]"]
-  set out_net [$out_term getNet]
-  set tie [driver_of $out_net]
-  if {$tie ne ""} {
-    set tie_inst [$tie getInst]
-    $tie disconnect
-    if {[llength [$tie_inst getITerms]] > 0 && [[$tie_inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-      set used 0
-      foreach iterm [$tie_inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-          set used 1
-        }
-      }
-      if {!$used} {
-        odb::dbInst_destroy $tie_inst
-      }
-    }
-  }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  # A buffer of its own drives each scan output, since the last flop may
+  # already drive another port.
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_out_buffer_$chain]
   [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $out_net
-  lassign [[lindex $members end] getLocation] x y
-  $buffer setLocation $x $y
+  $output connect [odb::dbNet_create $block scan_out_net_$chain]
+  [$buffer findITerm X] connect [$output getNet]
+  $buffer setLocation {*}[[lindex $members end] getLocation]
   $buffer setPlacementStatus PLACED
-
-  puts "scan chain $chain: [llength $members] flops"
-  puts $chain_file "chain $chain [llength $members] [lmap inst $members {$inst getName}]"
+  puts $summary [format "chain %d: %5d flops, from %s to %s" $chain [llength $members] \
+    [plain_name [lindex $members 0]] [plain_name [lindex $members end]]]
 }
-close $chain_file
+close $order
+close $summary
+puts [exec cat $report_dir/scan_chains.txt]
+
+# The constant that drove the scan outputs before stitching may drive
+# nothing now.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $tie_low 0]} {
+    continue
+  }
+  set net [[$inst findITerm [lindex $tie_low 1]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}

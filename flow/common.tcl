@@ -1,0 +1,126 @@
+# Kit views and shared set-up for the OpenROAD stages
+
+source flow/settings.tcl
+set_thread_count $threads
+set db [ord::get_db]
+file mkdir $report_dir
+
+proc read_kit {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::sram_masters {
+    read_lef [sram_lef $master]
+  }
+  read_kit_liberty
+}
+
+# Both corners stay loaded, so repairs see slow setup and fast hold.
+proc read_kit_liberty {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $::cell_lib($corner)
+    foreach master $::sram_masters {
+      read_liberty -corner $corner [sram_lib $master $corner]
+    }
+  }
+}
+
+proc read_stage {odb_file} {
+  read_kit_liberty
+  read_db $odb_file
+}
+
+# The platform's resistance and capacitance per layer, read where it lies.
+proc set_layer_parasitics {} {
+  set ::env(MIN_ROUTING_LAYER) Metal2
+  set ::env(MAX_ROUTING_LAYER) [lindex $::signal_layers end]
+  source $::platform_dir/setRC.tcl
+}
+
+proc set_flow_dont_use {} {
+  set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp}
+}
+
+# Every supply pin of the cells and memories joins VDD or VSS.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# Names as written in the netlist, without the escapes that odb keeps
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp -- $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Clock domain of a flop: its clock net traced back through clock gates to
+# the output of a clock controller or of the ring clock mux.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [plain_name [$driver getInst]]
+    if {[regexp {^u_occ_(dsp|afe)\.u_bypass$} $source -> domain]} {
+      return $domain
+    }
+    if {[regexp {^u_ring_mux\.} $source]} {
+      return ring
+    }
+    set clock_input [[$driver getInst] findITerm CLK]
+    if {$clock_input eq "NULL"} {
+      break
+    }
+    set net [$clock_input getNet]
+  }
+  return ""
+}
+
+# A flop whose D comes straight from a port or from a flop of another
+# domain is the first stage of a synchronizer.
+proc first_sync_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  return [expr {[clock_domain [$driver getInst]] ne [clock_domain $inst]}]
+}
+
+proc stage_done {odb_file} {
+  write_db $odb_file
+  puts "wrote $odb_file"
+}

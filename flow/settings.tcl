@@ -1,0 +1,82 @@
+# Flow settings for sonora, by stage
+
+set design sonora
+set build_dir build/flow
+set report_dir $build_dir/reports
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+
+# The memories' views come from the kit's SRAM library. The platform's
+# copy of the 256x64 Liberty limits A_DOUT to 6.4e-14 pF, which no net meets.
+proc sram_lef {master} {
+  return $::sram_dir/lef/$master.lef
+}
+
+proc sram_lib {master corner} {
+  return $::sram_dir/lib/${master}_$::sram_corner($corner).lib
+}
+
+# Synthesis
+set clock_period_ps 6944
+set kept_units {lms_lane correlator noise_est centroid rpt_if ref_hist lane_ctl afe_rx exc_seq ring_if tbl_port occ}
+set kit_cells_in_rtl {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_or2_2 sg13g2_mux2_2 sg13g2_sdfrbpq_1}
+# Pads, clock gates, delay cells and latches stay out of mapping.
+set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set utilization 0.53
+# Placement adds repair buffers and ties to the area the core was sized for.
+set utilization_tolerance 0.02
+set aspect_ratio 1.5
+set core_margin 10.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch 4.2
+set macro_halo 10.0
+set bank_inner_clear 40.0
+set centre_column_min 320.0
+set lane_channel 10.0
+set lane_density 0.6
+
+# Scan
+set scan_twin {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+# Each clock controller keeps seven flops on its raw clock.
+set controller_flop_pattern {^u_occ_(dsp|afe)\.}
+set controller_flops_expected 14
+
+# Power grid
+set rail_width 0.44
+set topmetal1_strap_width 5.0
+set topmetal1_strap_pitch 90.0
+set source_pitch 180.0
+
+# Placement
+set place_density 0.60
+set place_timing_driven 1
+set large_fanout 500
+set sdc_file [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "sdc/sonora_func.sdc"}]

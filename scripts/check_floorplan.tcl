@@ -1,0 +1,389 @@
+# Floorplan and scan check of the placed database against the flow settings
+# and the port edges of the interface document.
+# usage: openroad -exit scripts/check_floorplan.tcl   (CHECK_ODB selects another database)
+# make check-floorplan-fault plants a wrongly oriented bank in a copy and
+# expects this check to fail on it.
+
+source flow/common.tcl
+set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_place.odb"}]
+read_stage $odb_file
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name passed detail} {
+  if {$passed} {
+    puts [format "PASS %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL %-22s %s" $name $detail]
+    incr ::failures
+  }
+}
+
+proc overlaps {a b} {
+  lassign $a a_left a_bottom a_right a_top
+  lassign $b b_left b_bottom b_right b_top
+  return [expr {$a_left < $b_right && $b_left < $a_right && $a_bottom < $b_top && $b_bottom < $a_top}]
+}
+
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set die [box_of [$block getDieArea]]
+set core [box_of [$block getCoreArea]]
+lassign $die die_left die_bottom die_right die_top
+lassign $core core_left core_bottom core_right core_top
+set core_area [expr {[um [expr {$core_right - $core_left}]] * [um [expr {$core_top - $core_bottom}]]}]
+
+set memories {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Outline
+set ratio [expr {double($die_right - $die_left) / ($die_top - $die_bottom)}]
+verdict outline [expr {abs($ratio - $aspect_ratio) < 0.005}] \
+  [format "die %.2f x %.2f um, ratio %.4f" [um $die_right] [um $die_top] $ratio]
+
+# Utilization: cells without fill or decap, plus memories, over the core
+set used 0.0
+foreach inst [concat $cells $memories] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization_now [expr {$used / $core_area}]
+verdict utilization [expr {$utilization_now <= $utilization + $utilization_tolerance}] \
+  [format "%.1f%% (target %.0f%%, tolerance %.0f points)" [expr {100 * $utilization_now}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+
+# Memories: count, placement status, core and grid
+verdict memory_count [expr {[llength $memories] == 7}] "[llength $memories] memories"
+set outside {}
+set off_grid {}
+foreach inst $memories {
+  set box [box_of [$inst getBBox]]
+  lassign $box left bottom right top
+  if {$left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top} {
+    lappend outside [plain_name $inst]
+  }
+  lassign [$inst getLocation] x y
+  if {$x % 5 != 0 || $y % 5 != 0 || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend off_grid [plain_name $inst]
+  }
+}
+verdict memory_in_core [expr {[llength $outside] == 0}] [expr {[llength $outside] ? $outside : "all inside the core"}]
+verdict memory_on_grid [expr {[llength $off_grid] == 0}] [expr {[llength $off_grid] ? $off_grid : "all fixed on the 5 nm grid"}]
+set overlapping {}
+foreach first $memories {
+  foreach second $memories {
+    if {$first ne $second && [overlaps [box_of [$first getBBox]] [box_of [$second getBBox]]]} {
+      lappend overlapping [plain_name $first]
+    }
+  }
+}
+verdict memory_overlap [expr {[llength $overlapping] == 0}] [expr {[llength $overlapping] ? $overlapping : "no two memories overlap"}]
+
+# Memory orientation and position. Banks of even lanes face south (R0) and
+# those of odd lanes are mirrored; lanes 0 and 1 sit on the west edge.
+set misplaced {}
+foreach inst $memories {
+  set name [plain_name $inst]
+  set orient [$inst getOrient]
+  lassign [box_of [$inst getBBox]] left bottom right top
+  if {[regexp {^u_lane\[(\d+)\]\.u_bank\.} $name -> lane]} {
+    set want [expr {$lane % 2 == 0 ? "R0" : "MX"}]
+    set flush [expr {$lane < 2 ? $left == $core_left : $right == $core_right}]
+  } elseif {[regexp {^u_(corr|cent)\.} $name]} {
+    set want R0
+    set flush [expr {$top == $core_top}]
+  } elseif {[regexp {^u_noise\.} $name]} {
+    set want MX
+    set flush [expr {$bottom == $core_bottom && $right == $core_right}]
+  } else {
+    set want unknown
+    set flush 0
+  }
+  if {$orient ne $want || !$flush} {
+    lappend misplaced "$name ($orient, flush $flush)"
+  }
+}
+verdict memory_orientation [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? [join $misplaced "; "] : "banks face their lanes, north row pins down, noise table pins up"}]
+
+# Keep-outs: the halo round every memory and the clearance at the inner
+# end of each bank hold no cell.
+set keepouts {}
+set halo [expr {round($macro_halo * $unit)}]
+set clear [expr {round($bank_inner_clear * $unit)}]
+set core_middle [expr {($core_left + $core_right) / 2}]
+foreach inst $memories {
+  lassign [box_of [$inst getBBox]] left bottom right top
+  lappend keepouts [list [expr {$left - $halo}] [expr {$bottom - $halo}] [expr {$right + $halo}] [expr {$top + $halo}]]
+  if {[string match {u_lane*} [plain_name $inst]]} {
+    if {$right < $core_middle} {
+      lappend keepouts [list $right $bottom [expr {$right + $clear}] $top]
+    } else {
+      lappend keepouts [list [expr {$left - $clear}] $bottom $left $top]
+    }
+  }
+}
+set intruders {}
+foreach inst $cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [box_of [$inst getBBox]]
+  foreach keepout $keepouts {
+    if {[overlaps $box $keepout]} {
+      lappend intruders [plain_name $inst]
+      break
+    }
+  }
+}
+verdict keepouts [expr {[llength $intruders] == 0}] \
+  [format "%d cells in %d keep-outs (halo %.0f um, inner clearance %.0f um)%s" [llength $intruders] [llength $keepouts] \
+    $macro_halo $bank_inner_clear [expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]]
+
+# Lane regions hold their own cells
+set strays 0
+set regions 0
+foreach region [$block getRegions] {
+  incr regions
+  set fence [box_of [lindex [$region getBoundaries] 0]]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      lassign [box_of [$inst getBBox]] left bottom right top
+      lassign $fence fence_left fence_bottom fence_right fence_top
+      if {$left < $fence_left || $bottom < $fence_bottom || $right > $fence_right || $top > $fence_top} {
+        incr strays
+      }
+    }
+  }
+}
+verdict lane_regions [expr {$regions == 4 && $strays == 0}] "$regions regions, $strays cells outside their region"
+
+# Pin edges from the port table of the interface document
+proc port_edges {document} {
+  set channel [open $document]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -regexp $lines {^Ports$}]
+  set rules [lsearch -all -regexp [lrange $lines $start end] {^=+ +=+}]
+  set header [expr {$start + [lindex $rules 0]}]
+  set last [expr {$start + [lindex $rules 2]}]
+  set edge_column [string last " =" [lindex $lines $header]]
+  set edges {}
+  foreach line [lrange $lines [expr {$header + 3}] [expr {$last - 1}]] {
+    if {[regexp {^``([a-z_0-9]+)(\[\d+:\d+\])?``} $line -> name range]} {
+      lappend edges $name [string trim [string range $line [expr {$edge_column + 1}] end]]
+    }
+  }
+  return $edges
+}
+
+set width [expr {double($die_right - $die_left)}]
+set height [expr {double($die_top - $die_bottom)}]
+set misplaced {}
+set checked 0
+foreach {base edge} [port_edges doc/interface.rst] {
+  set side [lindex [split $edge ,] 0]
+  set where [string trim [lindex [split $edge ,] 1]]
+  foreach bterm [$block getBTerms] {
+    set name [plain_name $bterm]
+    if {$name ne $base && ![regexp "^$base\\\[\\d+\\\]$" $name]} {
+      continue
+    }
+    incr checked
+    set bpin [lindex [$bterm getBPins] 0]
+    lassign [box_of [$bpin getBBox]] left bottom right top
+    set on [dict create west [expr {$left == $die_left}] east [expr {$right == $die_right}] \
+      south [expr {$bottom == $die_bottom}] north [expr {$top == $die_top}]]
+    set x [expr {(($left + $right) / 2.0 - $die_left) / $width}]
+    set y [expr {(($bottom + $top) / 2.0 - $die_bottom) / $height}]
+    switch $where {
+      "west end" { set inside [expr {$x < 0.15}] }
+      "north end" { set inside [expr {$y > 0.85}] }
+      "north part" { set inside [expr {$y > 0.5}] }
+      "centre" { set inside [expr {abs($x - 0.5) < 0.15}] }
+      "" { set inside 1 }
+      default { set inside 0 }
+    }
+    if {![dict get $on $side] || !$inside} {
+      lappend misplaced "$name ($edge)"
+    }
+  }
+}
+set signal_ports [llength [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bterm
+}]]
+verdict pin_edges [expr {$checked == $signal_ports && [llength $misplaced] == 0}] \
+  [format "%d of %d ports checked%s" $checked $signal_ports [expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 5]" : ""}]]
+
+# Routing layers: signals on Metal1 to Metal5, in the settings and in the pins
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
+set wrong_layers [lmap layer $signal_layers {if {$layer in $allowed} continue; set layer}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $signal_layers} {
+        lappend wrong_layers "[plain_name $bterm] on $layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+      lappend wrong_layers "[plain_name $net] on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+verdict routing_layers [expr {[llength $wrong_layers] == 0}] \
+  [expr {[llength $wrong_layers] ? [lrange $wrong_layers 0 5] : "signal layers $signal_layers"}]
+
+# Scan: every flop is a scan flop except the clock controllers' own, and
+# every swapped flop shifts on scan_en.
+set plain_flops [dict keys $scan_twin]
+set scan_flops [dict values $scan_twin]
+set unswapped {}
+set controller 0
+set loose {}
+set scan_count 0
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  set name [plain_name $inst]
+  if {$master in $plain_flops} {
+    if {[regexp $controller_flop_pattern $name]} {
+      incr controller
+    } else {
+      lappend unswapped $name
+    }
+  } elseif {$master in $scan_flops} {
+    incr scan_count
+    if {![regexp $controller_flop_pattern $name] && [[$inst findITerm SCE] getNet] ne $scan_enable} {
+      lappend loose $name
+    }
+  }
+}
+verdict scan_flops [expr {[llength $unswapped] == 0 && $controller == $controller_flops_expected}] \
+  [format "%d scan flops, %d controller flops (expected %d)%s" $scan_count $controller $controller_flops_expected \
+    [expr {[llength $unswapped] ? ", not swapped: [lrange $unswapped 0 4]" : ""}]]
+verdict scan_enable [expr {[llength $loose] == 0}] \
+  [expr {[llength $loose] ? "SCE not on $scan_enable_port: [lrange $loose 0 4]" : "every swapped flop has SCE on $scan_enable_port"}]
+
+# Chains: each scan input leads through SCD and Q, and through any repair
+# buffers, to its own scan output. A chain holds one domain and does not
+# end on a synchronizer's first stage, and every scan flop is on a chain.
+proc scan_loads {net} {
+  set flops {}
+  set outputs {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [plain_name $bterm]]} {
+        lappend outputs [plain_name $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend flops $inst
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [list $flops $outputs]
+}
+
+set chain_faults {}
+set lengths {}
+set on_chains 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set domains {}
+  set length 0
+  set last NULL
+  while {$net ne "NULL" && $length <= $scan_count} {
+    lassign [scan_loads $net] flops outputs
+    if {[llength $outputs] > 0 || [llength $flops] != 1} {
+      break
+    }
+    set last [lindex $flops 0]
+    incr length
+    if {[clock_domain $last] ni $domains} {
+      lappend domains [clock_domain $last]
+    }
+    set net [[$last findITerm Q] getNet]
+  }
+  incr on_chains $length
+  lappend lengths $length
+  if {$outputs ne [list "scan_out\[$chain\]"] || [llength $flops] > 0} {
+    lappend chain_faults "chain $chain does not end on scan_out\[$chain\]"
+  } elseif {[llength $domains] != 1} {
+    lappend chain_faults "chain $chain mixes $domains"
+  } elseif {[first_sync_stage $last]} {
+    lappend chain_faults "chain $chain ends on [plain_name $last]"
+  }
+}
+verdict chains [expr {[llength $chain_faults] == 0 && $on_chains == $scan_count}] \
+  [format "lengths %s, %d of %d scan flops%s" [join $lengths /] $on_chains $scan_count \
+    [expr {[llength $chain_faults] ? ": [join $chain_faults {; }]" : ""}]]
+
+# Supplies: every supply pin of every cell and memory is on VDD or VSS.
+set loose_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+        incr loose_supplies
+      }
+    }
+  }
+}
+verdict supplies [expr {$loose_supplies == 0}] "$loose_supplies supply pins off VDD and VSS"
+
+# Constraints of the functional mode: every name matches and every
+# endpoint is constrained.
+sta::redirect_string_begin
+read_sdc $sdc_file
+set sdc_messages [sta::redirect_string_end]
+set unmatched [regexp -all -line {not found|matched nothing|no match} $sdc_messages]
+verdict sdc_names [expr {$unmatched == 0}] "$unmatched names in $sdc_file match nothing"
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+set setup_messages [sta::redirect_string_end]
+set problems [regexp -all -line -inline {^Warning: There (?:is|are) .*$} $setup_messages]
+set blocking [lsearch -all -inline -regexp $problems {unconstrained endpoint|no clock|multiple clocks|combinational loop}]
+verdict constrained [expr {[llength $blocking] == 0}] \
+  [expr {[llength $problems] ? [join [lmap line $problems {string range $line 9 end}] "; "] : "check_setup is clean"}]
+if {[llength $problems]} {
+  puts $setup_messages
+}
+
+puts "[expr {$failures ? "FLOORPLAN CHECK FAILED" : "FLOORPLAN CHECK PASSED"}] ($odb_file, $failures failures)"
+exit [expr {$failures ? 1 : 0}]
