@@ -24,8 +24,9 @@ top level              37      0          37            425
 total, four lanes      30,615  1,476      29,139        569,562
 =====================  ======  =========  ============  =========
 
-Lane 0 maps to 3,392 cells and the other three to 3,438, because its bank
-address bits differ in the constant propagation of the first word.
+Lane 0 maps to 3,392 cells and the other three to 3,438 each (the table
+gives the larger figure). We have not traced where the difference comes
+from.
 
 A fifth lane would add one ``lms_lane`` (3,438 cells) and widen the lane
 controller's sample and clean buses by 24 bits each, about 34,100 cells in
