@@ -47,7 +47,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -89,7 +89,8 @@
       "+test=edges",
       "+test=noise",
       "+test=report",
-      "+test=latency2"
+      "+test=latency2",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

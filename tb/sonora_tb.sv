@@ -344,6 +344,8 @@ module sonora_tb;
         coil = 8 * int'(state.group) + channel;
         if (coil % 16 == 5)
           samples[channel] = (cosine + sine >= 0) ? -12'sd2048 : 12'sd2047;
+        else if (coil == 0)
+          samples[channel] = to_sample(600.0 * $cos(2.0 * PI * real'(phase) / 256.0));
         else if (coil % 16 == 9)
           samples[channel] = to_sample(40.0 * real'(coil % 7 + 1) * $cos(2.0 * PI * real'(phase) / 256.0));
       end
@@ -499,6 +501,8 @@ module sonora_tb;
 
   task automatic check_drive();
     int expected;
+    if (tst_mode)
+      return;
     if (!rst_afe_n) begin
       if (afe_drv_p || afe_drv_n || afe_drv_amp != 0 || afe_sel_grp != 0)
         fail("front-end outputs active while rst_afe_n is low");
@@ -522,6 +526,16 @@ module sonora_tb;
     end
     burst_cycles++;
   endtask
+
+  // The afe reset is asserted asynchronously, so every front-end output reads
+  // zero from the first clk_afe half cycle of the reset on. Only the state at
+  // power-up is left alone until the first clock edge.
+  always @(negedge clk_afe) begin
+    if (!tst_mode && !rst_afe_n && afe_cycle > 0
+        && {afe_drv_p, afe_drv_n, afe_drv_amp, afe_sel_grp, afe_sel_ref0, afe_sel_ref1, afe_gain} !== '0)
+      fail($sformatf("outputs in afe reset: drive %b%b amp 0x%02h groups 0x%04h references %0d %0d gain 0x%010h",
+                     afe_drv_p, afe_drv_n, afe_drv_amp, afe_sel_grp, afe_sel_ref0, afe_sel_ref1, afe_gain));
+  end
 
   int     captured_upto = -1;
   longint capture_at [int];
@@ -554,6 +568,8 @@ module sonora_tb;
     forever begin
       @(posedge clk_afe);
       afe_cycle++;
+      if (tst_mode)
+        continue;
       #(DRIVE_DELAY_NS);
 
       scene.step(afe_drv_p, afe_drv_n, afe_drv_amp, afe_sel_grp);
@@ -733,7 +749,8 @@ module sonora_tb;
   bit         following = 0;
   int         follow_index = 0;
 
-  always @(posedge clk_ring) begin
+  // In test mode the ring runs on scan_clk and the test follows its frames.
+  always @(posedge clk_ring iff !tst_mode) begin
     bit active;
     active = rst_ring_n && ring_edges_out_of_reset >= 2;
     ring_edges_out_of_reset = rst_ring_n ? ring_edges_out_of_reset + 1 : 0;
@@ -749,7 +766,7 @@ module sonora_tb;
     previous_in_data = cfg_in_data;
   end
 
-  always @(negedge clk_ring) begin
+  always @(negedge clk_ring iff !tst_mode) begin
     if (!rst_ring_n) begin
       if (cfg_out_frame !== 1'b0)
         fail("cfg_out_frame high while rst_ring_n is low");
@@ -851,10 +868,17 @@ module sonora_tb;
       fail($sformatf("read frame for node %0d had its data replaced", hop));
   endtask
 
+  // Without an afe reset the shadow copy, once written, only turns invalid at
+  // a ring reset, and the ring then resends it. So STATUS never shows the
+  // shadow invalid with no transfer in progress or pending.
+  bit shadow_kept = 0;
+
   task automatic wait_status(int mask, int value, int limit = 400);
     int data;
     for (int attempt = 0; attempt < limit; attempt++) begin
       ring_read(ADDR_STATUS, data);
+      if (shadow_kept && data[1:0] == 2'b00)
+        fail($sformatf("STATUS 0x%04h: shadow copy invalid with no settings transfer", data));
       if ((data & mask) == value)
         return;
     end
@@ -1403,8 +1427,13 @@ module sonora_tb;
   endtask
 
   task automatic test_latency2();
+    logic [63:0] word;
+    bit error;
+
     front_latency = 2;
     mu = 7;
+    burst_len = 6;
+    idle_len = 2;
     bring_up(1 | 2);
     scene.pen_x = 45.6;
     scene.pen_y = 20.2;
@@ -1414,6 +1443,21 @@ module sonora_tb;
     wait_reports(reports_taken + 1);
     if (reports_valid < 2)
       fail("too few valid reports at latency 2");
+
+    // AFE_LAT 2 to 0 at a scan start skips the tags of the two idle sets of
+    // group 15, so the next scan's first set follows the last listen set
+    // while its amplitudes are still being written. The front end keeps its
+    // latency, which leaves the positions to the model comparison.
+    positions_known = 0;
+    settings_change(ADDR_AFE_LAT, 0);
+    wait_scans(2);
+
+    // A short LMS step shows every rounding of the update in the taps and
+    // so in the baselines of a calibration scan.
+    settings_change(ADDR_MU, 3);
+    calibrate(1, 1);
+    for (int coil = 5; coil < 128; coil += 8)
+      table_access(TABLE_BASELINE, 128 + coil, word, error);
   endtask
 
   // Pen patterns written straight into the listen windows: both ends of
@@ -1478,8 +1522,10 @@ module sonora_tb;
 
   task automatic test_noise();
     logic [63:0] word;
+    logic [63:0] answer;
     bit error;
     int saturated;
+    int address;
 
     burst_len = 1;
     listen_len = 1;
@@ -1508,6 +1554,25 @@ module sonora_tb;
     for (int coil = 5; coil < 128; coil += 16)
       for (int half = 0; half < 2; half++)
         table_access(TABLE_NOISE, 2 * coil + half, word, error);
+
+    // A ring reset abandons a read that waits behind a window-end update.
+    // TBL_CTRL goes back to address 0 under the running access, and word 0
+    // must keep its bins.
+    while (model.noise_word(0) == 64'b0)
+      wait_scans(1);
+    while (!(model.running && model.cur_group() != 0 && model.cur_window() == IN_IDLE
+             && int'(model.cur_index()) == group_length() - 1))
+      @(posedge clk_afe);
+    address = 2 * (8 * model.cur_group() + 1) + (model.scan_count % 8) / 4;
+    ring_frame(5, frame_of(0, 'h80, ADDR_TBL_CTRL, (TABLE_NOISE << 14) | address), answer,
+               tick_after($realtime) + 120.0);
+
+    // tbl_req rises two ring cycles after byte 4, and the read then waits
+    // for the update of the window end
+    #(byte4_time + 2.0 * RING_PERIOD_NS + 30.0 - $realtime);
+    scheduled.push_back('{tick: 32'(tick_count), kind: 8'(EVENT_RESET_RING)});
+    pulse_reset_ring();
+    table_access(TABLE_NOISE, 0, word, error);
   endtask
 
   task automatic test_ring();
@@ -1747,6 +1812,7 @@ module sonora_tb;
     int  last_before;
     int  arrived;
     int  offset;
+    int  first_tick;
 
     burst_len = 2;
     listen_len = 4;
@@ -1790,6 +1856,24 @@ module sonora_tb;
       // first cycle after the release: the report port is idle and ready
       if (rpt_valid !== 1'b0)
         fail($sformatf("dsp reset %0d: rpt_valid in the first cycle after the release", trial));
+
+      // The error bit of TBL_CTRL belongs to the last access. It stays clear
+      // in the memory clear after a good access, is set by an access in the
+      // clear, and stays set once the dsp side is ready again.
+      if (trial % 4 == 3) begin
+        int data;
+        ring_read(ADDR_TBL_CTRL, data);
+        if (data[12])
+          fail($sformatf("dsp reset %0d: TBL_CTRL 0x%04h shows an error before any access failed", trial, data));
+        table_access(TABLE_STATUS, 0, word, error, 0.0, 0);
+        if (!error || word !== 64'b0)
+          fail($sformatf("dsp reset %0d: access in the memory clear ended with error %0d and word 0x%016h",
+                         trial, error, word));
+        wait_status(4, 4);
+        ring_read(ADDR_TBL_CTRL, data);
+        if (!data[12])
+          fail($sformatf("dsp reset %0d: TBL_CTRL 0x%04h lost the error of the last access", trial, data));
+      end
 
       wait_ticks(12);
       while (table_lock)
@@ -1848,6 +1932,24 @@ module sonora_tb;
       end
       quiet = 0;
     end
+
+    // A dsp reset just after the lanes took the first set of a calibration
+    // scan, with no set arriving until the memories are clear. The scan goes
+    // on from its second set, so it is incomplete and leaves its flag clear.
+    while (!(model.running && model.cur_group() == 0 && model.cur_index() == 0))
+      @(posedge clk_afe);
+    first_tick = model_ticked + 1;
+    while (tick_count <= first_tick)
+      @(posedge clk_afe);
+    ticks_on = 0;
+    #(tick_time[first_tick] + 100.0 - $realtime);
+    scheduled.push_back('{tick: 32'(first_tick + 1), kind: 8'(EVENT_RESET_DSP)});
+    pulse_reset_dsp();
+    wait_status(4, 4);
+    resume_ticks();
+    settings_change(ADDR_CTRL, 1);
+    wait_scans(1);
+    expect_flags(2'b00);
 
     // a fresh calibration makes the reports valid and equal to the model again
     settings_change(ADDR_CTRL, 1);
@@ -1973,6 +2075,7 @@ module sonora_tb;
     idle_len = 2;
     freq1 = 'h02E0;
     bring_up(1 | 2 | 4);
+    shadow_kept = 1;
     scene.pen_x = 50.2;
     scene.pen_y = 5.5;
     settings_change(ADDR_CTRL, 1 | 4);
@@ -2022,8 +2125,12 @@ module sonora_tb;
       join
       while (ring_lock)
         @(posedge clk_ring);
-      repeat (2)
+
+      // follow the resend from a different ring cycle each time
+      repeat (trial % 7)
         @(posedge clk_ring);
+      wait_status(3, 2);
+
       ring_read(ADDR_DRV_AMP, data);
       if (data != 'h0080)
         fail($sformatf("ring reset %0d: DRV_AMP 0x%04h, frame taken while in reset", trial, data));
@@ -2142,6 +2249,146 @@ module sonora_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------
+
+  localparam real SCAN_PERIOD_NS = 40.0;
+
+  real afe_rise_ns = 0.0;
+  bit  capture_watch = 0;
+  int  capture_changes = 0;
+
+  always @(posedge clk_afe)
+    afe_rise_ns = $realtime;
+
+  // A capture passes whole clk_afe pulses, so the afe domain's outputs change
+  // only on a rising edge of clk_afe.
+  always @(afe_drv_p) begin
+    if (capture_watch) begin
+      capture_changes++;
+      if (clk_afe !== 1'b1 || $realtime != afe_rise_ns)
+        fail($sformatf("afe_drv_p changed in a capture %0.3f ns after a rising edge of clk_afe",
+                       $realtime - afe_rise_ns));
+    end
+  end
+
+  // scan_clk always stops low
+  task automatic scan_cycles(int count);
+    repeat (count) begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 0;
+    end
+  endtask
+
+  task automatic scan_frame(logic [39:0] bytes, output logic [39:0] answer);
+    for (int position = 0; position < 5; position++) begin
+      cfg_in_frame = 1;
+      cfg_in_data = bytes[8 * position +: 8];
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1;
+      #(DRIVE_DELAY_NS);
+      if (cfg_out_frame !== 1'b1)
+        fail($sformatf("test mode: frame byte %0d not forwarded", position));
+      answer[8 * position +: 8] = cfg_out_data;
+      #(SCAN_PERIOD_NS / 2.0 - DRIVE_DELAY_NS);
+      scan_clk = 0;
+    end
+    cfg_in_frame = 0;
+    scan_cycles(2);
+  endtask
+
+  task automatic scan_read(int address, output int data);
+    logic [39:0] answer;
+    scan_frame(40'(frame_of(0, 0, address, 0)), answer);
+    if (answer[23:0] !== {8'(address), 8'h00, 8'hFF})
+      fail($sformatf("test mode: read frame forwarded as 0x%06h", answer[23:0]));
+    data = {answer[31:24], answer[39:32]};
+  endtask
+
+  // one capture: scan_en low, a trigger, then scan_en high with scan_clk low
+  task automatic capture_pulse(bit afe_domain, int pulses);
+    scan_en = 0;
+    #100.0;
+    capture_changes = 0;
+    capture_watch = 1;
+    if (afe_domain)
+      tst_trig_afe = 1;
+    else
+      tst_trig_dsp = 1;
+    #250.0;
+    capture_watch = 0;
+    if (capture_changes != pulses)
+      fail($sformatf("%s capture: afe_drv_p changed %0d times, expected %0d", afe_domain ? "afe" : "dsp",
+                     capture_changes, pulses));
+    scan_en = 1;
+    #(SCAN_PERIOD_NS);
+    tst_trig_afe = 0;
+    tst_trig_dsp = 0;
+  endtask
+
+  // The scanner is brought up in functional mode and stopped in a burst whose
+  // drive toggles in every clk_afe cycle. Test mode then takes every reset
+  // from rst_dsp_n, so rst_afe_n and rst_ring_n are dropped as the chip's
+  // tester leaves them. scan_en stays low while scan_clk runs, because a
+  // scan-inserted netlist shifts instead.
+  task automatic test_scan();
+    int data;
+
+    freq0 = 'h8000;
+    burst_len = 12;
+    listen_len = 1;
+    idle_len = 1;
+    bring_up(1);
+
+    // two reports wait for the MCU
+    ready_mode = READY_LOW;
+    wait_scans(3);
+    wait_ticks(3);
+    pause_ticks();
+    while (ring_lock || table_lock)
+      @(posedge clk_ring);
+    if (!head_full || !waiting_full || rpt_valid !== 1'b1)
+      fail("no report waiting behind the offered one");
+    if (afe_sel_grp !== 16'h0001 || afe_drv_amp !== 8'h80)
+      fail($sformatf("group select 0x%04h and drive 0x%02h, no burst of group 0", afe_sel_grp, afe_drv_amp));
+
+    tst_mode = 1;
+    #(SCAN_PERIOD_NS);
+    rst_afe_n = 0;
+    rst_ring_n = 0;
+    #(SCAN_PERIOD_NS);
+
+    // the ring captures on scan_clk
+    scan_read(ADDR_ID, data);
+    if (data != 'h5E4D)
+      fail($sformatf("test mode: ID reads 0x%04h", data));
+    scan_read(ADDR_FREQ0, data);
+    if (data != 'h8000)
+      fail($sformatf("test mode: FREQ0 reads 0x%04h, expected 0x8000", data));
+
+    // one pulse per afe capture with the count flop at its reset value, none
+    // from a dsp capture
+    for (int trial = 0; trial < 3; trial++) begin
+      #(7.0 * real'(trial));
+      capture_pulse(1, 1);
+    end
+    capture_pulse(0, 0);
+
+    // In test mode rst_dsp_n resets every domain at once, with no clock edge
+    // in the domain, and drops both reports. A dsp capture then offers none.
+    scan_en = 0;
+    rst_dsp_n = 0;
+    drop_reports();
+    #100.0;
+    rst_dsp_n = 1;
+    capture_pulse(0, 0);
+    if (rpt_valid !== 1'b0)
+      fail("test mode: a report offered after the reset and a dsp capture");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------
 
@@ -2185,6 +2432,7 @@ module sonora_tb;
       "noise": test_noise();
       "report": test_report();
       "latency2": test_latency2();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     summary();
