@@ -95,8 +95,10 @@ First review
      - serious
      - With ``tst_mode`` at 1 every domain's reset comes from ``rst_dsp_n``,
        forced inactive while ``scan_en`` is 1.
-     - Scan shift simulation through all eight chains with ``rst_afe_n`` and
-       ``rst_ring_n`` held low (not yet run)
+     - ``test=scan`` (test mode on the RTL with ``rst_afe_n`` and
+       ``rst_ring_n`` held low: the ring still answers on ``scan_clk``), and
+       the scan shift simulation through all eight chains with both resets
+       held low (not yet run on the final netlist)
    * - R7
      - The middle row needed 702.83 + 400 + 702.83 = 1,805.7 um of a
        1,809.7 um wide core, which left 4 um for all keep-outs. Ring pins at

@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run of the flow or the sign-off that decided something. Slack
+is in ns at the slow corner for setup and at the fast corner for hold, on
+``clk_dsp`` in functional mode unless the note says otherwise. Area is the
+standard-cell area without fill. The records beside this file give the
+cause and the fix.
+
+================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
+Run               Stage        WNS       TNS         Hold      Overflow   DRC    Area (um2)   Record
+================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
+``synth-1``       synthesis    n/a       n/a         n/a       n/a        n/a    569,604      ``sizing.rst``
+``place-1``       placement    -2.089    -940.984    not run   n/a        n/a    not kept     ``place.rst``
+``place-2``       placement    -0.049    -0.173      not run   n/a        n/a    not kept     ``place.rst``
+``place-3``       placement    +0.167    0           not run   n/a        n/a    not kept     ``place.rst``
+``cts-1``         clock tree   not run   not run     not run   n/a        n/a    not kept     ``clock_tree.rst``
+``cts-10``        clock tree   +0.092    0           +0.050    n/a        n/a    not kept     ``clock_tree.rst``, ``repair_modes.rst``
+``grt-2``         global rt.   -0.085    not kept    -0.032    0          n/a    not kept     ``global_route.rst``
+``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
+``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
+================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
