@@ -1,4 +1,4 @@
-include = "signoff/sonora.limits.toml"
+include = ["signoff/sonora.limits.toml", "signoff/sonora_power.toml"]
 design = "designs/sonora.json"
 patience = 4
 

@@ -1,0 +1,139 @@
+# Clock arrivals at the register and SRAM clock pins of one mode and corner
+# usage: CLOCK_DB=... CLOCK_MODE=func|capture CLOCK_CORNER=slow|fast CLOCK_REPORT=... [CLOCK_SPEF=...] \
+#        openroad -exit scripts/clock_tree.tcl
+
+source flow/settings.tcl
+
+foreach name {CLOCK_DB CLOCK_MODE CLOCK_CORNER CLOCK_REPORT} {
+  if {![info exists ::env($name)]} {
+    puts "ERROR: $name is not set"
+    exit 1
+  }
+}
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set sram_corner_name $sram_corner($corner)
+
+read_liberty $cell_lib($corner)
+foreach master $sram_masters {
+  read_liberty $sram_dir/lib/${master}_$sram_corner_name.lib
+}
+read_db $::env(CLOCK_DB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source sdc/sonora_$mode.sdc
+
+# Parasitics: a SPEF if one is given, extraction on a routed layout, or the
+# platform's estimate from placement
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "SPEF $::env(CLOCK_SPEF)"
+} elseif {$routed} {
+  # The kit's extraction rules are nominal. Capacitance is scaled by the
+  # spread of its other rule sets, 12% up at the slow corner and down at the
+  # fast one, as sign-off scales it.
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef.nominal
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set input [open $spef.nominal r]
+  set output [open $spef w]
+  puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] [read $input]]
+  close $input
+  close $output
+  file delete $spef.nominal
+  read_spef $spef
+  set parasitics "extracted, C x $scale"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# Pins whose net the parasitics leave out, in whole or in part. Unconnected
+# outputs are listed too, so only pins of the tree count.
+set unannotated [dict create]
+if {$parasitics ne "placement estimate"} {
+  set listing [file rootname $::env(CLOCK_REPORT)].unannotated
+  report_parasitic_annotation -report_unannotated > $listing
+  set input [open $listing r]
+  foreach line [split [read $input] \n] {
+    if {[string trim $line] ne "" && ![string match "Found *" $line]} {
+      dict set unannotated [string map {\\ ""} [string trim $line]] 1
+    }
+  }
+  close $input
+}
+
+proc check_annotated {pin} {
+  set name [string map {\\ ""} [get_full_name $pin]]
+  if {[dict exists $::unannotated $name]} {
+    puts "ERROR: the parasitics leave out the clock net at $name"
+    exit 1
+  }
+}
+
+# Sinks: every register and SRAM clock pin below the controller's output,
+# found through buffers, inverters and clock gates
+proc clock_sinks {root clock} {
+  set sinks {}
+  set others {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue pin]
+    # The tree builder's dummy loads leave their outputs unconnected.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    check_annotated $pin
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      check_annotated $load
+      set load_clocks [lmap item [get_property $load clocks] {get_name $item}]
+      if {[get_property $load is_register_clock]} {
+        if {$load_clocks ne [list $clock]} {
+          lappend others [get_full_name $load]
+        }
+        lappend sinks $load
+      } elseif {$clock in $load_clocks} {
+        lappend queue {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"]
+      }
+    }
+  }
+  if {[llength $others] > 0} {
+    puts "ERROR: [llength $others] sinks of $clock also see another clock, first [lindex $others 0]"
+    exit 1
+  }
+  return $sinks
+}
+
+# The report is written only once both clocks are measured.
+set lines [list "mode $mode corner $corner parasitics \{$parasitics\}"]
+foreach {clock root} {clk_dsp u_occ_dsp.u_bypass/X clk_afe u_occ_afe.u_bypass/X} {
+  set sinks [clock_sinks [get_pins $root] $clock]
+  set arrivals [lsort -real -index 0 [lmap sink $sinks {
+    list [get_property $sink arrival_max_rise] [get_full_name $sink]
+  }]]
+  if {[llength $arrivals] == 0} {
+    puts "ERROR: no register clock pin below $root"
+    exit 1
+  }
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set memories [llength [lsearch -all [lmap sink $sinks {get_property [get_cells -of_objects $sink] ref_name}] RM_*]]
+  lappend lines [format "clock %s sinks %d memories %d insertion_min %.4f insertion_max %.4f skew %.4f earliest \{%s\} latest \{%s\}" \
+    $clock [llength $sinks] $memories $earliest $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin]
+}
+set report [open $::env(CLOCK_REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]

@@ -1,0 +1,162 @@
+# Scan shift simulation through every chain of a stitched netlist
+# usage: tclsh scripts/scan_shift.tcl NETLIST [CHAIN_LIST] [-cut CHAIN | -swap CHAIN]
+
+source [file join [file dirname [info script]] gatesim.tcl]
+set tag SCAN
+
+set cut ""
+set swap ""
+set positional {}
+for {set index 0} {$index < $argc} {incr index} {
+  set word [lindex $argv $index]
+  if {$word eq "-cut"} {
+    set cut [lindex $argv [incr index]]
+  } elseif {$word eq "-swap"} {
+    set swap [lindex $argv [incr index]]
+  } else {
+    lappend positional $word
+  }
+}
+lassign $positional netlist chain_file
+if {$netlist eq ""} {
+  fail "usage: tclsh scripts/scan_shift.tcl NETLIST \[CHAIN_LIST\] \[-cut CHAIN | -swap CHAIN\]"
+}
+if {$chain_file eq ""} {
+  set chain_file build/flow/scan_chains.txt
+}
+set chains [read_chains $chain_file]
+if {![file readable $netlist]} {
+  fail "cannot read $netlist"
+}
+set text [read_text $netlist]
+
+# Every scan flop of the netlist must sit in exactly one chain.
+set listed [dict create]
+dict for {chain members} $chains {
+  foreach name $members {
+    if {[dict exists $listed $name]} {
+      fail "$name is listed in chains [dict get $listed $name] and $chain"
+    }
+    dict set listed $name $chain
+  }
+}
+set scan_flops [regexp -all -inline -line {^\s*sg13g2_sdf\w+\s+\\?(\S+)} $text]
+set unlisted {}
+foreach {match name} $scan_flops {
+  if {![dict exists $listed $name]} {
+    lappend unlisted $name
+  }
+}
+if {[llength $unlisted] > 0} {
+  fail "[llength $unlisted] scan flops are in no chain, first [lindex $unlisted 0]"
+}
+if {[llength $scan_flops] / 2 != [dict size $listed]} {
+  fail "the chains list [dict size $listed] flops, the netlist has [expr {[llength $scan_flops] / 2}]"
+}
+
+# Order: each flop's scan input must come from the flop listed before it
+# (or from scan_in), through buffers at most, and scan_out from the last one,
+# since test patterns are written from the list. An AND gate with scan_en
+# on its other input counts as a buffer.
+set drivers [dict create]
+set buffer_inputs [dict create]
+set and_gates [dict create]
+set scan_inputs [dict create]
+set aliases [dict create]
+foreach {match cell name body} [regexp -all -inline {\n\s*(\w+)\s+\\?(\S+)\s+\(([^;]*)\);} $text] {
+  set pins [dict create]
+  foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $body] {
+    dict set pins $pin [string trim $net]
+  }
+  foreach pin {Q X} {
+    if {[dict exists $pins $pin]} {
+      dict set drivers [dict get $pins $pin] $name
+    }
+  }
+  if {[regexp {^sg13g2_(buf|dlygate)} $cell] && [dict exists $pins A]} {
+    dict set buffer_inputs $name [dict get $pins A]
+  }
+  if {[regexp {^sg13g2_and2_} $cell]} {
+    dict set and_gates $name $pins
+  }
+  if {[dict exists $listed $name]} {
+    dict set scan_inputs $name [dict get $pins SCD]
+  }
+}
+foreach {match port net} [regexp -all -inline {\n\s*assign\s+(\S+)\s*=\s*([^;]*);} $text] {
+  dict set aliases $port [string trim $net]
+}
+
+proc source_of {net} {
+  if {[dict exists $::aliases $net]} {
+    set net [dict get $::aliases $net]
+  }
+  while {[dict exists $::drivers $net]} {
+    set driver [dict get $::drivers $net]
+    if {![dict exists $::buffer_inputs $driver]} {
+      return $driver
+    }
+    set net [dict get $::buffer_inputs $driver]
+  }
+  return $net
+}
+
+dict for {name pins} $and_gates {
+  foreach {input other} {A B B A} {
+    if {[source_of [dict get $pins $other]] eq "scan_en"} {
+      dict set buffer_inputs $name [dict get $pins $input]
+    }
+  }
+}
+
+# Fault: two neighbours in the middle of one chain trade places in the list.
+if {$swap ne ""} {
+  if {![dict exists $chains $swap]} {
+    fail "there is no chain $swap"
+  }
+  set members [dict get $chains $swap]
+  set middle [expr {[llength $members] / 2}]
+  dict set chains $swap [lreplace $members $middle [expr {$middle + 1}] \
+    [lindex $members [expr {$middle + 1}]] [lindex $members $middle]]
+  puts "chain $swap listed with flops $middle and [expr {$middle + 1}] swapped"
+}
+
+set misorders 0
+dict for {chain members} $chains {
+  set previous "scan_in\[$chain\]"
+  foreach name [concat $members [list ""]] {
+    set found [source_of [expr {$name eq "" ? "scan_out\[$chain\]" : [dict get $scan_inputs $name]}]]
+    if {$found ne $previous} {
+      if {[incr misorders] <= 5} {
+        puts "chain $chain: [expr {$name eq "" ? "scan_out\[$chain\]" : $name}] follows $found, the list says $previous"
+      }
+    }
+    set previous $name
+  }
+}
+if {$misorders > 0} {
+  fail "$misorders links differ from the chain list"
+}
+puts "chain order as listed in $chain_file"
+
+# Fault: the middle flop of one chain takes a constant instead of its
+# predecessor, in a copy of the netlist.
+set name scan_shift/[file rootname [file tail $netlist]]
+if {$cut ne ""} {
+  if {![dict exists $chains $cut]} {
+    fail "there is no chain $cut to cut"
+  }
+  set members [dict get $chains $cut]
+  set victim [lindex $members [expr {[llength $members] / 2}]]
+  set name scan_shift_cut/[file rootname [file tail $netlist]]
+  file mkdir $check_dir/$name
+  set netlist $check_dir/$name/netlist.v
+  write_text $netlist [reconnect $text $victim SCD "1'b0"]
+  puts "chain $cut cut at $victim"
+}
+
+set plusargs {}
+dict for {chain members} $chains {
+  lappend plusargs +len$chain=[llength $members]
+}
+exit [expr {[simulate $name tests/scan/scan_shift_tb.v $netlist $plusargs] ? 0 : 1}]
