@@ -15,10 +15,14 @@ STAGE := scripts/run_stage.sh
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 SETTINGS := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan pdn place picture check-floorplan check-floorplan-fault ci-flow clean
+all: gds
+
+BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc))
+
+.PHONY: all synth floorplan scan pdn place cts_tree cts global_route route final gds views clock-report picture check-floorplan check-floorplan-fault ci-flow clean
 
 synth:
-	@$(STAGE) synth $(BUILD)/1_synth.v $(RTL_FILES) $(wildcard designs/sonora.json) \
+	@$(STAGE) synth $(BUILD)/1_synth.v $(RTL_FILES) \
 	  flow/synth.tcl flow/rtl_files.tcl flow/settings.tcl -- yosys -c flow/synth.tcl
 
 floorplan: synth
@@ -34,8 +38,58 @@ pdn: scan
 	  $(OPENROAD) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/2_pdn.odb $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc)) \
+	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/2_pdn.odb $(BUILD_SDC) \
 	  flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) -- $(OPENROAD) flow/place.tcl
+
+cts_tree: place
+	@$(STAGE) cts_tree $(BUILD)/4_1_cts.odb $(BUILD)/3_place.odb $(BUILD_SDC) flow/cts.tcl $(SETTINGS) -- \
+	  $(OPENROAD) flow/cts.tcl
+
+# Timing repair after the tree, one mode a session, in this order
+cts: cts_tree
+	@$(STAGE) cts $(BUILD)/4_cts.odb $(BUILD)/4_1_cts.odb $(BUILD_SDC) flow/cts_repair.tcl $(SETTINGS) -- \
+	  sh -c 'REPAIR_MODE=func REPAIR_INPUT=$(BUILD)/4_1_cts.odb REPAIR_OUTPUT=$(BUILD)/4_2_cts.odb $(OPENROAD) flow/cts_repair.tcl && \
+	    REPAIR_MODE=capture REPAIR_INPUT=$(BUILD)/4_2_cts.odb REPAIR_OUTPUT=$(BUILD)/4_3_cts.odb $(OPENROAD) flow/cts_repair.tcl && \
+	    REPAIR_MODE=shift REPAIR_INPUT=$(BUILD)/4_3_cts.odb REPAIR_OUTPUT=$(BUILD)/4_cts.odb $(OPENROAD) flow/cts_repair.tcl'
+
+global_route: cts
+	@$(STAGE) global_route $(BUILD)/5_1_grt.odb $(BUILD)/4_cts.odb $(BUILD_SDC) flow/global_route.tcl $(SETTINGS) -- \
+	  $(OPENROAD) flow/global_route.tcl
+
+route: global_route
+	@$(STAGE) route $(BUILD)/5_route.odb $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS) -- \
+	  $(OPENROAD) flow/detail_route.tcl
+
+final: route
+	@$(STAGE) final $(BUILD)/6_final.odb $(BUILD)/5_route.odb flow/final.tcl $(SETTINGS) -- \
+	  $(OPENROAD) flow/final.tcl
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_DIR)/lef/%.lef)
+GDS_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(SRAM_DIR)/gds/%.gds)
+
+gds: final
+	@$(STAGE) gds $(BUILD)/6_final.gds $(BUILD)/6_final.odb flow/gds.py -- \
+	  klayout -zz -r flow/gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+	  -rd def_file=$(BUILD)/6_final.def -rd top=sonora -rd output=$(BUILD)/6_final.gds
+
+# One session a corner and a mode: the slow functional one also extracts the
+# SPEF and writes the abstract and the pin order.
+VIEW_SESSIONS := slow/func typ/func fast/func slow/shift slow/capture
+
+views: final
+	@$(STAGE) views $(BUILD)/views/sonora.lef $(BUILD)/6_final.odb $(BUILD_SDC) flow/views.tcl $(SETTINGS) -- \
+	  sh -c 'for session in $(VIEW_SESSIONS); do \
+	    VIEW_CORNER=$${session%/*} VIEW_MODE=$${session#*/} $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# Clock arrivals and slack of the routed layout, with extracted parasitics
+clock-report: final
+	@$(STAGE) clock-report $(BUILD)/reports/final_clocks_capture.txt $(BUILD)/6_final.odb $(BUILD_SDC) \
+	  flow/clock_report.tcl $(SETTINGS) -- \
+	  sh -c 'for mode in func capture shift; do REPORT_MODE=$$mode $(OPENROAD) flow/clock_report.tcl || exit 1; done'
 
 picture: place
 	@$(STAGE) picture $(BUILD)/3_place.png $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py $(SETTINGS) -- \

@@ -60,7 +60,10 @@ Trigger to ``scan_en``  7 (sampling 1, synchronizer 2,        49 ns    146 ns   
                         gate closing 1)
 ======================  ====================================  =======  =======  ============
 
-The first pulse comes four or five cycles after the trigger rises. The trigger is
+The first pulse comes three to four cycles after the trigger rises, on the
+fourth rising edge of the functional clock after it (21 to 27 ns on
+``clk_dsp`` and 66 to 80 ns on ``clk_afe`` in the controller check on the
+placed netlist). The trigger is
 asynchronous and needs no alignment. It must have been low for at least three
 cycles before it rises, which the first wait covers if it was lowered during
 the shift.

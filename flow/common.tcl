@@ -120,6 +120,75 @@ proc first_sync_stage {inst} {
   return [expr {[clock_domain [$driver getInst]] ne [clock_domain $inst]}]
 }
 
+# New buffers that land inside a lane region join its group, so that
+# legalization keeps them beside the lane's cells.
+proc join_lane_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}
+
+# Clock arrival at every register and memory clock pin, late and at each
+# corner. Insertion delay is the latest arrival and skew the spread. The
+# controllers' own flops sit on the raw clock ahead of the tree and are left
+# out of both.
+proc report_clock_arrivals {channel label} {
+  sta::worst_slack_cmd max
+  set memories [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13*"]
+  set pins [concat [all_registers -clock_pins] [get_pins -of_objects $memories -filter "is_clock"]]
+  set arrivals [dict create]
+  foreach pin $pins {
+    if {[regexp {^clk_(dsp|afe)_controller} [get_full_name [get_nets -of_objects $pin]]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock corner edge
+      if {$edge eq "rise"} {
+        dict lappend arrivals [list $clock $corner] [expr {$time * 1e9}]
+      }
+    }
+  }
+  foreach key [lsort [dict keys $arrivals]] {
+    set times [dict get $arrivals $key]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts $channel [format "%-8s %-10s %-6s %6d %9.3f %9.3f %9.3f" $label {*}$key [llength $times] \
+      $earliest $latest [expr {$latest - $earliest}]]
+  }
+}
+
+proc clock_arrival_header {channel} {
+  puts $channel [format "%-8s %-10s %-6s %6s %9s %9s %9s" Mode Clock Corner Sinks "First" "Insertion" Skew]
+}
+
+# Worst setup and hold slack of every path group at each corner
+proc report_scene_slacks {label} {
+  set file $::report_dir/${label}_slacks.txt
+  close [open $file w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set channel [open $file a]
+      puts $channel "\n$corner $side"
+      close $channel
+      report_checks -corner $corner -path_delay $side -format slack_only -digits 3 >> $file
+    }
+  }
+  puts [exec cat $file]
+}
+
 proc stage_done {odb_file} {
   write_db $odb_file
   puts "wrote $odb_file"

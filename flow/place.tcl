@@ -25,8 +25,56 @@ foreach net [$block getNets] {
   }
 }
 set_dont_touch $large_nets
+
+# The clock controllers and the ring clock mux sit at their clock pins, ahead
+# of any clock buffer. Left to the placer, they follow the test pins instead,
+# so they are packed beside their pins and held for global placement only.
+proc pack_beside_pin {insts port_name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [dbu 30.0]
+  set left [expr {max([$core xMin], min($pin_x - $width / 2, [$core xMax] - $width))}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $left && [$box xMax] >= $left + $width} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
+    }
+  }
+  set rows [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+  set row_index 0
+  set x $left
+  foreach inst $insts {
+    set cell_width [[$inst getMaster] getWidth]
+    if {$x + $cell_width > $left + $width} {
+      incr row_index
+      set x $left
+    }
+    set row [lindex $rows $row_index]
+    set site_width [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + int(ceil(double($x - $origin) / $site_width)) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $cell_width}]
+  }
+}
+
+set clock_entry_cells {}
+foreach {pattern port_name} {{^u_occ_dsp\.} clk_dsp {^u_occ_afe\.} clk_afe {^u_ring_mux\.} clk_ring} {
+  set insts [instances_of $pattern]
+  pack_beside_pin $insts $port_name
+  lappend clock_entry_cells {*}$insts
+}
 global_placement {*}$placement_options
 unset_dont_touch $large_nets
+foreach inst $clock_entry_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Scan chains follow the global placement.
 source flow/scan_stitch.tcl
@@ -61,24 +109,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Electrical repair. New buffers that land inside a lane region join its
-# group, so that legalization keeps them beside the lane's cells.
+# Electrical repair
 estimate_parasitics -placement
 repair_design
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
+join_lane_regions
+
+# scan_en is held low in functional mode, so its fanout of six thousand scan
+# enables gets its buffers with the case analysis lifted.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+join_lane_regions
+
+# Reset and scan enable trees. repair_design builds them of its smallest
+# buffer, which costs up to a nanosecond and a half a level at the slow
+# corner with the trees' long wires, so every buffer below a net that had
+# more than the large fanout is sized up.
+proc size_up_tree {net master} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
     }
+    $inst swapMaster $master
+    size_up_tree [[$inst findITerm X] getNet] $master
   }
 }
+set tree_master [$db findMaster $tree_buffer]
+foreach net $large_nets {
+  set net [$block findNet [get_full_name $net]]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    size_up_tree $net $tree_master
+  }
+}
+
+# Setup repair. The stock move order gives up on the lanes' saturating adders
+# half a nanosecond short, and splitting loads off their select nets recovers
+# it. The margin is kept for the clock tree and the routing.
+repair_timing -setup -setup_margin $place_setup_margin -sequence [join $setup_moves ,] -max_passes $setup_passes
+join_lane_regions
 
 # Legal placement
 detailed_placement

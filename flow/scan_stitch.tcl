@@ -108,11 +108,13 @@ dict for {chain members} $chains {
   }
   puts $order "chain $chain [llength $members] [lmap inst $members {$inst getName}]"
 
-  # A buffer of its own drives each scan output, since the last flop may
-  # already drive another port.
+  # An AND with scan_en drives each scan output. The last flop may not be
+  # reset (an SRAM read register, say), and the gate keeps the port at 0
+  # outside shift instead of unknown.
   set output [$block findBTerm "scan_out\[$chain\]"]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_out_buffer_$chain]
   [$buffer findITerm A] connect $previous
+  [$buffer findITerm B] connect $scan_enable
   $output connect [odb::dbNet_create $block scan_out_net_$chain]
   [$buffer findITerm X] connect [$output getNet]
   $buffer setLocation {*}[[lindex $members end] getLocation]

@@ -12,6 +12,7 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_masters {
   RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -19,6 +20,7 @@ set sram_masters {
 }
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
+set sram_corner(typ) typ_1p20V_25C
 
 # The memories' views come from the kit's SRAM library. The platform's
 # copy of the 256x64 Liberty limits A_DOUT to 6.4e-14 pF, which no net meets.
@@ -79,4 +81,30 @@ set source_pitch 180.0
 set place_density 0.60
 set place_timing_driven 1
 set large_fanout 500
+set tree_buffer sg13g2_buf_4
 set sdc_file [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "sdc/sonora_func.sdc"}]
+set place_setup_margin 0.2
+set setup_moves {unbuffer sizeup swap buffer clone split}
+set setup_passes 5000
+
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_buffer_distance 200.0
+set clock_gate_cell sg13g2_slgcp_1
+set timing_modes {func shift capture}
+set cts_setup_margin 0.1
+set hold_margin 0.05
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_rounds 2
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set controller_clock_buffer sg13g2_buf_4
+set trunk_buffer sg13g2_buf_16
+set trunk_pitch 400.0
+set trunk_width {Metal4 0.4 Metal5 0.4}
+set trunk_spacing {Metal4 0.42 Metal5 0.42}

@@ -267,6 +267,19 @@ set controller 0
 set loose {}
 set scan_count 0
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+
+# The net's source through any buffers of the scan enable tree
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   set name [plain_name $inst]
@@ -278,7 +291,7 @@ foreach inst $cells {
     }
   } elseif {$master in $scan_flops} {
     incr scan_count
-    if {![regexp $controller_flop_pattern $name] && [[$inst findITerm SCE] getNet] ne $scan_enable} {
+    if {![regexp $controller_flop_pattern $name] && [buffered_source [[$inst findITerm SCE] getNet]] ne $scan_enable} {
       lappend loose $name
     }
   }
