@@ -15,11 +15,11 @@ STAGE := scripts/run_stage.sh
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 SETTINGS := flow/settings.tcl flow/common.tcl
 
-all: gds
+all: signoff_gds
 
 BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc))
 
-.PHONY: all synth floorplan scan pdn place cts_tree cts global_route route final gds views clock-report picture check-floorplan check-floorplan-fault ci-flow clean
+.PHONY: all synth floorplan scan pdn place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report picture check-floorplan check-floorplan-fault ci-flow clean
 
 synth:
 	@$(STAGE) synth $(BUILD)/1_synth.v $(RTL_FILES) \
@@ -62,7 +62,7 @@ route: global_route
 
 final: route
 	@$(STAGE) final $(BUILD)/6_final.odb $(BUILD)/5_route.odb flow/final.tcl $(SETTINGS) -- \
-	  $(OPENROAD) flow/final.tcl
+	  sh -c 'FINAL_INPUT=$(BUILD)/5_route.odb FINAL_NAME=6_final $(OPENROAD) flow/final.tcl'
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -76,14 +76,37 @@ gds: final
 	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
 	  -rd def_file=$(BUILD)/6_final.def -rd top=sonora -rd output=$(BUILD)/6_final.gds
 
+# The signed-off layout: the ECO's database, its netlist and its GDS
+signoff_final: eco
+	@$(STAGE) signoff_final $(BUILD)/8_final.odb $(BUILD)/7_eco.odb flow/final.tcl $(SETTINGS) -- \
+	  sh -c 'FINAL_INPUT=$(BUILD)/7_eco.odb FINAL_NAME=8_final $(OPENROAD) flow/final.tcl'
+
+signoff_gds: signoff_final
+	@$(STAGE) signoff_gds $(BUILD)/8_final.gds $(BUILD)/8_final.odb flow/gds.py -- \
+	  klayout -zz -r flow/gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+	  -rd def_file=$(BUILD)/8_final.def -rd top=sonora -rd output=$(BUILD)/8_final.gds
+
 # One session a corner and a mode: the slow functional one also extracts the
 # SPEF and writes the abstract and the pin order.
 VIEW_SESSIONS := slow/func typ/func fast/func slow/shift slow/capture
 
 views: final
 	@$(STAGE) views $(BUILD)/views/sonora.lef $(BUILD)/6_final.odb $(BUILD_SDC) flow/views.tcl $(SETTINGS) -- \
-	  sh -c 'for session in $(VIEW_SESSIONS); do \
+	  sh -c 'for session in $(VIEW_SESSIONS); do VIEW_INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(BUILD)/views \
 	    VIEW_CORNER=$${session%/*} VIEW_MODE=$${session#*/} $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# Hand-off views of the signed-off layout
+handoff: signoff_final
+	@$(STAGE) handoff $(BUILD)/handoff/sonora.lef $(BUILD)/8_final.odb $(BUILD_SDC) flow/views.tcl $(SETTINGS) -- \
+	  sh -c 'for session in $(VIEW_SESSIONS); do VIEW_INPUT=$(BUILD)/8_final.odb VIEW_DIR=$(BUILD)/handoff \
+	    VIEW_CORNER=$${session%/*} VIEW_MODE=$${session#*/} $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# Timing ECO on the routed layout, functional mode first, then shift
+eco: views
+	@$(STAGE) eco $(BUILD)/7_eco.odb $(BUILD)/6_final.odb $(BUILD_SDC) flow/eco.tcl $(SETTINGS) -- \
+	  sh -c 'ECO_MODE=func ECO_INPUT=$(BUILD)/6_final.odb ECO_OUTPUT=$(BUILD)/7_1_eco.odb $(OPENROAD) flow/eco.tcl && \
+	    ECO_MODE=shift ECO_INPUT=$(BUILD)/7_1_eco.odb ECO_OUTPUT=$(BUILD)/7_eco.odb $(OPENROAD) flow/eco.tcl'
 
 # Clock arrivals and slack of the routed layout, with extracted parasitics
 clock-report: final
@@ -108,3 +131,5 @@ ci-flow: place check-floorplan
 
 clean:
 	rm -rf $(BUILD)
+
+include checks.mk

@@ -109,6 +109,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port buffers, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
@@ -123,23 +126,27 @@ join_lane_regions
 
 # Reset and scan enable trees. repair_design builds them of its smallest
 # buffer, which costs up to a nanosecond and a half a level at the slow
-# corner with the trees' long wires, so every buffer below a net that had
-# more than the large fanout is sized up.
-proc size_up_tree {net master} {
+# corner on the long wires near each root. The buffers of the upper levels
+# below a net that had more than the large fanout are sized up, and the
+# leaf levels, which drive short wires, stay small.
+proc size_up_tree {net master levels} {
+  if {$levels == 0} {
+    return
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
     $inst swapMaster $master
-    size_up_tree [[$inst findITerm X] getNet] $master
+    size_up_tree [[$inst findITerm X] getNet] $master [expr {$levels - 1}]
   }
 }
 set tree_master [$db findMaster $tree_buffer]
 foreach net $large_nets {
   set net [$block findNet [get_full_name $net]]
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    size_up_tree $net $tree_master
+    size_up_tree $net $tree_master $tree_sized_levels
   }
 }
 

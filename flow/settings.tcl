@@ -82,6 +82,7 @@ set place_density 0.60
 set place_timing_driven 1
 set large_fanout 500
 set tree_buffer sg13g2_buf_4
+set tree_sized_levels 3
 set sdc_file [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "sdc/sonora_func.sdc"}]
 set place_setup_margin 0.2
 set setup_moves {unbuffer sizeup swap buffer clone split}

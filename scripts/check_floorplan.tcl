@@ -303,7 +303,7 @@ verdict scan_enable [expr {[llength $loose] == 0}] \
   [expr {[llength $loose] ? "SCE not on $scan_enable_port: [lrange $loose 0 4]" : "every swapped flop has SCE on $scan_enable_port"}]
 
 # Chains: each scan input leads through SCD and Q, and through any repair
-# buffers, to its own scan output. A chain holds one domain and does not
+# buffers and the output gate, to its own scan output. A chain holds one domain and does not
 # end on a synchronizer's first stage, and every scan flop is on a chain.
 proc scan_loads {net} {
   set flops {}
@@ -324,7 +324,8 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                || ([string match scan_out_buffer_* [plain_name $inst]] && [[$iterm getMTerm] getName] eq "A")} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
@@ -380,23 +381,8 @@ foreach inst [$block getInsts] {
 }
 verdict supplies [expr {$loose_supplies == 0}] "$loose_supplies supply pins off VDD and VSS"
 
-# Constraints of the functional mode: every name matches and every
-# endpoint is constrained.
-sta::redirect_string_begin
-read_sdc $sdc_file
-set sdc_messages [sta::redirect_string_end]
-set unmatched [regexp -all -line {not found|matched nothing|no match} $sdc_messages]
-verdict sdc_names [expr {$unmatched == 0}] "$unmatched names in $sdc_file match nothing"
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
-set setup_messages [sta::redirect_string_end]
-set problems [regexp -all -line -inline {^Warning: There (?:is|are) .*$} $setup_messages]
-set blocking [lsearch -all -inline -regexp $problems {unconstrained endpoint|no clock|multiple clocks|combinational loop}]
-verdict constrained [expr {[llength $blocking] == 0}] \
-  [expr {[llength $problems] ? [join [lmap line $problems {string range $line 9 end}] "; "] : "check_setup is clean"}]
-if {[llength $problems]} {
-  puts $setup_messages
-}
+# Constraint names and unconstrained endpoints are left to the sign-off's
+# early run in every mode, which CI runs on this database.
 
 puts "[expr {$failures ? "FLOORPLAN CHECK FAILED" : "FLOORPLAN CHECK PASSED"}] ($odb_file, $failures failures)"
 exit [expr {$failures ? 1 : 0}]

@@ -51,18 +51,18 @@ set_output_delay {*}$outside -max 25.0 $cfg_outputs
 set_output_delay {*}$outside -min 0.0 $cfg_outputs
 
 # Scan ports
-# These delays only give the ports a clock, by chain domain. The false paths
-# below cut them.
+# These delays only give the ports a clock, by chain domain. Each scan output
+# is gated by scan_en, so with scan_en low it is constant and no path reaches
+# it. The false path below cuts the scan inputs.
 set_input_delay -clock clk_dsp 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_input_delay -clock clk_afe 0.0 [get_ports {scan_in[6]}]
 set_input_delay -clock scan_clk 0.0 [get_ports {scan_in[7]}]
 set_output_delay -clock clk_dsp 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay -clock clk_afe 0.0 [get_ports {scan_out[6]}]
 set_output_delay -clock scan_clk 0.0 [get_ports {scan_out[7]}]
-# With scan_en low the chain heads select D, and the tester samples the chain
-# ends only in the next shift, so the scan ports carry nothing in this mode.
+# With scan_en low the chain heads select D, so the scan inputs reach no
+# flip-flop's next state in this mode.
 set_false_path -from $scan_inputs
-set_false_path -to $scan_outputs
 
 # Asynchronous inputs
 # In test mode rst_dsp_n resets every domain directly, with the synchronizers

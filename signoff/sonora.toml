@@ -2,10 +2,13 @@ include = ["signoff/sonora.limits.toml", "signoff/sonora_power.toml"]
 design = "designs/sonora.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/8_final.odb"
+gds = "$flow/8_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,60 @@
+# Own checks: scan shift, four-state reset, clock controllers, clock tree, TopMetal2
+
+CHECKS := build/checks
+FINAL_NETLIST := $(BUILD)/8_final.v
+CHAIN_LIST := $(BUILD)/scan_chains.txt
+PYTHON ?= python3
+
+.PHONY: checks checks-fault signoff check-scan check-scan-fault check-fourstate check-fourstate-fault \
+  check-controller check-controller-fault check-clocks check-clocks-fault check-tm2 check-tm2-fault
+
+checks: check-scan check-fourstate check-controller check-clocks check-tm2
+
+checks-fault: check-scan-fault check-fourstate-fault check-controller-fault check-clocks-fault check-tm2-fault
+
+check-scan: signoff_final
+	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST)
+
+# A chain cut in a copy of the netlist must fail the shift, and two
+# neighbours swapped in the chain list must fail the order check.
+check-scan-fault: signoff_final
+	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST) -cut 3 | grep "^SCAN FAIL: .* bits wrong"
+	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST) -swap 5 | grep "^SCAN FAIL: .* links differ"
+
+check-fourstate: synth signoff_final
+	tclsh scripts/fourstate.tcl $(BUILD)/1_synth.v
+	tclsh scripts/fourstate.tcl $(FINAL_NETLIST)
+
+# With rst_afe_n undriven the front-end outputs must be unknown.
+check-fourstate-fault: synth
+	tclsh scripts/fourstate.tcl $(BUILD)/1_synth.v -undriven afe | grep "^FOURSTATE FAIL: unknown outputs"
+
+check-controller: signoff_final
+	tclsh scripts/controller_check.tcl $(FINAL_NETLIST) $(CHAIN_LIST)
+
+# A pulse gate joined to its clock, or a count flop that the controller does
+# not read, in a copy of the netlist must fail.
+check-controller-fault: signoff_final
+	tclsh scripts/controller_check.tcl $(FINAL_NETLIST) $(CHAIN_LIST) -fault dsp_gate_bypassed | grep "^CONTROLLER FAIL: [0-9]* count errors"
+	tclsh scripts/controller_check.tcl $(FINAL_NETLIST) $(CHAIN_LIST) -fault afe_count_ignored | grep "^CONTROLLER FAIL: [0-9]* count errors"
+
+check-clocks: signoff_final
+	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb
+
+# A tenth of the specification's limits must fail.
+check-clocks-fault: signoff_final
+	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb -insertion 0.27 -skew_dsp 0.06 -skew_afe 0.08 | grep "^CLOCKS FAIL: .* misses"
+
+check-tm2: signoff_gds
+	$(PYTHON) scripts/tm2_spacing.py $(BUILD)/8_final.gds --top sonora
+
+# Two TopMetal2 lines 2 um apart, planted in a copy, must fail.
+check-tm2-fault: signoff_gds
+	$(PYTHON) scripts/tm2_spacing.py $(BUILD)/8_final.gds --top sonora --plant $(CHECKS)/tm2_planted.gds | grep "^TM2 FAIL: .* edge pairs"
+
+# Whole sign-off: every stage to GDS, the sign-off command, then our own checks.
+# The checks run even when the sign-off finds an open item, and make fails if
+# either does.
+signoff: all handoff
+	signoff run signoff/sonora.toml -j $(THREADS); status=$$?; \
+	$(MAKE) checks || status=1; exit $$status

@@ -1,0 +1,77 @@
+# Timing ECO on the routed sonora: the last setup, hold and slew misses of
+# one mode, repaired in place and routed incrementally
+
+source flow/common.tcl
+set mode $::env(ECO_MODE)
+read_stage $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set_layer_parasitics
+set_flow_dont_use
+
+# Parasitics of the input layout: from an earlier round, else from the views.
+# Extraction in this session would drop the router's patches and leave wires
+# that the detailed router refuses (DRT-1010).
+set round_spef [file rootname $::env(ECO_INPUT)].spef
+if {[file exists $round_spef]} {
+  read_spef $round_spef
+} else {
+  read_spef $build_dir/views/$design.spef
+}
+
+# The constraints come after the parasitics, so that the port budgets count
+# from the routed clock arrival.
+set ::clock_tree_built 1
+read_sdc sdc/${design}_$mode.sdc
+report_scene_slacks eco_${mode}_before
+
+# Placement before the repair, to find the cells that change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+}
+
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+remove_fillers
+global_route -start_incremental
+repair_design
+if {$mode ne "shift"} {
+  repair_timing -setup -sequence [join $setup_moves ,] -max_passes $setup_passes
+}
+repair_timing -hold -hold_margin $hold_margin
+join_lane_regions
+detailed_placement
+
+# Nets of new, resized, moved or flipped cells lose their wires and are
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+filler_placement $fill_cells
+connect_supplies
+check_antennas -report_file $report_dir/eco_antennas.txt
+
+# The database goes out before extraction, which drops the router's patches.
+stage_done $::env(ECO_OUTPUT)
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef [file rootname $::env(ECO_OUTPUT)].spef
+report_scene_slacks eco_$mode
