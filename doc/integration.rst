@@ -234,42 +234,24 @@ TopMetal2, bumps and pads adds to it.
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 58 20
+``make handoff`` builds every view from a clean checkout into
+``build/flow/handoff`` (the GDS and netlist stay in ``build/flow``). The
+views come from the signed-off database, the ECO's output.
 
-   * - View
-     - Content
-     - Status
-   * - GDS
-     - Full layout, with no TopMetal2
-     - not yet built
-   * - LEF abstract
-     - Outline, signal pins, supply pins on TopMetal1, obstructions from
-       Metal1 to TopMetal1
-     - not yet built
-   * - Liberty
-     - Timing model of the block at the slow and fast corners, with the clock
-       insertion delays
-     - not yet built
-   * - Netlist
-     - Verilog gate netlist of the routed block, scan chains included
-     - not yet built
-   * - SPEF
-     - Parasitics of the final layout, maximum and minimum RC
-     - not yet built
-   * - SDC
-     - Constraints for the ``func``, ``shift`` and ``capture`` modes
-     - not yet built
-   * - Pin order
-     - All ports with their edge, layer and position
-     - not yet built
-   * - Scan chain list
-     - The flip-flops of each chain in shift order, including each
-       controller's pulse-count flip-flop
-     - not yet built
-   * - Controller programming
-     - Shift and capture procedure for the chip's test team
-     - available (Clock controller programming)
+=====================  ===================================================  ==================================
+View                   Content                                              File
+=====================  ===================================================  ==================================
+GDS                    full layout, with no TopMetal2                       ``8_final.gds``
+LEF abstract           outline, signal pins, supply pins on TopMetal1       ``handoff/sonora.lef``
+Liberty                timing model at the slow, typical and fast corners   ``handoff/sonora_*.lib``
+Netlist                Verilog gate netlist, scan chains included           ``8_final.v``
+SPEF                   parasitics of the final layout                       ``handoff/sonora.spef``
+SDC                    constraints for ``func``, ``shift`` and ``capture``  ``handoff/sonora_*.sdc``
+Pin order              every port with its edge, layer and position         ``handoff/sonora_pins.txt``
+Scan chain list        each chain's flip-flops in shift order               ``scan_chains.txt``
+Controller note        shift and capture procedure for the test team        Clock controller programming
+=====================  ===================================================  ==================================
 
-All views will be built from a clean checkout by the project's Makefile.
+The Liberty models are written one corner a session and have not been
+checked against the routed block's own timing. The SPEF is extracted with
+the kit's nominal rules only.

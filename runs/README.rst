@@ -17,6 +17,8 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``cts-1``         clock tree   not run   not run     not run   n/a        n/a    not kept     ``clock_tree.rst``
 ``cts-10``        clock tree   +0.092    0           +0.050    n/a        n/a    not kept     ``clock_tree.rst``, ``repair_modes.rst``
 ``grt-2``         global rt.   -0.085    not kept    -0.032    0          n/a    not kept     ``global_route.rst``
+``route-1``       detail rt.   +1.118    0           -0.158    0          0      791,692      ``route.rst``
+``signoff-1``     sign-off     -0.001    -0.001      -0.302    0          0      777,940      ``signoff_full1.rst``
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

@@ -122,3 +122,14 @@ scheme = "qualified"
 from = ["u_tbl.tbl_data*"]
 to = ["u_ring.table_word*"]
 reason = "table word held while the acknowledge is high, captured when the synchronized acknowledge is seen"
+
+# Outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 1899.45
+max = 1899.45
+
+[[goal]]
+figure = "die_height_um"
+min = 1266.30
+max = 1266.30

@@ -11,28 +11,36 @@ clock controller on each fast clock for at-speed capture.
 
 ![Placed design](runs/layout.png)
 
-The picture shows the placed design (run `place-2`): the two-port tap banks
+The picture shows the placed design (run `place-1`): the two-port tap banks
 of the four lanes at the west and east edges with each lane fenced between
 its pair, the baseline and amplitude SRAMs on the north edge and the noise
 table at the south-east.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and flow
-through placement are in place, and the clock tree, routing and the whole
-sign-off run are the open work (see `signoff/pending` and `runs/`).
+The design is **not signed off**. The RTL is frozen (commit `bf3f2f8`) and
+the whole flow runs from RTL to GDS in about 20 minutes on 8 threads. The
+first whole sign-off run (`signoff-1`, on the layout before the ECO) passed
+26 checks, DRC and LVS among them, and failed on hold slack in shift, one
+1 ps setup path, two SRAM pin slews, unbuffered ports and two exceptions
+that matched nothing. The open items and their figures are in
+`signoff/pending`, and the runs in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | one set per 48 `clk_dsp` cycles | 48.0 cycles a set | bench `test=workload` |
-| Cells | about 31,000 | 30,615 (29,139 without buffers) | synthesis, `runs/sizing.rst` |
-| Utilization at the start | 53% | 52.9% | floorplan, `runs/sizing.rst` |
-| Placed setup slack, `clk_dsp`, slow corner | -0.35 ns or better | -0.045 ns | `place-2` |
-| Placed setup slack, `clk_afe`, `clk_ring` | met | +5.67 ns, +5.66 ns | `place-2` |
-| Insertion delay `clk_dsp`, `clk_afe` | 2.7 ns at most | not yet met | `runs/` |
-| Skew `clk_dsp` / `clk_afe` | 0.6 ns / 0.8 ns | not yet met | `runs/` |
-| Static IR drop | 3% per rail | not yet run | |
-| Sign-off | SIGNOFF PASS | not yet run whole | |
+| Throughput | one set per 48 `clk_dsp` cycles | 48 cycles a set | bench `test=workload` |
+| Cells | about 31,000 | 30,615 at synthesis, 38,942 routed | `synth-1`, `route-1` |
+| Utilization at the start | 53% | 52.9% | `synth-1` |
+| Placed setup slack, `clk_dsp` | -0.35 ns or better | +0.167 ns | `place-3` |
+| Setup slack, all modes, slow corner | 0 or better | -0.001 ns | `signoff-1` |
+| Hold slack, all modes, both corners | 0 or better | -0.302 ns (shift) | `signoff-1` |
+| Insertion delay `clk_dsp` | 2.7 ns at most | 2.62 ns func, 3.07 ns capture | `signoff-1`, own check |
+| Insertion delay `clk_afe` | 2.7 ns at most | 1.26 ns func, 1.73 ns capture | `signoff-1`, own check |
+| Skew `clk_dsp` / `clk_afe` | 0.6 ns / 0.8 ns | 1.44 ns / 0.16 ns | `signoff-1`, own check |
+| Static IR drop | 3% per rail | 0.12% | `signoff-1` |
+| DRC, LVS | clean | clean | `signoff-1` |
+| Controller check | exact pulses, no partial pulse | pass | `signoff-1`, own check |
+| Scan chains | eight, every flop but the controllers' | 8 chains, 6,135 flops, shift passes | `signoff-1`, own check |
 
 ## Tests
 
@@ -42,8 +50,11 @@ The test command, which CI runs on every landing, is
 
 and `bash .ci/run` adds coverage and mutants, the flow through placement
 with the floorplan and scan check, and the early sign-off on the placed
-database. `make signoff` will rebuild everything from a clean checkout to
-GDS and run the whole sign-off and the project's own checks.
+database. `make signoff` rebuilds everything from a clean checkout to GDS,
+runs the whole sign-off and then the project's own checks (`make checks`:
+scan shift through every chain, four-state reset, clock controllers, clock
+insertion and skew, TopMetal2 spacing). `make checks-fault` shows each own
+check failing on a planted fault.
 
 ## Tools
 
@@ -61,7 +72,7 @@ Yosys and OpenROAD Tcl in `flow/`, one script a stage, driven by the
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking top-level testbench |
 | `sdc/` | constraints for `func`, `shift` and `capture` |
-| `flow/`, `scripts/` | synthesis, scan, floorplan, power grid, placement and later stages |
+| `flow/`, `scripts/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, GDS, views and own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan and clocking, review, integration notes |
 | `runs/` | run table, run records and the layout picture |
