@@ -19,6 +19,10 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``grt-2``         global rt.   -0.085    not kept    -0.032    0          n/a    not kept     ``global_route.rst``
 ``route-1``       detail rt.   +1.118    0           -0.158    0          0      791,692      ``route.rst``
 ``signoff-1``     sign-off     -0.001    -0.001      -0.302    0          0      777,940      ``signoff_full1.rst``
+``place-4``       placement    -0.049    -0.090      not run   n/a        n/a    not kept     ``signoff_full2.rst``
+``eco-2``         ECO          +0.036    0           +0.034    0          0      781,604      ``signoff_full2.rst``
+``signoff-2``     sign-off     +0.036    0           +0.034    0          0      781,604      ``signoff_full2.rst``
+``route-3``       detail rt.   failed    failed      failed    0          n/a    n/a          ``signoff_full2.rst``
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

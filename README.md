@@ -11,7 +11,7 @@ clock controller on each fast clock for at-speed capture.
 
 ![Placed design](runs/layout.png)
 
-The picture shows the placed design (run `place-1`): the two-port tap banks
+The picture shows the placed design (run `place-4`): the two-port tap banks
 of the four lanes at the west and east edges with each lane fenced between
 its pair, the baseline and amplitude SRAMs on the north edge and the noise
 table at the south-east.
@@ -19,28 +19,32 @@ table at the south-east.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit `bf3f2f8`) and
-the whole flow runs from RTL to GDS in about 20 minutes on 8 threads. The
-first whole sign-off run (`signoff-1`, on the layout before the ECO) passed
-26 checks, DRC and LVS among them, and failed on hold slack in shift, one
-1 ps setup path, two SRAM pin slews, unbuffered ports and two exceptions
-that matched nothing. The open items and their figures are in
-`signoff/pending`, and the runs in `runs/`.
+the whole flow runs from RTL to the signed-off GDS in about 30 minutes on 8
+threads. The last whole sign-off run (`signoff-2`, on the ECO's layout)
+passed 27 checks, DRC, LVS, setup and hold in all three modes at every
+corner among them, and failed only `electrical`: one load of 307 fF
+against 300 fF, one SRAM input slew of 0.65 ns against 0.60 ns, and the
+scan clock and scan outputs without port buffers. Of the project's own
+checks the clock tree check fails (`clk_dsp` skew and capture insertion).
+The open items and their figures are in `signoff/pending`, and the runs in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one set per 48 `clk_dsp` cycles | 48 cycles a set | bench `test=workload` |
-| Cells | about 31,000 | 30,615 at synthesis, 38,942 routed | `synth-1`, `route-1` |
+| Cells | about 31,000 | 30,615 at synthesis, 39,276 placed and routed | `synth-1`, `signoff-2` |
 | Utilization at the start | 53% | 52.9% | `synth-1` |
-| Placed setup slack, `clk_dsp` | -0.35 ns or better | +0.167 ns | `place-3` |
-| Setup slack, all modes, slow corner | 0 or better | -0.001 ns | `signoff-1` |
-| Hold slack, all modes, both corners | 0 or better | -0.302 ns (shift) | `signoff-1` |
-| Insertion delay `clk_dsp` | 2.7 ns at most | 2.62 ns func, 3.07 ns capture | `signoff-1`, own check |
-| Insertion delay `clk_afe` | 2.7 ns at most | 1.26 ns func, 1.73 ns capture | `signoff-1`, own check |
-| Skew `clk_dsp` / `clk_afe` | 0.6 ns / 0.8 ns | 1.44 ns / 0.16 ns | `signoff-1`, own check |
-| Static IR drop | 3% per rail | 0.12% | `signoff-1` |
-| DRC, LVS | clean | clean | `signoff-1` |
-| Controller check | exact pulses, no partial pulse | pass | `signoff-1`, own check |
-| Scan chains | eight, every flop but the controllers' | 8 chains, 6,135 flops, shift passes | `signoff-1`, own check |
+| Placed setup slack, `clk_dsp` | -0.35 ns or better | -0.049 ns | `place-4` |
+| Setup slack, all modes, slow corner | 0 or better | +0.036 ns | `signoff-2` |
+| Hold slack, all modes, all corners | 0 or better | +0.034 ns | `signoff-2` |
+| Insertion delay `clk_dsp` | 2.7 ns at most | 2.58 ns func, 3.03 ns capture | `signoff-2`, own check |
+| Insertion delay `clk_afe` | 2.7 ns at most | 1.27 ns func, 1.73 ns capture | `signoff-2`, own check |
+| Skew `clk_dsp` / `clk_afe` | 0.6 ns / 0.8 ns | 1.42 ns / 0.17 ns | `signoff-2`, own check |
+| Static IR drop | 3% per rail | 0.13% | `signoff-2` |
+| DRC, LVS | clean | clean | `signoff-2` |
+| Controller check | exact pulses, no partial pulse | pass | `signoff-2`, own check |
+| Scan chains | eight, every flop but the controllers' | 8 chains, 6,135 flops, shift passes | `signoff-2`, own check |
+| Die | 3:2, fixed at RTL freeze | 1,899.45 x 1,266.30 um | `synth-1` |
 
 ## Tests
 
