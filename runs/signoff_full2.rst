@@ -68,3 +68,11 @@ onto the clock port. The detailed router stopped with DRT-0206
 (checkConnectivity error, on a net of lane 3) and the run produced no
 layout, so both fixes were taken out of the flow again and stand as open
 items.
+
+A third ECO (``eco-3``) on the same routed layout repaired slew and
+capacitance with a 15% margin for the sign-off's capacitance scaling. Its
+timing matched ``eco-2`` (func hold +0.050 ns, shift hold +0.050 ns at the
+fast corner in the flow's view), but ``check_antennas`` found 2 antenna
+violations after its incremental routing, because the ECO stage does not
+repair antennas. We did not run the sign-off on it and kept ``eco-2``. The
+next ECO needs ``repair_antennas`` after its routing as well as the margin.
