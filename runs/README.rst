@@ -22,7 +22,7 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``place-4``       placement    -0.049    -0.090      not run   n/a        n/a    not kept     ``signoff_full2.rst``
 ``eco-2``         ECO          +0.036    0           +0.034    0          0      781,604      ``signoff_full2.rst``
 ``signoff-2``     sign-off     +0.036    0           +0.034    0          0      781,604      ``signoff_full2.rst``
-``eco-3``         ECO          +0.082    0           +0.050    0          0      781,591      ``signoff_full2.rst``
+``eco-3``         ECO          not kept  not kept    +0.050    0          0      781,591      ``signoff_full2.rst``
 ``route-3``       detail rt.   failed    failed      failed    0          n/a    n/a          ``signoff_full2.rst``
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
