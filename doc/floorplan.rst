@@ -249,6 +249,16 @@ input transition and 80 fF load in the slow Liberty. The total leaves 0.1 to
 0.3 ns against the 2.7 ns limit. If the built tree misses, we move dsp sinks
 out of the south-east corner first.
 
+As built, the trunk has four ``sg13g2_buf_16`` repeaters 510 um apart over
+1,526 um: south from the controller to the logic band under the north row,
+east along it, and down the centre column to a tap at the core centre. The
+tree builder works only below the tap and below the five clock gates. On the
+routed layout (run ``signoff-2``) insertion is 2.58 ns in functional mode and
+3.03 ns in capture at the slow corner, and the skew is 1.42 ns, because the
+gated noise and lane branches are not balanced against the tap's SRAM branch.
+Both ``clk_dsp`` figures in capture and the skew miss their limits and stand
+as open items.
+
 The bank clocks may run early by design. This gives the read path a little
 more time (see Budgets), and the address and data side can afford it, since
 the macros' address setup in the slow Liberty is negative (about -0.6 ns).
