@@ -50,7 +50,7 @@ First review
        counted.
      - ``test=reset_dsp``, ``test=reset_afe`` and ``test=reset_all`` (resets
        in mid-traffic, at each pointer value, tag index and set counters
-       checked), ``crossings`` (passed in ``signoff-1``)
+       checked), ``crossings`` (passed in ``signoff-1`` and ``signoff-2``)
    * - R3
      - No memory was initialized. The kit model starts unknown. The first
        set of each group read unknown taps and wrote them back, and the LMS
@@ -62,7 +62,7 @@ First review
        in parallel with the gates held open, before it accepts a set. The
        baseline table is left as it is and its valid flags are cleared.
      - ``test=reset_dsp`` (first scan after reset against the model from zero
-       taps), four-state simulation (passed on the synthesized and routed netlists in ``signoff-1``)
+       taps), four-state simulation (passed on the synthesized and routed netlists of ``signoff-1`` and ``signoff-2``)
    * - R4
      - A scan cut short by a reset, or missing a set, was still reported. An
        afe reset in group 9 restarts at group 0, and the centroid then reported
@@ -86,7 +86,7 @@ First review
        uses (``mu``, ``freq_sel``, ``calibrate``) travel in each set's tag, so
        both domains change on the same set.
      - ``test=ring`` (settings written at random points of a scan, new values
-       seen from the next scan on), ``crossings`` (passed in ``signoff-1``)
+       seen from the next scan on), ``crossings`` (passed in ``signoff-1`` and ``signoff-2``)
    * - R6
      - In test mode each domain took its reset from its port, but the
        front end and the ring do not drive their resets during chip test. A
@@ -98,7 +98,7 @@ First review
      - ``test=scan`` (test mode on the RTL with ``rst_afe_n`` and
        ``rst_ring_n`` held low: the ring still answers on ``scan_clk``), and
        the scan shift simulation through all eight chains with both resets
-       held low (passed on the routed netlist in ``signoff-1``)
+       held low (passed on the routed netlists of ``signoff-1`` and ``signoff-2``)
    * - R7
      - The middle row needed 702.83 + 400 + 702.83 = 1,805.7 um of a
        1,809.7 um wide core, which left 4 um for all keep-outs. Ring pins at
@@ -109,7 +109,7 @@ First review
        the north part of the west and east edges.
      - Size checks in the floorplan script, floorplan check
        (``scripts/check_floorplan.tcl``) in CI, ``placement`` and
-       ``routing`` (all passed in ``signoff-1``)
+       ``routing`` (all passed in ``signoff-1`` and ``signoff-2``)
 
 .. list-table::
    :header-rows: 1
@@ -194,21 +194,23 @@ First review
      - minor
      - ``scan_en`` is left free in shift mode and timed at 16 ns against
        ``scan_clk``.
-     - ``sdc`` and ``constrained`` in shift mode (passed in ``signoff-1``)
+     - ``sdc`` and ``constrained`` in shift mode (passed in ``signoff-1`` and ``signoff-2``)
    * - R17
      - A 16x12 multiply alone takes 4.0 to 5.3 ns at the slow corner, against
        4.5 ns of logic and wire in a stage.
      - minor
      - Three stages per multiply-accumulate of the filter and two for the
        update multiply.
-     - ``slack`` at the slow corner (not yet run)
+     - Placed timing at the slow corner (``place-4``: -0.049 ns on
+       ``clk_dsp``) and ``slack`` (met in every mode and corner in
+       ``signoff-2``)
    * - R18
      - IR drop was planned at the typical corner while the targets are set at
        the slow corner.
      - minor
      - Power and IR drop are taken at ``slow_1p08V_125C`` in the
        specification's limits.
-     - ``ir`` (passed in ``signoff-1``: 0.12% at the slow corner)
+     - ``ir`` (passed in ``signoff-2``: 0.13% at the slow corner)
 
 Second review
 -------------
