@@ -58,7 +58,11 @@ database. `make signoff` rebuilds everything from a clean checkout to GDS,
 runs the whole sign-off and then the project's own checks (`make checks`:
 scan shift through every chain, four-state reset, clock controllers, clock
 insertion and skew, TopMetal2 spacing). `make checks-fault` shows each own
-check failing on a planted fault.
+check failing on a planted fault. `make handoff` writes the hand-off views
+of the signed-off layout (LEF abstract, Liberty at three corners, SDC for
+each mode, SPEF and the pin order) to `build/flow/handoff`, beside its GDS
+and netlist (`build/flow/8_final.gds`, `8_final.v`). The integration notes
+in `doc/` describe them.
 
 ## Tools
 
