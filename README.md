@@ -61,8 +61,11 @@ insertion and skew, TopMetal2 spacing). `make checks-fault` shows each own
 check failing on a planted fault. `make handoff` writes the hand-off views
 of the signed-off layout (LEF abstract, Liberty at three corners, SDC for
 each mode, SPEF and the pin order) to `build/flow/handoff`, beside its GDS
-and netlist (`build/flow/8_final.gds`, `8_final.v`). The integration notes
-in `doc/` describe them.
+and netlist (`build/flow/8_final.gds`, `8_final.v`). The views of
+`signoff-2`'s layout were written by the same script in its five sessions,
+while `make handoff` itself has not yet run from a clean build. The
+integration notes in `doc/` describe the views, and the Liberty models have
+not been checked against the block's own timing.
 
 ## Tools
 
