@@ -10,7 +10,10 @@ export THREADS FLOW_HOME PDK_ROOT RTL_FILES SDC_FUNC
 # ABC hangs with a long temporary folder
 export TMPDIR := /tmp
 
-BUILD := build/flow
+# FLOW_BUILD moves the whole build, for runs side by side
+FLOW_BUILD ?= build/flow
+BUILD := $(FLOW_BUILD)
+export FLOW_BUILD
 STAGE := scripts/run_stage.sh
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 SETTINGS := flow/settings.tcl flow/common.tcl

@@ -56,5 +56,5 @@ check-tm2-fault: signoff_gds
 # The checks run even when the sign-off finds an open item, and make fails if
 # either does.
 signoff: all handoff
-	signoff run signoff/sonora.toml -j $(THREADS); status=$$?; \
+	signoff run signoff/sonora.toml -D flow=$(BUILD) -j $(THREADS); status=$$?; \
 	$(MAKE) checks || status=1; exit $$status

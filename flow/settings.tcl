@@ -1,7 +1,8 @@
 # Flow settings for sonora, by stage
 
 set design sonora
-set build_dir build/flow
+# FLOW_BUILD names another build folder, for runs side by side
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set report_dir $build_dir/reports
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 

@@ -23,7 +23,7 @@ if {$netlist eq ""} {
   fail "usage: tclsh scripts/controller_check.tcl NETLIST \[CHAIN_LIST\] \[-fault NAME\]"
 }
 if {$chain_file eq ""} {
-  set chain_file build/flow/scan_chains.txt
+  set chain_file [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]/scan_chains.txt
 }
 if {![file readable $netlist]} {
   fail "cannot read $netlist"

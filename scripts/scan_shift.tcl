@@ -22,7 +22,7 @@ if {$netlist eq ""} {
   fail "usage: tclsh scripts/scan_shift.tcl NETLIST \[CHAIN_LIST\] \[-cut CHAIN | -swap CHAIN\]"
 }
 if {$chain_file eq ""} {
-  set chain_file build/flow/scan_chains.txt
+  set chain_file [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]/scan_chains.txt
 }
 set chains [read_chains $chain_file]
 if {![file readable $netlist]} {

@@ -90,3 +90,8 @@ load_ff = 25.0
 [[goal]]
 figure = "bench_set_cycles"
 max = 48
+
+# Outline frozen with the RTL: 1,899.45 x 1,266.30 um, 3:2, 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 2405274
