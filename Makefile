@@ -22,7 +22,7 @@ all: signoff_gds
 
 BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc))
 
-.PHONY: all synth floorplan scan pdn place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report picture check-floorplan check-floorplan-fault ci-flow clean
+.PHONY: all synth floorplan scan pdn place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
 
 synth:
 	@$(STAGE) synth $(BUILD)/1_synth.v $(RTL_FILES) \
@@ -120,6 +120,11 @@ clock-report: final
 picture: place
 	@$(STAGE) picture $(BUILD)/3_place.png $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py $(SETTINGS) -- \
 	  sh -c '$(OPENROAD) flow/picture.tcl && klayout -zz -rd shapes=$(BUILD)/3_place_shapes.txt -rd image=$(BUILD)/3_place.png -r flow/picture.py'
+
+# Picture of the signed-off layout
+picture-routed: signoff_gds
+	@$(STAGE) picture-routed $(BUILD)/8_final.png $(BUILD)/8_final.gds flow/picture_routed.py -- \
+	  klayout -zz -rd gds=$(BUILD)/8_final.gds -rd image=$(BUILD)/8_final.png -r flow/picture_routed.py
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl

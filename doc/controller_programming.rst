@@ -10,14 +10,45 @@ ring domain runs on ``scan_clk`` in test mode and captures on it.
 ======================================  ====================================================
 Pin                                     During a test
 ======================================  ====================================================
-``tst_mode``                            1 throughout
+``tst_mode``                            1 from entry to exit
 ``clk_dsp``, ``clk_afe``                running at 144 MHz and 48 MHz throughout
 ``scan_clk``                            25 MHz while shifting, otherwise stopped low
 ``scan_en``                             1 to shift, 0 to capture
 ``tst_trig_dsp``, ``tst_trig_afe``      low, except to start a capture in that domain
-``rst_dsp_n``                           high (a low level in capture resets every domain)
-``rst_afe_n``, ``rst_ring_n``           ignored
+``rst_dsp_n``                           low at entry and exit, otherwise high (a low level
+                                        in capture resets every domain)
+``rst_afe_n``, ``rst_ring_n``           low at entry and exit, otherwise ignored
 ======================================  ====================================================
+
+Entering and leaving test mode
+------------------------------
+
+``tst_mode`` at 0 holds the controller's pulse gate open, and ``tst_mode``
+and ``scan_en`` at 1 open its scan gate. Nothing interlocks the two gates, and
+``tst_mode`` is not synchronized to any clock. A change of ``tst_mode`` while ``scan_clk`` runs
+merges scan and functional pulses, and a change near a functional clock edge
+can shorten one pulse. ``ring_clk_mux`` is a plain multiplexer and can cut a
+pulse too. We therefore change ``tst_mode`` only with the scan clock stopped
+and every domain in reset, so that any short pulse reaches only flip-flops
+that are held in reset.
+
+1. Stop ``scan_clk`` low, set ``scan_en`` to 0 and keep both triggers low.
+2. Pull ``rst_dsp_n``, ``rst_afe_n`` and ``rst_ring_n`` low, with ``clk_dsp``,
+   ``clk_afe`` and ``clk_ring`` running, for at least the minimum lengths in
+   the specification (section Resets).
+3. Change ``tst_mode``.
+4. Wait 100 ns, so that both pulse gates have taken the new enable, and
+   release the resets. After entry only ``rst_dsp_n`` matters, and after exit
+   all three domains start from their reset state.
+
+The sequence is the same in both directions. After entry the controllers
+are not armed, so the first step of a test is a shift.
+
+Power-up in test mode. The controller flip-flops power up at random values,
+and ``scan_en`` at 1 holds the test-mode reset off. A chip that comes up with
+``tst_mode`` at 1 must therefore pulse ``rst_dsp_n`` low with ``scan_en`` at 0
+before the first shift. Otherwise a random pulse count can pass functional
+pulses into the chains while they shift.
 
 Shift
 -----
@@ -45,10 +76,15 @@ Capture in a fast domain
 6. Raise ``scan_en`` to 1 with ``scan_clk`` still low, wait one ``scan_clk``
    period (40 ns) and resume shifting. Lower the trigger at any time during this shift.
 
+The controller takes one trigger edge per shift. The shift arms it, and the
+first accepted edge disarms it, so a second rising edge in the same capture
+window (a trigger that bounces, for example) adds no pulse. A trigger raised
+after a reset and before any shift gives no pulse either.
+
 The specification gives no wait times. We derived them from the controller's
 structure (two-flip-flop synchronizers, an edge flip-flop, the pulse counter
 and the latch-based gate), counted in cycles of the domain's clock, and added
-margin. The controller check will use this sequence and these waits.
+margin. The controller check uses this sequence and these waits.
 
 ======================  ====================================  =======  =======  ============
 Wait                    Cycles                                clk_dsp  clk_afe  Used
@@ -91,5 +127,6 @@ Never
   fast-domain capture. Domains would then capture at unrelated times.
 - Leave a trigger high into the next capture. Without a new rising edge no
   pulse follows.
+- Change ``tst_mode`` outside the entry and exit sequence above.
 - Stop or slow ``clk_dsp`` or ``clk_afe`` during a test. The synchronizers
   stall, and the capture is no longer at speed.

@@ -3,7 +3,7 @@ Design review
 
 The plan of the block was reviewed before any design work, against the
 requirements alone. Each finding came with a concrete case that fails, and
-all have been fixed. The tables below give the case, its severity, the fix
+all findings of the first two reviews have been fixed. The tables below give the case, its severity, the fix
 as the specification and the floorplan now state it, and what covers it.
 
 A finding is serious when the block would give wrong results or miss closure
@@ -168,8 +168,9 @@ First review
        chain and turn ``scan_clk`` off mid-shift, and their raw-clock
        flip-flops had no clock in shift mode.
      - minor
-     - The seven flip-flops of each controller stay out of the chains and are
-       listed in the specification. ``clk_dsp`` and ``clk_afe`` are defined at
+     - The controllers' own flip-flops (eight in each since the revised
+       controller) stay out of the chains and are listed in the
+       specification. ``clk_dsp`` and ``clk_afe`` are defined at
        their pins in shift mode.
      - ``constrained`` in shift mode and scan shift simulation (neither
        run yet)
@@ -277,3 +278,129 @@ R9, S2 refines R2 and S3 refines R5).
        phase. The bench's front end makes the coil samples from the block's
        drive outputs, and a wrong phase shows in the reports.
      - ``test=workload``
+
+Revised clock controller
+------------------------
+
+The controller was changed so that the functional clock and the capture
+pulses take the same cells (``u_pulse_gate`` and ``u_switch``), and the
+functional bypass multiplexer was removed. This changes the clocking of the
+plan, so the revised controller was reviewed in the same way, by simulation
+of the controller alone (RTL and a gate-level mapping, with the kit's models)
+and by static timing of that mapping. Severity "none" marks a case that was
+worked through and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - C1
+     - The controller check read the clock at ``u_bypass``, which no longer
+       exists, so it could not run.
+     - minor
+     - Fixed in the check, which now reads ``u_switch``.
+     - Controller check, passed on the placed netlist of the revised design
+   * - C2
+     - ``tst_mode`` changed while ``scan_en`` is 1 and ``scan_clk`` runs. The
+       two gates are not interlocked, so scan and functional pulses merge
+       (20 ns high phases, 2.48 ns low phases) or come 0.034 ns apart.
+     - minor
+     - Rule in the programming note. ``tst_mode`` changes only with
+       ``scan_clk`` stopped low, ``scan_en`` at 0 and all resets low.
+     - Controller check, which now enters and leaves test mode in this way
+   * - C3
+     - ``tst_mode`` changed with the functional clock running. No short pulse
+       appeared in 100 simulated switches (the bypass multiplexer cut 50 of
+       100), but a change inside the pulse gate latch's setup and hold
+       window of about 0.06 ns can still shorten a pulse.
+     - minor
+     - Rule in the programming note, as C2, so that a short pulse reaches
+       only flip-flops in reset. The same holds for ``ring_clk_mux``.
+     - Not simulated, because the kit's models carry no timing. Entry and
+       exit in the controller check show no short pulse without delays.
+   * - C4
+     - Power-up with ``tst_mode`` and ``scan_en`` at 1 and no reset pulse.
+       The pulse counter stays unknown and the root clock goes unknown in
+       every ``clk_dsp`` cycle.
+     - minor
+     - Rule in the programming note: after power-up in test mode,
+       ``rst_dsp_n`` is pulsed low with ``scan_en`` at 0.
+     - Scan shift simulation, which starts with that pulse
+   * - C5
+     - A trigger that rises twice in one capture reloads the counter, so 4
+       pulses arrive for a programmed 2.
+     - minor
+     - Fixed in the RTL. ``trigger_armed`` is set by a shift and cleared by
+       the accepted edge, so a shift allows one capture.
+     - ``test=scan`` (a bouncing afe trigger and a trigger before the first
+       shift) and the controller check (a bouncing trigger in each domain)
+   * - C6
+     - The functional path now has a gate and an OR instead of one
+       multiplexer, which adds about 0.09 ns at the slow corner. With the
+       tree of the last sign-off that leaves little of the 2.7 ns insertion
+       limit.
+     - serious
+     - Open. The tree below ``u_switch`` is being rebuilt for it.
+     - Clock tree check on the final layout (not run on the revised design)
+   * - C7
+     - The controller flip-flops sit on the raw clock ahead of the tree, and
+       the skew figures left them out without saying so.
+     - minor
+     - The specification now states the exclusion and its reason (section
+       Clock controllers).
+     - Clock tree check, which measures from ``u_switch/X``
+   * - C8
+     - In test mode the controller flip-flops leave reset asynchronously when
+       ``scan_en`` rises. With the trigger already high, the trigger
+       synchronizer could resolve a cycle before the ``scan_en`` synchronizer
+       and load the counter during a shift.
+     - minor
+     - Fixed in the RTL by ``trigger_armed``. A reset leaves the controller
+       unarmed, and it is armed only once the synchronized ``scan_en`` is 1,
+       which then blocks the load.
+     - Argued from the RTL. A resolution race cannot be shown in a
+       simulation without delays.
+   * - C9
+     - ``scan_en`` raised 20 ns after the trigger, before the pulses are
+       over. Both pulses still arrive, with ``scan_en`` at 1.
+     - none
+     - Holds by the 250 ns wait in the programming note.
+     - Controller check (250 ns wait)
+   * - C10
+     - Shift to capture and back with ``scan_clk`` stopped low.
+     - none
+     - Holds. Exactly 1 or 2 full pulses, none in the other domain.
+     - Controller check at both pulse counts
+   * - C11
+     - Case analysis and clock-gating checks in the three modes.
+     - none
+     - Holds. Only the mode's clock reaches the sinks, and both gate checks
+       have positive slack.
+     - ``sdc``, ``constrained`` and ``slack`` in every mode (not run on the
+       revised design)
+   * - C12
+     - Power-up and reset in functional mode.
+     - none
+     - Holds. The pulse gate is open whenever ``tst_mode`` is 0, whatever
+       the controller flip-flops hold, so the reset synchronizers release.
+     - Four-state simulation, passed on the synthesized and the placed
+       netlist of the revised design
+   * - C13
+     - A trigger during a shift, or 5 ns after ``scan_en`` falls, and the
+       other domain during a capture.
+     - none
+     - Holds. A trigger during a shift gives no pulse, and the other domain
+       never pulses.
+     - Controller check and ``test=scan``
+   * - C14
+     - Requirement 6 asks for the controller before any buffering, and the
+       controller flip-flops now hang on a buffer at the pin.
+     - none
+     - Holds. The buffer is a second load on the pin, not a stage in front
+       of the tree, and the specification says so.
+     - Argued from the clock tree stage, which places the buffer

@@ -179,9 +179,10 @@ Test
 ----
 
 ``tst_mode`` is static. It is 0 in functional use and 1 for the whole of a
-chip test, set before the first scan load. After a test the block holds
-whatever the last pattern left, so all three resets must be applied before
-functional use.
+chip test. It may change only with ``scan_clk`` stopped low, ``scan_en`` at 0
+and all three resets low, as Clock controller programming gives it (section
+Entering and leaving test mode). The block therefore leaves a test from its
+reset state and not with whatever the last pattern left.
 
 The scan ports, ``scan_en`` and the two triggers come from the chip's test
 controller. There are eight scan chains, each within one clock domain, and

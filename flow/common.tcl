@@ -88,7 +88,7 @@ proc clock_domain {inst} {
       break
     }
     set source [plain_name [$driver getInst]]
-    if {[regexp {^u_occ_(dsp|afe)\.u_bypass$} $source -> domain]} {
+    if {[regexp {^u_occ_(dsp|afe)\.u_switch$} $source -> domain]} {
       return $domain
     }
     if {[regexp {^u_ring_mux\.} $source]} {

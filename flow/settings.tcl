@@ -68,9 +68,9 @@ set scan_twin {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
-# Each clock controller keeps seven flops on its raw clock.
+# Each clock controller keeps eight flops on its raw clock.
 set controller_flop_pattern {^u_occ_(dsp|afe)\.}
-set controller_flops_expected 14
+set controller_flops_expected 16
 
 # Power grid
 set rail_width 0.44
@@ -96,6 +96,13 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_buffer_distance 200.0
 set clock_gate_cell sg13g2_slgcp_1
+set clock_tree_fanout 8
+# Half-perimeter limit of a cluster at the leaf and second level, in um. The
+# third level is cut by count alone.
+set clock_cluster_spans {100 400 0}
+set clock_leaf_buffer sg13g2_buf_8
+set clock_tree_level_buffer sg13g2_buf_16
+set clock_pad_buffer sg13g2_buf_8
 set timing_modes {func shift capture}
 set cts_setup_margin 0.1
 set hold_margin 0.05

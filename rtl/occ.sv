@@ -1,8 +1,9 @@
-// Clock controller of one fast domain: functional bypass, scan clock gate and
-// capture pulse gate. With tst_mode = 0 the functional clock passes straight
-// through u_bypass. In test mode scan_clk passes while scan_en is 1, and after a
-// rising edge of the synchronized trigger the pulse gate lets one or two whole
-// functional pulses through, as programmed in u_count_flop through the chain.
+// Clock controller of one fast domain. The functional clock and the capture
+// pulses take the same cells from the pin: the pulse gate, held open while
+// tst_mode is 0, and the switch. In test mode scan_clk passes while scan_en is
+// 1, and after a rising edge of the synchronized trigger the pulse gate lets
+// one or two whole functional pulses through, as programmed in u_count_flop.
+// A shift arms the trigger, so each shift allows one capture.
 
 module occ (
   input  logic clk_func,
@@ -16,13 +17,14 @@ module occ (
 
   logic trigger_synced;
   logic trigger_last;
+  logic trigger_armed;
   logic scan_en_synced;
   logic [1:0] pulse_count;
   logic two_pulses;
-  logic pulse_enable;
+  logic pulse_open;
+  logic scan_open;
   logic scan_gclk;
   logic pulse_gclk;
-  logic switch_clk;
 
   // controller flops on the raw clock, kept out of the scan chains
   sync_bit u_trigger_sync (
@@ -47,17 +49,27 @@ module occ (
     end
   end
 
+  // A trigger edge after reset or a second edge in one capture window is
+  // ignored, so the chains never see extra pulses.
+  always_ff @(posedge clk_func or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_armed <= 1'b0;
+    end else if (scan_en_synced) begin
+      trigger_armed <= 1'b1;
+    end else if (trigger_synced && !trigger_last) begin
+      trigger_armed <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_func or negedge rst_n) begin
     if (!rst_n) begin
       pulse_count <= 2'd0;
-    end else if (trigger_synced && !trigger_last && !scan_en_synced) begin
+    end else if (trigger_synced && !trigger_last && !scan_en_synced && trigger_armed) begin
       pulse_count <= two_pulses ? 2'd2 : 2'd1;
     end else if (pulse_count != 2'd0) begin
       pulse_count <= pulse_count - 2'd1;
     end
   end
-
-  assign pulse_enable = pulse_count != 2'd0;
 
   // The pulse count is loaded only through the scan chain. A kit scan flop
   // with D tied to Q keeps synthesis from folding it to a constant.
@@ -70,30 +82,27 @@ module occ (
     .Q       (two_pulses)
   );
 
-  // clock path
-  sg13g2_lgcp_1 u_scan_gate (
-    .CLK  (scan_clk),
-    .GATE (scan_en),
-    .GCLK (scan_gclk)
-  );
+  // gate enables
+  assign pulse_open = !tst_mode || pulse_count != 2'd0;
+  assign scan_open = tst_mode && scan_en;
 
+  // clock path
   sg13g2_lgcp_1 u_pulse_gate (
     .CLK  (clk_func),
-    .GATE (pulse_enable),
+    .GATE (pulse_open),
     .GCLK (pulse_gclk)
   );
 
-  sg13g2_or2_2 u_switch (
-    .A (scan_gclk),
-    .B (pulse_gclk),
-    .X (switch_clk)
+  sg13g2_lgcp_1 u_scan_gate (
+    .CLK  (scan_clk),
+    .GATE (scan_open),
+    .GCLK (scan_gclk)
   );
 
-  sg13g2_mux2_2 u_bypass (
-    .A0 (clk_func),
-    .A1 (switch_clk),
-    .S  (tst_mode),
-    .X  (clk_out)
+  sg13g2_or2_2 u_switch (
+    .A (pulse_gclk),
+    .B (scan_gclk),
+    .X (clk_out)
   );
 
 endmodule

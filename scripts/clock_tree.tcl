@@ -83,13 +83,17 @@ proc check_annotated {pin} {
 }
 
 # Sinks: every register and SRAM clock pin below the controller's output,
-# found through buffers, inverters and clock gates
+# found through buffers, inverters and clock gates. Each sink keeps the name
+# of its branch: the clock gate above it, else its unit, and each SRAM pin
+# its own.
 proc clock_sinks {root clock} {
   set sinks {}
   set others {}
-  set queue [list $root]
+  set queue [list [list $root ""]]
+  set ::gate_pins {}
   while {[llength $queue] > 0} {
-    set queue [lassign $queue pin]
+    set queue [lassign $queue item]
+    lassign $item pin gate
     # The tree builder's dummy loads leave their outputs unconnected.
     set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
@@ -99,13 +103,21 @@ proc clock_sinks {root clock} {
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       check_annotated $load
       set load_clocks [lmap item [get_property $load clocks] {get_name $item}]
+      set cell [get_cells -of_objects $load]
       if {[get_property $load is_register_clock]} {
         if {$load_clocks ne [list $clock]} {
           lappend others [get_full_name $load]
         }
-        lappend sinks $load
+        lappend sinks [list $load [branch_of $cell $gate]]
       } elseif {$clock in $load_clocks} {
-        lappend queue {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"]
+        set below $gate
+        if {[string match *gcp* [get_property $cell ref_name]]} {
+          set below [get_full_name $cell]
+          lappend ::gate_pins $load
+        }
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+          lappend queue [list $output $below]
+        }
       }
     }
   }
@@ -116,24 +128,60 @@ proc clock_sinks {root clock} {
   return $sinks
 }
 
+proc branch_of {cell gate} {
+  set name [get_full_name $cell]
+  if {[string match RM_* [get_property $cell ref_name]]} {
+    return "sram $name"
+  }
+  if {$gate ne ""} {
+    return "gated $gate"
+  }
+  regexp {^([^.]+)\.} $name -> name
+  return "flops $name"
+}
+
 # The report is written only once both clocks are measured.
 set lines [list "mode $mode corner $corner parasitics \{$parasitics\}"]
-foreach {clock root} {clk_dsp u_occ_dsp.u_bypass/X clk_afe u_occ_afe.u_bypass/X} {
-  set sinks [clock_sinks [get_pins $root] $clock]
+set branch_lines [list [format "%-8s %-44s %6s %8s %8s %8s" clock branch sinks "min" "mean" "max"]]
+foreach clock {clk_dsp clk_afe} domain {dsp afe} {
+  set root [get_pins -quiet u_occ_$domain.u_bypass/X]
+  if {$root eq ""} {
+    set root [get_pins u_occ_$domain.u_switch/X]
+  }
+  set sinks [clock_sinks $root $clock]
   set arrivals [lsort -real -index 0 [lmap sink $sinks {
-    list [get_property $sink arrival_max_rise] [get_full_name $sink]
+    list [get_property [lindex $sink 0] arrival_max_rise] [get_full_name [lindex $sink 0]] [lindex $sink 1]
   }]]
   if {[llength $arrivals] == 0} {
-    puts "ERROR: no register clock pin below $root"
+    puts "ERROR: no register clock pin below [get_full_name $root]"
     exit 1
   }
   lassign [lindex $arrivals 0] earliest earliest_pin
   lassign [lindex $arrivals end] latest latest_pin
-  set memories [llength [lsearch -all [lmap sink $sinks {get_property [get_cells -of_objects $sink] ref_name}] RM_*]]
+  set memories [llength [lsearch -all -glob [lmap item $arrivals {lindex $item 2}] "sram *"]]
   lappend lines [format "clock %s sinks %d memories %d insertion_min %.4f insertion_max %.4f skew %.4f earliest \{%s\} latest \{%s\}" \
     $clock [llength $sinks] $memories $earliest $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin]
+
+  # Latency by branch, and at each clock gate's input
+  set groups [dict create]
+  foreach item $arrivals {
+    dict lappend groups [lindex $item 2] [lindex $item 0]
+  }
+  foreach pin $::gate_pins {
+    dict lappend groups "gate input [get_full_name [get_cells -of_objects $pin]]" [get_property $pin arrival_max_rise]
+  }
+  foreach branch [lsort [dict keys $groups]] {
+    set times [dict get $groups $branch]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend branch_lines [format "%-8s %-44s %6d %8.3f %8.3f %8.3f" $clock $branch [llength $times] \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+  }
 }
 set report [open $::env(CLOCK_REPORT) w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+set report [open [file rootname $::env(CLOCK_REPORT)].branches w]
+puts $report [join $branch_lines \n]
+close $report
+puts [join $branch_lines \n]

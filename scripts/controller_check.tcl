@@ -1,4 +1,4 @@
-# Clock controller check on a scan-inserted netlist: pulse counts and widths
+# Clock controller check on a scan-inserted netlist: test-mode entry and exit, pulse counts and widths
 # usage: tclsh scripts/controller_check.tcl NETLIST [CHAIN_LIST] [-fault dsp_gate_bypassed|dsp_count_ignored|afe_gate_bypassed|afe_count_ignored]
 
 source [file join [file dirname [info script]] gatesim.tcl]

@@ -18,13 +18,13 @@ set_clock_uncertainty -setup 1.5 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
 
 # Test controls
-# The test controller holds tst_mode low in functional mode, so the controllers
-# bypass their gates and the ring mux passes clk_ring.
+# The test controller holds tst_mode low in functional mode, so the pulse
+# gates stay open, the scan gates shut and the ring mux passes clk_ring.
 set_case_analysis 0 [get_ports tst_mode]
 # scan_en is low whenever tst_mode is, so every scan flop takes D and every
 # clock gate follows its functional enable.
 set_case_analysis 0 [get_ports scan_en]
-# scan_clk reaches only the scan gates, which scan_en keeps shut, and the
+# scan_clk reaches only the scan gates, which tst_mode keeps shut, and the
 # deselected side of the ring mux, so it clocks nothing in this mode.
 set_case_analysis 0 [get_ports scan_clk]
 

@@ -2307,8 +2307,15 @@ module sonora_tb;
     data = {answer[31:24], answer[39:32]};
   endtask
 
+  // A shift arms both controllers for one capture. scan_clk stays low here,
+  // so no flop moves.
+  task automatic arm_capture();
+    scan_en = 1;
+    #(SCAN_PERIOD_NS);
+  endtask
+
   // one capture: scan_en low, a trigger, then scan_en high with scan_clk low
-  task automatic capture_pulse(bit afe_domain, int pulses);
+  task automatic capture_pulse(bit afe_domain, int pulses, bit second_edge = 0);
     scan_en = 0;
     #100.0;
     capture_changes = 0;
@@ -2317,7 +2324,17 @@ module sonora_tb;
       tst_trig_afe = 1;
     else
       tst_trig_dsp = 1;
-    #250.0;
+
+    // a trigger that bounces, seen as two edges in the afe domain
+    if (second_edge) begin
+      #60.0;
+      tst_trig_afe = 0;
+      #60.0;
+      tst_trig_afe = 1;
+      #130.0;
+    end else begin
+      #250.0;
+    end
     capture_watch = 0;
     if (capture_changes != pulses)
       fail($sformatf("%s capture: afe_drv_p changed %0d times, expected %0d", afe_domain ? "afe" : "dsp",
@@ -2368,13 +2385,17 @@ module sonora_tb;
     if (data != 'h8000)
       fail($sformatf("test mode: FREQ0 reads 0x%04h, expected 0x8000", data));
 
-    // one pulse per afe capture with the count flop at its reset value, none
-    // from a dsp capture
+    // The controllers are not armed before the first shift, so a trigger
+    // then gives no pulse. After that, one pulse per afe capture with the
+    // count flop at its reset value, none from a dsp capture, and none more
+    // from a second trigger edge.
+    capture_pulse(1, 0);
     for (int trial = 0; trial < 3; trial++) begin
       #(7.0 * real'(trial));
       capture_pulse(1, 1);
     end
     capture_pulse(0, 0);
+    capture_pulse(1, 1, 1);
 
     // In test mode rst_dsp_n resets every domain at once, with no clock edge
     // in the domain, and drops both reports. A dsp capture then offers none.
@@ -2383,6 +2404,7 @@ module sonora_tb;
     drop_reports();
     #100.0;
     rst_dsp_n = 1;
+    arm_capture();
     capture_pulse(0, 0);
     if (rpt_valid !== 1'b0)
       fail("test mode: a report offered after the reset and a dsp capture");

@@ -10,7 +10,7 @@ module controller_tb;
   reg rst_dsp_n = 1'b0;
   reg rst_afe_n = 1'b0;
   reg rst_ring_n = 1'b0;
-  reg tst_mode = 1'b1;
+  reg tst_mode = 1'b0;
   reg scan_en = 1'b0;
   reg tst_trig_dsp = 1'b0;
   reg tst_trig_afe = 1'b0;
@@ -53,9 +53,9 @@ module controller_tb;
   always #(AFE_HALF) clk_afe = ~clk_afe;
   always #25 clk_ring = ~clk_ring;
 
-  // Controller outputs: the nets driven by each controller's bypass mux
-  wire dsp_root = dut.\u_occ_dsp.u_bypass .X;
-  wire afe_root = dut.\u_occ_afe.u_bypass .X;
+  // Controller outputs: the nets driven by each controller's switch
+  wire dsp_root = dut.\u_occ_dsp.u_switch .X;
+  wire afe_root = dut.\u_occ_afe.u_switch .X;
   wire dsp_count = dut.\u_occ_dsp.u_count_flop .Q;
   wire afe_count = dut.\u_occ_afe.u_count_flop .Q;
   wire capture = !scan_en;
@@ -101,9 +101,19 @@ module controller_tb;
     end
   endtask
 
+  task clear_counts;
+    begin
+      dsp_monitor.pulses = 0;
+      afe_monitor.pulses = 0;
+      dsp_monitor.first_pulse = -1.0;
+      afe_monitor.first_pulse = -1.0;
+    end
+  endtask
+
   // One capture in the way the controller programming note gives it, with
-  // the trigger at a random phase of the functional clocks
-  task capture_in(input is_dsp, input two_pulses);
+  // the trigger at a random phase of the functional clocks. A bouncing
+  // trigger rises a second time inside the capture window.
+  task capture_in(input is_dsp, input two_pulses, input bounce);
     integer expected;
     begin
       captures = captures + 1;
@@ -119,24 +129,70 @@ module controller_tb;
         tst_trig_dsp = 1'b1;
       else
         tst_trig_afe = 1'b1;
-      #250;
+      if (bounce && is_dsp) begin
+        #14 tst_trig_dsp = 1'b0;
+        #14 tst_trig_dsp = 1'b1;
+        #222;
+      end else if (bounce) begin
+        #60 tst_trig_afe = 1'b0;
+        #60 tst_trig_afe = 1'b1;
+        #130;
+      end else begin
+        #250;
+      end
       scan_en = 1'b1;
 
       if (is_dsp && dsp_monitor.pulses != expected || !is_dsp && dsp_monitor.pulses != 0)
         error("wrong number of clk_dsp pulses");
       if (!is_dsp && afe_monitor.pulses != expected || is_dsp && afe_monitor.pulses != 0)
         error("wrong number of clk_afe pulses");
-      $display("capture %0d in %0s, count flop %0d: %0d clk_dsp and %0d clk_afe pulses, first %0.1f ns after the trigger",
-               captures, is_dsp ? "clk_dsp" : "clk_afe", two_pulses, dsp_monitor.pulses, afe_monitor.pulses,
+      $display("capture %0d in %0s, count flop %0d%0s: %0d clk_dsp and %0d clk_afe pulses, first %0.1f ns after the trigger",
+               captures, is_dsp ? "clk_dsp" : "clk_afe", two_pulses, bounce ? ", trigger bouncing" : "",
+               dsp_monitor.pulses, afe_monitor.pulses,
                (is_dsp ? dsp_monitor.first_pulse : afe_monitor.first_pulse) - trigger_time);
-      dsp_monitor.pulses = 0;
-      afe_monitor.pulses = 0;
-      dsp_monitor.first_pulse = -1.0;
-      afe_monitor.first_pulse = -1.0;
+      clear_counts;
 
       #(2 * SCAN_HALF);
       tst_trig_dsp = 1'b0;
       tst_trig_afe = 1'b0;
+    end
+  endtask
+
+  // Functional mode: the clocks pass whole, counted over 400 ns
+  task functional_run(input [8*16-1:0] label);
+    integer dsp_expected;
+    integer afe_expected;
+    begin
+      clear_counts;
+      #400;
+      dsp_expected = $rtoi(400.0 / (2 * DSP_HALF));
+      afe_expected = $rtoi(400.0 / (2 * AFE_HALF));
+      $display("functional %0s: %0d clk_dsp and %0d clk_afe pulses in 400 ns", label,
+               dsp_monitor.pulses, afe_monitor.pulses);
+      if (dsp_monitor.pulses < dsp_expected || dsp_monitor.pulses > dsp_expected + 1
+          || afe_monitor.pulses < afe_expected || afe_monitor.pulses > afe_expected + 1)
+        error("functional clocks do not pass whole");
+      clear_counts;
+    end
+  endtask
+
+  // A trigger edge with no shift since the reset gives no pulse.
+  task unarmed_trigger(input is_dsp);
+    begin
+      #($random(seed) % 8 + 8.0);
+      if (is_dsp)
+        tst_trig_dsp = 1'b1;
+      else
+        tst_trig_afe = 1'b1;
+      #250;
+      $display("unarmed trigger in %0s: %0d clk_dsp and %0d clk_afe pulses",
+               is_dsp ? "clk_dsp" : "clk_afe", dsp_monitor.pulses, afe_monitor.pulses);
+      if (dsp_monitor.pulses != 0 || afe_monitor.pulses != 0)
+        error("pulses from a trigger before the first shift");
+      clear_counts;
+      tst_trig_dsp = 1'b0;
+      tst_trig_afe = 1'b0;
+      #100;
     end
   endtask
 
@@ -152,27 +208,57 @@ module controller_tb;
     end
     shift_length = (dsp_position > afe_position ? dsp_position : afe_position) + 1;
 
-    // Reset through rst_dsp_n with scan_en low. The front end and ring
-    // resets stay low, as the tester leaves them.
+    // Entry: scan_clk stopped low, scan_en 0 and every reset low while the
+    // functional clocks run, then tst_mode at a random phase. The front end
+    // and ring resets stay low all through test mode, as the tester leaves
+    // them.
+    functional_run("before entry");
+    #($random(seed) % 8 + 8.05);
+    tst_mode = 1'b1;
+    clear_counts;
     #100;
     rst_dsp_n = 1'b1;
     #100;
+    if (dsp_monitor.pulses != 0 || afe_monitor.pulses != 0)
+      error("functional pulses after tst_mode rose");
+    clear_counts;
+
+    // A trigger before the first shift finds the controller unarmed.
+    unarmed_trigger(1'b1);
+    unarmed_trigger(1'b0);
     scan_en = 1'b1;
     #(2 * SCAN_HALF);
 
     // Each controller at both counts, the other count set the other way
     shift(shift_length, 1'b0, 1'b1);
-    capture_in(1'b1, 1'b0);
+    capture_in(1'b1, 1'b0, 1'b0);
     shift(shift_length, 1'b1, 1'b0);
-    capture_in(1'b1, 1'b1);
+    capture_in(1'b1, 1'b1, 1'b0);
     shift(shift_length, 1'b1, 1'b0);
-    capture_in(1'b0, 1'b0);
+    capture_in(1'b0, 1'b0, 1'b0);
     shift(shift_length, 1'b0, 1'b1);
-    capture_in(1'b0, 1'b1);
+    capture_in(1'b0, 1'b1, 1'b0);
+
+    // A second trigger edge in one capture adds no pulse.
+    shift(shift_length, 1'b1, 1'b0);
+    capture_in(1'b1, 1'b1, 1'b1);
+    shift(shift_length, 1'b0, 1'b1);
+    capture_in(1'b0, 1'b1, 1'b1);
     shift(8, 1'b0, 1'b0);
 
+    // Exit in the same way, with rst_afe_n still low from test mode
+    #10 scan_en = 1'b0;
+    rst_dsp_n = 1'b0;
+    #100;
+    #($random(seed) % 8 + 8.05);
+    tst_mode = 1'b0;
+    #100;
+    rst_dsp_n = 1'b1;
+    rst_afe_n = 1'b1;
+    functional_run("after exit");
+
     if (errors == 0 && dsp_monitor.faults == 0 && afe_monitor.faults == 0)
-      $display("CONTROLLER PASS: %0d captures, each with the programmed full pulses in its own domain only", captures);
+      $display("CONTROLLER PASS: %0d captures, each with the programmed full pulses in its own domain only, and clean entry and exit", captures);
     else
       $display("CONTROLLER FAIL: %0d count errors, %0d clk_dsp and %0d clk_afe phase faults",
                errors, dsp_monitor.faults, afe_monitor.faults);
