@@ -54,7 +54,7 @@ check-tm2-fault: signoff_gds
 
 # Whole sign-off: every stage to GDS, the sign-off command, then our own checks.
 # The checks run even when the sign-off finds an open item, and make fails if
-# either does.
+# either does. SIGNOFF_FLAGS=--record writes the run's figures to runs/.
 signoff: all handoff
-	signoff run signoff/sonora.toml -D flow=$(BUILD) -j $(THREADS); status=$$?; \
+	signoff run signoff/sonora.toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) checks || status=1; exit $$status

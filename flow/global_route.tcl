@@ -20,11 +20,12 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # Repair on the global routes. Setup reads worse here than once the wires
 # are extracted, so only what still misses is repaired, and the changed nets
-# are routed again.
+# are routed again. Sizing and swaps only: the buffering move strung 42
+# buf_1 in a row onto one lane path here and left it 1.56 ns short.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -sequence [join $setup_moves ,] -max_passes $setup_passes
+repair_timing -setup -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
 repair_timing -hold
 join_lane_regions
 detailed_placement

@@ -88,6 +88,7 @@ set sdc_file [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "sdc/sono
 set place_setup_margin 0.2
 set setup_moves {unbuffer sizeup swap buffer clone split}
 set setup_passes 5000
+set routed_setup_moves {unbuffer sizeup swap}
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
