@@ -78,6 +78,16 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Centre of a port's pin, moved into the core, where its buffer goes
+proc pin_location {port_name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 10.0])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 10.0])}]
+  return [list $x $y]
+}
+
 # Clock domain of a flop: its clock net traced back through clock gates to
 # the output of a clock controller or of the ring clock mux.
 proc clock_domain {inst} {
@@ -137,6 +147,45 @@ proc join_lane_regions {} {
         }
       }
     }
+  }
+}
+
+# Antenna rounds on a routed block, ahead of the fill. repair_antennas checks
+# its diodes for overlap only against fixed cells, so the legalization after
+# it pushed a routed neighbour aside, whose old wires then missed its pin and
+# stopped the router with DRT-0206. Every routed cell is locked for the round
+# and only the new diodes move. The stage fails if violations remain.
+proc repair_routed_antennas {drc_report antenna_report} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $::antenna_rounds && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    set held [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set held [$inst getName] $inst
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    repair_antennas $::antenna_cell
+
+    # Locked again, since repair_antennas changes the status of the gates it
+    # protects.
+    dict for {name inst} $held {
+      $inst setPlacementStatus LOCKED
+    }
+    join_lane_regions
+    detailed_placement
+    dict for {name inst} $held {
+      $inst setPlacementStatus PLACED
+    }
+
+    filler_placement $::fill_cells
+    connect_supplies
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  set remaining [check_antennas -report_file $antenna_report]
+  if {$remaining > 0} {
+    error "$remaining antenna violations remain after $::antenna_rounds rounds"
   }
 }
 

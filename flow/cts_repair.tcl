@@ -13,9 +13,10 @@ read_sdc sdc/${design}_$mode.sdc
 estimate_parasitics -placement
 report_scene_slacks cts_${mode}_before
 
-# Setup, then hold with a small margin for the routed parasitics. In shift
-# mode hold covers the chains (Q to SCD), and setup the scan enable's way
-# through the reset logic.
+# Slew and capacitance once the tree is in, then setup, then hold with a
+# small margin for the routed parasitics. In shift mode hold covers the
+# chains (Q to SCD), and setup the scan enable's way through the reset logic.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin -sequence [join $setup_moves ,] -max_passes $setup_passes
 repair_timing -hold -hold_margin $hold_margin
 join_lane_regions

@@ -17,18 +17,7 @@ detailed_route \
 
 # Long nets that the router lifted can break the antenna rules again. The
 # diodes need free sites, so the fill makes way for them.
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas $antenna_cell
-  join_lane_regions
-  detailed_placement
-  filler_placement $fill_cells
-  connect_supplies
-  detailed_route \
-    -output_drc $report_dir/route_drc.rpt \
-    -verbose 1
-}
-check_antennas -report_file $report_dir/route_antennas.txt
+repair_routed_antennas $report_dir/route_drc.rpt $report_dir/route_antennas.txt
 connect_supplies
 
 stage_done $build_dir/5_route.odb

@@ -33,11 +33,19 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$mode ne "shift"} {
   repair_timing -setup -sequence [join $setup_moves ,] -max_passes $setup_passes
 }
 repair_timing -hold -hold_margin $hold_margin
+join_lane_regions
+detailed_placement
+
+# The electrical repair runs once more on the legal placement. Hold repair
+# puts a delay cell beside the pin it feeds, and legalization can push it
+# far from a memory pin, whose own limit the long wire then breaks (150 um
+# and 1.26 ns against 0.595 ns on lane 2's A_ADDR[2] after global routing).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 join_lane_regions
 detailed_placement
 
@@ -68,7 +76,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 filler_placement $fill_cells
 connect_supplies
-check_antennas -report_file $report_dir/eco_antennas.txt
+repair_routed_antennas $report_dir/eco_drc.rpt $report_dir/eco_${mode}_antennas.txt
 
 # The database goes out before extraction, which drops the router's patches.
 stage_done $::env(ECO_OUTPUT)

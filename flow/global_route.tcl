@@ -24,7 +24,7 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 # buf_1 in a row onto one lane path here and left it 1.56 ns short.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
 repair_timing -hold
 join_lane_regions

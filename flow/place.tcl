@@ -110,17 +110,24 @@ foreach inst [$block getInsts] {
 }
 
 # Port buffers, so that no port meets logic directly
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# buffer_ports leaves out scan_clk, which the functional constraints hold at
+# 0, so its buffer is inserted by name at the pin.
+set scan_clock_net [[$block findBTerm scan_clk] getNet]
+insert_buffer -buffer_cell $port_clock_buffer -net [get_nets [$scan_clock_net getName]] \
+  -location [lmap coordinate [pin_location scan_clk] {um $coordinate}] \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
 # Electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 join_lane_regions
 
 # scan_en is held low in functional mode, so its fanout of six thousand scan
 # enables gets its buffers with the case analysis lifted.
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 join_lane_regions
 

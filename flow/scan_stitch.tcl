@@ -108,16 +108,25 @@ dict for {chain members} $chains {
   }
   puts $order "chain $chain [llength $members] [lmap inst $members {$inst getName}]"
 
-  # An AND with scan_en drives each scan output. The last flop may not be
-  # reset (an SRAM read register, say), and the gate keeps the port at 0
-  # outside shift instead of unknown.
+  # An AND with scan_en ends each chain. The last flop may not be reset (an
+  # SRAM read register, say), and the gate keeps the port at 0 outside shift
+  # instead of unknown.
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gate_net [odb::dbNet_create $block scan_out_gate_net_$chain]
+  [$gate findITerm X] connect $gate_net
+  $gate setLocation {*}[[lindex $members end] getLocation]
+  $gate setPlacementStatus PLACED
+
+  # Port buffer at the pin. buffer_ports leaves the scan outputs alone,
+  # because the functional constraints hold them at 0.
   set output [$block findBTerm "scan_out\[$chain\]"]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm B] connect $scan_enable
   $output connect [odb::dbNet_create $block scan_out_net_$chain]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gate_net
   [$buffer findITerm X] connect [$output getNet]
-  $buffer setLocation {*}[[lindex $members end] getLocation]
+  $buffer setLocation {*}[pin_location [$output getName]]
   $buffer setPlacementStatus PLACED
   puts $summary [format "chain %d: %5d flops, from %s to %s" $chain [llength $members] \
     [plain_name [lindex $members 0]] [plain_name [lindex $members end]]]

@@ -89,6 +89,16 @@ set place_setup_margin 0.2
 set setup_moves {unbuffer sizeup swap buffer clone split}
 set setup_passes 5000
 set routed_setup_moves {unbuffer sizeup swap}
+set port_buffer sg13g2_buf_1
+set port_clock_buffer sg13g2_buf_4
+
+# Slew and capacitance margin of every repair_design, in percent of the
+# limit. The sign-off extracts with the same nominal rules as the flow and
+# multiplies capacitance by 1.12 at the slow corner, so a load is safe here
+# up to 1/1.12 (89.3%) of its limit. Slew grows with the load, and at most as
+# fast. Before routing the repairs see estimated wires, so we keep 15%.
+set slew_margin 15
+set cap_margin 15
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
@@ -111,7 +121,7 @@ set hold_margin 0.05
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
-set antenna_rounds 2
+set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set controller_clock_buffer sg13g2_buf_4
 set trunk_buffer sg13g2_buf_16

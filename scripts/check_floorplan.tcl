@@ -325,7 +325,7 @@ proc scan_loads {net} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
       } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]
-                || ([string match scan_out_buffer_* [plain_name $inst]] && [[$iterm getMTerm] getName] eq "A")} {
+                || ([string match scan_out_gate_* [plain_name $inst]] && [[$iterm getMTerm] getName] eq "A")} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
