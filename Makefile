@@ -105,11 +105,13 @@ handoff: signoff_final
 	  sh -c 'for session in $(VIEW_SESSIONS); do VIEW_INPUT=$(BUILD)/8_final.odb VIEW_DIR=$(BUILD)/handoff \
 	    VIEW_CORNER=$${session%/*} VIEW_MODE=$${session#*/} $(OPENROAD) flow/views.tcl || exit 1; done'
 
-# Timing ECO on the routed layout, functional mode first, then shift
+# Timing ECO on the routed layout: functional mode, shift, and functional
+# mode again on the wires that the first two rounds routed anew
 eco: views
 	@$(STAGE) eco $(BUILD)/7_eco.odb $(BUILD)/6_final.odb $(BUILD_SDC) flow/eco.tcl $(SETTINGS) -- \
 	  sh -c 'ECO_MODE=func ECO_INPUT=$(BUILD)/6_final.odb ECO_OUTPUT=$(BUILD)/7_1_eco.odb $(OPENROAD) flow/eco.tcl && \
-	    ECO_MODE=shift ECO_INPUT=$(BUILD)/7_1_eco.odb ECO_OUTPUT=$(BUILD)/7_eco.odb $(OPENROAD) flow/eco.tcl'
+	    ECO_MODE=shift ECO_INPUT=$(BUILD)/7_1_eco.odb ECO_OUTPUT=$(BUILD)/7_2_eco.odb $(OPENROAD) flow/eco.tcl && \
+	    ECO_MODE=func ECO_INPUT=$(BUILD)/7_2_eco.odb ECO_OUTPUT=$(BUILD)/7_eco.odb $(OPENROAD) flow/eco.tcl'
 
 # Clock arrivals and slack of the routed layout, with extracted parasitics
 clock-report: final

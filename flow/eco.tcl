@@ -33,21 +33,28 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {$mode ne "shift"} {
-  repair_timing -setup -sequence [join $setup_moves ,] -max_passes $setup_passes
+
+# Electrical repair in the functional round only. The nets that its buffers
+# drive have no parasitics in the SPEF, so it sizes them as bare pins (a
+# sg13g2_buf_1 on 2 mm of wire and 392 fF in run-c, 1.2 ns a stage). The
+# round then repairs again, timing included, on the placement estimate of
+# every net. The global routes of a routed database serve no estimate
+# (RSZ-0074). The shift round adds no buffer of its own that the functional
+# round would never time.
+if {$mode eq "func"} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
+repair_timing -setup -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
 repair_timing -hold -hold_margin $hold_margin
 join_lane_regions
 detailed_placement
-
-# The electrical repair runs once more on the legal placement. Hold repair
-# puts a delay cell beside the pin it feeds, and legalization can push it
-# far from a memory pin, whose own limit the long wire then breaks (150 um
-# and 1.26 ns against 0.595 ns on lane 2's A_ADDR[2] after global routing).
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-join_lane_regions
-detailed_placement
+if {$mode eq "func"} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
+  join_lane_regions
+  detailed_placement
+}
 
 # Nets of new, resized, moved or flipped cells lose their wires and are
 # routed again.
