@@ -30,6 +30,43 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
 }
 
+# repair_design finds a driver over its capacitance limit on the SPEF's
+# wires but cannot buffer a net without estimated wires, so it leaves it: a
+# flop routed round lane 1's bank kept 325 fF against 300 fF (run-e). Such a
+# driver takes the next drive strength of its cell instead.
+proc size_up_loaded_drivers {} {
+  set report $::report_dir/eco_capacitance.txt
+  set_max_capacitance [expr {$::driver_load_limit * (1.0 - $::cap_margin / 100.0)}] [current_design]
+  report_check_types -max_capacitance -violators -digits 4 > $report
+  # A design limit only ever tightens the cells' own, so a loose one leaves
+  # them in force again.
+  set_max_capacitance 1.0 [current_design]
+  set channel [open $report r]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^(\S+)/(\w+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst $name]
+    }
+    if {$inst eq "NULL" || [[[$inst findITerm $pin] getNet] getSigType] eq "CLOCK"
+        || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
+      continue
+    }
+    foreach bigger {2 4 8 16} {
+      set master [$::db findMaster $family$bigger]
+      if {$bigger > $size && $master ne "NULL"} {
+        puts "eco: $name/$pin [[$inst getMaster] getName] to $family$bigger"
+        $inst swapMaster $master
+        break
+      }
+    }
+  }
+}
+
 set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
 remove_fillers
 global_route -start_incremental
@@ -43,6 +80,7 @@ global_route -start_incremental
 # round would never time.
 if {$mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  size_up_loaded_drivers
 }
 repair_timing -setup -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
 repair_timing -hold -hold_margin $hold_margin

@@ -99,6 +99,8 @@ set port_clock_buffer sg13g2_buf_4
 # fast. Before routing the repairs see estimated wires, so we keep 15%.
 set slew_margin 15
 set cap_margin 15
+# The kit's default output limit, less the margin, for the ECO's own check
+set driver_load_limit 0.3
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
