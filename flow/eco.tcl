@@ -12,10 +12,22 @@ set_flow_dont_use
 # Extraction in this session would drop the router's patches and leave wires
 # that the detailed router refuses (DRT-1010).
 set round_spef [file rootname $::env(ECO_INPUT)].spef
-if {[file exists $round_spef]} {
-  read_spef $round_spef
-} else {
-  read_spef $build_dir/views/$design.spef
+if {![file exists $round_spef]} {
+  set round_spef $build_dir/views/$design.spef
+}
+
+# The kit's extraction rules are nominal, and the sign-off scales their
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one. Read
+# nominal, this round kept 53 ps of setup and a 68 fF SRAM output load that
+# the sign-off then missed (signoff-3), so each corner reads its own copy.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set input [open $round_spef r]
+  set scaled [file rootname $::env(ECO_OUTPUT)]_input_$corner.spef
+  set output [open $scaled w]
+  puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] [read $input]]
+  close $input
+  close $output
+  read_spef -corner $corner $scaled
 }
 
 # The constraints come after the parasitics, so that the port budgets count
@@ -34,6 +46,8 @@ foreach inst [$block getInsts] {
 # wires but cannot buffer a net without estimated wires, so it leaves it: a
 # flop routed round lane 1's bank kept 325 fF against 300 fF (run-e). Such a
 # driver takes the next drive strength of its cell instead.
+set macro_output_buffer sg13g2_buf_4
+
 proc size_up_loaded_drivers {} {
   set report $::report_dir/eco_capacitance.txt
   set_max_capacitance [expr {$::driver_load_limit * (1.0 - $::cap_margin / 100.0)}] [current_design]
@@ -67,6 +81,31 @@ proc size_up_loaded_drivers {} {
   }
 }
 
+# An SRAM output over its own limit (64 fF on A_DOUT) gets a buffer at the
+# pin, since the macro has no stronger size.
+proc buffer_loaded_macro_outputs {} {
+  set report $::report_dir/eco_macro_capacitance.txt
+  report_check_types -max_capacitance -violators -digits 4 > $report
+  set channel [open $report r]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set cell [get_cells -quiet $name]
+    if {$cell eq "" || ![string match RM_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name/$pin]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    lassign [[[[ord::get_db_block] findInst $name] findITerm $pin] getAvgXY] found x y
+    puts "eco: buffer at $name/$pin"
+    insert_buffer -buffer_cell $::macro_output_buffer -net $net -load_pins $loads \
+      -location [list [um $x] [um $y]] -buffer_name [string map {. _ / _ [ _ ] _} $name/$pin]_buffer
+  }
+}
+
 set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
 remove_fillers
 global_route -start_incremental
@@ -81,6 +120,7 @@ global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   size_up_loaded_drivers
+  buffer_loaded_macro_outputs
 }
 repair_timing -setup -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
 repair_timing -hold -hold_margin $hold_margin

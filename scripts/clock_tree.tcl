@@ -144,6 +144,7 @@ proc branch_of {cell gate} {
 set lines [list "mode $mode corner $corner parasitics \{$parasitics\}"]
 set branch_lines [list [format "%-8s %-44s %6s %8s %8s %8s" clock branch sinks "min" "mean" "max"]]
 foreach clock {clk_dsp clk_afe} domain {dsp afe} {
+  # Layouts made before the controller change end in u_bypass.
   set root [get_pins -quiet u_occ_$domain.u_bypass/X]
   if {$root eq ""} {
     set root [get_pins u_occ_$domain.u_switch/X]
