@@ -345,8 +345,10 @@ worked through and holds.
        tree of the last sign-off that leaves little of the 2.7 ns insertion
        limit.
      - serious
-     - Open. The tree below ``u_switch`` is being rebuilt for it.
-     - Clock tree check on the final layout (not run on the revised design)
+     - Fixed by the tree below ``u_switch``, which is now built by our own
+       script with matched branches. Insertion is 2.18 ns (``signoff-5``) at the slow
+       corner in both modes.
+     - Clock tree check of ``signoff-5``
    * - C7
      - The controller flip-flops sit on the raw clock ahead of the tree, and
        the skew figures left them out without saying so.
@@ -381,8 +383,7 @@ worked through and holds.
      - none
      - Holds. Only the mode's clock reaches the sinks, and both gate checks
        have positive slack.
-     - ``sdc``, ``constrained`` and ``slack`` in every mode (not run on the
-       revised design)
+     - ``sdc``, ``constrained`` and ``slack`` in every mode of ``signoff-5``
    * - C12
      - Power-up and reset in functional mode.
      - none

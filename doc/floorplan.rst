@@ -208,63 +208,88 @@ Clocks
 ================  =========  ================================  ================  =========  =====
 Clock             Period     Enters                            Insertion limit   Estimate   Skew
 ================  =========  ================================  ================  =========  =====
-``clk_dsp``       6.944 ns   north edge, west end              2.7 ns            2.4-2.6    0.6
+``clk_dsp``       6.944 ns   north edge, west end              2.7 ns            2.0-2.5    0.6
 ``clk_afe``       20.833 ns  south edge, among the AFE pins    2.7 ns            1.6-1.8    0.8
 ``clk_ring``      50 ns      west edge, north part             none              n/a        none
 ``scan_clk``      40 ns      north edge, west end              none              n/a        none
 ================  =========  ================================  ================  =========  =====
 
 Insertion delay and skew are in ns, counted from the clock pin with the
-controller included, and hold in functional and capture modes alike.
+controller included, over every register and SRAM clock pin below the
+controller. The controllers' own flip-flops are left out (see the
+specification, section Clock controllers).
 
 Both fast clocks pass through their controller (``occ``) right at the pin,
-ahead of any buffer. The tree below the controller is then the same in all
-modes. Skew is the same in functional and capture modes, and only the
-controller's own delay differs. In capture the clock passes a latch-based gate,
-``u_switch`` and ``u_bypass``, and in functional mode only ``u_bypass``.
-Capture therefore has the larger insertion delay and is the mode to check.
+ahead of any buffer: the pulse gate (``sg13g2_lgcp_1``, held open while
+``tst_mode`` is 0) and ``u_switch`` (``sg13g2_or2_2``). Functional and capture
+clocks take these same two cells, so the tree, the insertion delay and the
+skew are the same in both modes. The controller's own flip-flops hang on one
+``sg13g2_buf_4`` beside the pin, which adds only its input to the pin's load.
 
-The ``clk_dsp`` trunk runs from the northwest corner to the centre of the core
-and fans out from there as an H-tree to the four quadrants. The farthest sinks
-are the noise estimator's at the south-east corner, about 2.9 mm of wire from
-the pin (1.5 mm to the centre, 1.4 mm on to the corner). We place the trunk by
-hand on Metal4 and Metal5 at double width and double spacing, with repeaters no
-closer than 400 um. At double width Metal5 has about 0.3 ohm/um, so a 400 um
-segment with its 60 fF adds only a few picoseconds by itself, and each stage
-costs little more than its buffer.
+The ``clk_dsp`` trunk runs from the northwest corner to a tap at the centre of
+the core. We place it by hand on Metal4 and Metal5 at double width and double
+spacing: four ``sg13g2_buf_16`` repeaters about 510 um apart over 1,531 um,
+south to the logic band under the north row, east along it and down the
+centre column.
+
+Below the tap we build the tree ourselves (``flow/cts.tcl``), so that every
+sink sees the same stages whether it is gated or not:
+
+==========  ==========================================  ===========================================
+Stage       Cell                                        Place
+==========  ==========================================  ===========================================
+Drive       ``sg13g2_buf_16``, one for each branch      beside the tap
+Gate        ``sg13g2_slgcp_1`` of a lane or the noise   centre of the branch
+            estimator, ``sg13g2_buf_16`` for the
+            ungated branch
+Root        ``sg13g2_buf_16``                           beside the gate
+Level 3     ``sg13g2_buf_16``, at most 8 a root         centre of its level-2 buffers
+Level 2     ``sg13g2_buf_16``, at most 8 each           centre of its leaf buffers, within 400 um
+Leaf        ``sg13g2_buf_8``, at most 8 sinks each      centre of its sinks, within 100 um
+==========  ==========================================  ===========================================
+
+There are six branches: the four lanes and the noise estimator below their
+clock gates, and one for all ungated sinks. SRAM clock pins are sinks like any
+flip-flop and are clustered at their pin, so the banks are no longer clocked
+early. Clusters are runs of sinks along a Hilbert curve over the die, cut at
+eight or where the next sink would stretch the cluster past its span. The
+fanout limit of 8 then holds everywhere and wires at each level are alike.
+A branch whose mean arrival at placement is early by a whole buffer or more
+gets that many ``sg13g2_buf_8`` ahead of its drive buffer. The other clocks are
+built by the tree builder below ``u_occ_afe`` and ``ring_clk_mux``.
+
+Estimate at the slow corner, from the cells' Liberty delays at their loads:
 
 =============================================================  ==========
-Part of the worst ``clk_dsp`` path, slow corner                Delay (ns)
+Part of a ``clk_dsp`` path, slow corner                         Delay (ns)
 =============================================================  ==========
-Controller, capture path (gate, ``u_switch``, ``u_bypass``)    0.6-0.7
-Trunk, 2.9 mm, seven ``sg13g2_buf_16`` stages                  1.1
-Local tree below the trunk, two or three levels                0.5-0.6
-Lane or noise clock gate (``sg13g2_slgcp_1``)                  0.2
-Total                                                          2.4-2.6
+Controller (pulse gate, ``u_switch``)                           0.34
+Trunk, four ``sg13g2_buf_16`` over 1,531 um                     0.60-0.80
+Drive, gate or its buffer, root                                 0.40-0.65
+Levels 3 and 2, long wires (up to 1 mm and 400 um)              0.50-0.60
+Leaf                                                            0.15
+Total                                                           2.0-2.5
 =============================================================  ==========
 
-The controller's cells are ``sg13g2_lgcp_1``, ``sg13g2_or2_2`` and
-``sg13g2_mux2_2``. A trunk stage costs 0.15 ns, the buffer's delay at 0.1 ns
-input transition and 80 fF load in the slow Liberty. The total leaves 0.1 to
-0.3 ns against the 2.7 ns limit. If the built tree misses, we move dsp sinks
-out of the south-east corner first.
+The lane and noise gates are slower than the buffer that takes their place on
+the ungated branch, and the ungated branch has the longer level-3 wires, so
+the two differ by under 0.1 ns and need no padding.
 
-As built, the trunk has four ``sg13g2_buf_16`` repeaters 510 um apart over
-1,526 um: south from the controller to the logic band under the north row,
-east along it, and down the centre column to a tap at the core centre. The
-tree builder works only below the tap and below the five clock gates. On the
-routed layout (run ``signoff-2``) insertion is 2.58 ns in functional mode and
-3.03 ns in capture at the slow corner, and the skew is 1.42 ns, because the
-gated noise and lane branches are not balanced against the tap's SRAM branch.
-Both ``clk_dsp`` figures in capture and the skew miss their limits and stand
-as open items.
+As built and routed (run ``signoff-5``, extracted, capacitance scaled as the
+sign-off scales it), the tap is reached 0.93 ns after the pin and the clock
+gates' inputs 1.09 to 1.12 ns after it. Every register and SRAM clock pin
+of ``clk_dsp`` sees its edge 1.95 to 2.18 ns after the pin at the slow
+corner, in functional and capture mode alike, so insertion is 2.18 ns and
+skew 0.23 ns. At the fast corner they are 1.00 ns and 0.16 ns. The estimate
+above holds, at its lower end. The run records give
+the latency of each branch.
 
-The bank clocks may run early by design. This gives the read path a little
-more time (see Budgets), and the address and data side can afford it, since
-the macros' address setup in the slow Liberty is negative (about -0.6 ns).
+The bank clocks are not early by design. The SRAM read path keeps the margin
+of the Budgets table below, since a bank and its read registers share their
+upper levels.
 
 ``clk_afe`` serves the south row and the FIFO's write side, all within about
-1.3 mm of its pin. Its estimate is the controller's 0.6 to 0.7 ns, three trunk
+1.3 mm of its pin. Its estimate is the controller's 0.34 ns, three trunk
 stages and the local tree. Its input registers
 sit at the pins, and their clock latency matters for hold (see Budgets).
 
@@ -341,8 +366,10 @@ Left for the wire from ``DOUT`` to the flip-flop                  0.13     0.23
 ================================================================  =======  =======
 
 The 1P column takes the slower 256x64 macro. So each ``DOUT`` goes straight
-into a flip-flop placed at the pin, with no logic between. The margin is small against the full skew allowance, and an
-early bank clock buys it back.
+into a flip-flop placed at the pin, with no logic between. The margin is small
+against the full skew allowance. Since the bank and its read register sit in
+the same cluster or the next one, their actual skew is a small part of the
+allowance.
 
 Paths between clock domains are bounded with
 ``set_max_delay -ignore_clock_latency`` at one period of the faster clock

@@ -24,6 +24,15 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``signoff-2``     sign-off     +0.036    0           +0.034    0          0      781,604      ``signoff_full2.rst``
 ``eco-3``         ECO          not kept  not kept    +0.050    0          0      781,591      ``signoff_full2.rst``
 ``route-3``       detail rt.   failed    failed      failed    0          n/a    n/a          ``signoff_full2.rst``
+``run-a``         sign-off     +0.020    0           +0.043    not kept   n/a    not kept     ``clock_tree.rst``
+``run-b``         sign-off     -0.455    -14.08      +0.047    not kept   n/a    not kept     ``clock_tree.rst``, ``electrical.rst``
+``elec-1..6``     detail rt.   not run   not run     not run   not kept   n/a    not kept     ``electrical.rst``
+``run-c``         sign-off     -0.216    -3.727      +0.032    0          0      757,990      ``electrical.rst``
+``run-d``         sign-off     -0.289    -5.627      +0.032    0          n/a    not kept     ``electrical.rst``
+``run-e``         sign-off     +0.096    0           +0.032    0          n/a    not kept     ``electrical.rst``
+``signoff-3``     sign-off     -0.053    -0.507      +0.035    0          0      758,294      ``signoff_full3.rst``
+``signoff-4``     sign-off     +0.013    0           +0.050    0          n/a    not kept     ``signoff_full3.rst``
+``signoff-5``     sign-off     +0.013    0           +0.050    0          0      758,593      ``signoff_full3.rst``
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

@@ -9,41 +9,45 @@ to the MCU. A byte-wide configuration ring sets it up and reads its tables.
 The block has seven SRAMs, about 31,000 cells, full scan in eight chains and a
 clock controller on each fast clock for at-speed capture.
 
-![Placed design](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed design (run `place-4`): the two-port tap banks
-of the four lanes at the west and east edges with each lane fenced between
-its pair, the baseline and amplitude SRAMs on the north edge and the noise
-table at the south-east.
+The picture shows the signed-off layout of run `signoff-5` (Metal1 to Metal5
+and the TopMetal1 straps): the two-port tap banks of the four lanes at the
+west and east edges with each lane between its pair, the baseline and
+amplitude SRAMs on the north edge and the noise table at the south-east.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit `bf3f2f8`) and
-the whole flow runs from RTL to the signed-off GDS in about 30 minutes on 8
-threads. The last whole sign-off run (`signoff-2`, on the ECO's layout)
-passed 27 checks, DRC, LVS, setup and hold in all three modes at every
-corner among them, and failed only `electrical`: one load of 307 fF
-against 300 fF, one SRAM input slew of 0.65 ns against 0.60 ns, and the
-scan clock and scan outputs without port buffers. Of the project's own
-checks the clock tree check fails (`clk_dsp` skew and capture insertion).
-The open items and their figures are in `signoff/pending`, and the runs in
-`runs/`.
+The design is **signed off**: run `signoff-5` gave SIGNOFF PASS with 29
+checks passed (none failing, the lock compared), and every one of the
+project's own checks passed on the same layout (scan shift, four-state
+reset, clock controllers, clock insertion and skew, TopMetal2). The pending
+list is empty. `signoff-3` was `make signoff` as one command from a clean
+checkout and failed only `slack` (-0.053 ns) and `electrical` (one SRAM
+output at 68.4 fF against 64 fF). The ECO fix for both (commit `5a324cd`)
+was then rerun on `signoff-3`'s build, whose earlier stages were up to date
+by content hash, and `signoff-5` signed that layout off. So the signed-off
+layout has not itself come out of one command from an empty build folder;
+a fresh `make signoff` at the same commit and 8 threads repeats those
+stages. Setup at the slow corner keeps only 13 ps. The RTL changed once
+after the freeze, in the clock controller (specification, section RTL
+freeze). The runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one set per 48 `clk_dsp` cycles | 48 cycles a set | bench `test=workload` |
-| Cells | about 31,000 | 30,615 at synthesis, 39,276 placed and routed | `synth-1`, `signoff-2` |
+| Cells | about 31,000 | 30,611 at synthesis, 38,873 placed and routed | `signoff-5` |
 | Utilization at the start | 53% | 52.9% | `synth-1` |
-| Placed setup slack, `clk_dsp` | -0.35 ns or better | -0.049 ns | `place-4` |
-| Setup slack, all modes, slow corner | 0 or better | +0.036 ns | `signoff-2` |
-| Hold slack, all modes, all corners | 0 or better | +0.034 ns | `signoff-2` |
-| Insertion delay `clk_dsp` | 2.7 ns at most | 2.58 ns func, 3.03 ns capture | `signoff-2`, own check |
-| Insertion delay `clk_afe` | 2.7 ns at most | 1.27 ns func, 1.73 ns capture | `signoff-2`, own check |
-| Skew `clk_dsp` / `clk_afe` | 0.6 ns / 0.8 ns | 1.42 ns / 0.17 ns | `signoff-2`, own check |
-| Static IR drop | 3% per rail | 0.13% | `signoff-2` |
-| DRC, LVS | clean | clean | `signoff-2` |
-| Controller check | exact pulses, no partial pulse | pass | `signoff-2`, own check |
-| Scan chains | eight, every flop but the controllers' | 8 chains, 6,135 flops, shift passes | `signoff-2`, own check |
+| Setup slack, all modes, all corners | 0 or better | +0.013 ns (func and capture, slow) | `signoff-5` |
+| Hold slack, all modes, all corners | 0 or better | +0.050 ns (fast) | `signoff-5` |
+| Insertion delay `clk_dsp`, slow corner | 2.7 ns at most | 2.18 ns in func and capture (fast 1.00 ns) | `signoff-5`, own check |
+| Insertion delay `clk_afe`, slow corner | 2.7 ns at most | 1.38 ns in func and capture (fast 0.59 ns) | `signoff-5`, own check |
+| Skew `clk_dsp` / `clk_afe`, slow corner | 0.6 ns / 0.8 ns | 0.23 ns / 0.17 ns (fast 0.16 / 0.08) | `signoff-5`, own check |
+| Static IR drop | 3% per rail | 0.12% (1.31 mV) | `signoff-5` |
+| Power, workload | none | 43.9 mW, 12.9 mW of it clock | `signoff-5` |
+| DRC, LVS | clean | clean / clean | `signoff-5` |
+| Controller check | exact pulses, no partial pulse | pass, both domains, both counts | `signoff-5`, own check |
+| Scan chains | eight, every flop but the controllers' | 8 chains, 6,135 flops, shift passes | `signoff-5`, own check |
 | Die | 3:2, fixed at RTL freeze | 1,899.45 x 1,266.30 um | `synth-1` |
 
 ## Tests
@@ -61,11 +65,11 @@ insertion and skew, TopMetal2 spacing). `make checks-fault` shows each own
 check failing on a planted fault. `make handoff` writes the hand-off views
 of the signed-off layout (LEF abstract, Liberty at three corners, SDC for
 each mode, SPEF and the pin order) to `build/flow/handoff`, beside its GDS
-and netlist (`build/flow/8_final.gds`, `8_final.v`). The views of
-`signoff-2`'s layout were written by the same script in its five sessions,
-while `make handoff` itself has not yet run from a clean build. The
-integration notes in `doc/` describe the views, and the Liberty models have
-not been checked against the block's own timing.
+and netlist (`build/flow/8_final.gds`, `8_final.v`). `make signoff` ran as
+one command from a clean checkout for `signoff-3`, the hand-off views
+included. The integration notes in `doc/` describe the views, and the
+Liberty models have not been checked against the block's own timing.
+`make picture-routed` draws the routed layout from the GDS.
 
 ## Tools
 
