@@ -99,11 +99,16 @@ views: final
 	  sh -c 'for session in $(VIEW_SESSIONS); do VIEW_INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(BUILD)/views \
 	    VIEW_CORNER=$${session%/*} VIEW_MODE=$${session#*/} $(OPENROAD) flow/views.tcl || exit 1; done'
 
-# Hand-off views of the signed-off layout
-handoff: signoff_final
-	@$(STAGE) handoff $(BUILD)/handoff/sonora.lef $(BUILD)/8_final.odb $(BUILD_SDC) flow/views.tcl $(SETTINGS) -- \
-	  sh -c 'for session in $(VIEW_SESSIONS); do VIEW_INPUT=$(BUILD)/8_final.odb VIEW_DIR=$(BUILD)/handoff \
-	    VIEW_CORNER=$${session%/*} VIEW_MODE=$${session#*/} $(OPENROAD) flow/views.tcl || exit 1; done'
+# Hand-off views of the signed-off layout: parasitics first, then one
+# session a corner for the timing models and one a mode for the constraints
+HANDOFF_STEPS := extract model_slow model_typ model_fast sdc_func sdc_shift sdc_capture abstract pins
+
+handoff: signoff_gds
+	@$(STAGE) handoff $(BUILD)/handoff/sonora_pins.txt $(BUILD)/8_final.odb $(BUILD)/8_final.gds $(BUILD)/8_final.v \
+	  $(BUILD)/scan_chains.txt $(BUILD_SDC) flow/handoff.tcl $(SETTINGS) -- \
+	  sh -c 'for step in $(HANDOFF_STEPS); do HANDOFF_STEP=$$step HANDOFF_DIR=$(BUILD)/handoff \
+	    HANDOFF_INPUT=$(BUILD)/8_final.odb HANDOFF_GDS=$(BUILD)/8_final.gds HANDOFF_NETLIST=$(BUILD)/8_final.v \
+	    $(OPENROAD) flow/handoff.tcl || exit 1; done'
 
 # Timing ECO on the routed layout: functional mode, shift, and functional
 # mode again on the wires that the first two rounds routed anew

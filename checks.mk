@@ -1,16 +1,19 @@
-# Own checks: scan shift, four-state reset, clock controllers, clock tree, TopMetal2
+# Own checks: scan shift, four-state reset, clock controllers, clock tree, TopMetal2,
+# and the hand-off abstract and timing models
 
 CHECKS := build/checks
 FINAL_NETLIST := $(BUILD)/8_final.v
 CHAIN_LIST := $(BUILD)/scan_chains.txt
-PYTHON ?= python3
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: checks checks-fault signoff check-scan check-scan-fault check-fourstate check-fourstate-fault \
-  check-controller check-controller-fault check-clocks check-clocks-fault check-tm2 check-tm2-fault
+  check-controller check-controller-fault check-clocks check-clocks-fault check-tm2 check-tm2-fault \
+  check-lef check-lef-fault check-liberty check-liberty-fault
 
-checks: check-scan check-fourstate check-controller check-clocks check-tm2
+checks: check-scan check-fourstate check-controller check-clocks check-tm2 check-lef check-liberty
 
-checks-fault: check-scan-fault check-fourstate-fault check-controller-fault check-clocks-fault check-tm2-fault
+checks-fault: check-scan-fault check-fourstate-fault check-controller-fault check-clocks-fault check-tm2-fault \
+  check-lef-fault check-liberty-fault
 
 check-scan: signoff_final
 	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST)
@@ -51,6 +54,14 @@ check-tm2: signoff_gds
 # Two TopMetal2 lines 2 um apart, planted in a copy, must fail.
 check-tm2-fault: signoff_gds
 	$(PYTHON) scripts/tm2_spacing.py $(BUILD)/8_final.gds --top sonora --plant $(CHECKS)/tm2_planted.gds | grep "^TM2 FAIL: .* edge pairs"
+
+check-lef: handoff
+	$(PYTHON) scripts/lef_check.py $(BUILD)/handoff/sonora.lef $(BUILD)/8_final.gds $(BUILD)/8_final.odb
+
+# A signal pin moved by 2 um in a copy of the abstract must fail.
+check-lef-fault: handoff
+	$(PYTHON) scripts/lef_check.py $(BUILD)/handoff/sonora.lef $(BUILD)/8_final.gds $(BUILD)/8_final.odb \
+	  --plant $(CHECKS) | grep "^LEF FAIL: [0-9]* items differ"
 
 # Whole sign-off: every stage to GDS, the sign-off command, then our own checks.
 # The checks run even when the sign-off finds an open item, and make fails if

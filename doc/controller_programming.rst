@@ -7,61 +7,71 @@ its domain ``scan_clk`` while ``scan_en`` is 1, and after a trigger it passes
 one or two full pulses of the functional clock for an at-speed capture. The
 ring domain runs on ``scan_clk`` in test mode and captures on it.
 
-======================================  ====================================================
-Pin                                     During a test
-======================================  ====================================================
-``tst_mode``                            1 from entry to exit
-``clk_dsp``, ``clk_afe``                running at 144 MHz and 48 MHz throughout
-``scan_clk``                            25 MHz while shifting, otherwise stopped low
-``scan_en``                             1 to shift, 0 to capture
-``tst_trig_dsp``, ``tst_trig_afe``      low, except to start a capture in that domain
-``rst_dsp_n``                           low at entry and exit, otherwise high (a low level
-                                        in capture resets every domain)
-``rst_afe_n``, ``rst_ring_n``           low at entry and exit, otherwise ignored
-======================================  ====================================================
+=================================  ====================  =====================  =====================
+Pin                                Shift                 Fast-domain capture    Ring capture
+=================================  ====================  =====================  =====================
+``tst_mode``                       1                     1                      1
+``scan_en``                        1                     0                      0
+``scan_clk``                       25 MHz, ends low      low                    one pulse
+``clk_dsp``, ``clk_afe``           running (144 MHz,     running                running
+                                   48 MHz)
+``tst_trig_dsp``, ``tst_trig_afe`` low, or falling       one rises              low
+``rst_dsp_n``                      1                     1                      1
+``rst_afe_n``, ``rst_ring_n``      ignored               ignored                ignored
+=================================  ====================  =====================  =====================
+
+A low ``rst_dsp_n`` in test mode resets every domain. ``clk_ring`` is not
+used in test mode.
 
 Entering and leaving test mode
 ------------------------------
 
-``tst_mode`` at 0 holds the controller's pulse gate open, and ``tst_mode``
-and ``scan_en`` at 1 open its scan gate. Nothing interlocks the two gates, and
-``tst_mode`` is not synchronized to any clock. A change of ``tst_mode`` while ``scan_clk`` runs
-merges scan and functional pulses, and a change near a functional clock edge
-can shorten one pulse. ``ring_clk_mux`` is a plain multiplexer and can cut a
-pulse too. We therefore change ``tst_mode`` only with the scan clock stopped
-and every domain in reset, so that any short pulse reaches only flip-flops
-that are held in reset.
+``tst_mode`` is not synchronized to any clock, and nothing interlocks the
+controller's scan gate with its pulse gate, which ``tst_mode`` at 0 holds
+open. A change of ``tst_mode`` while ``scan_clk`` runs would merge scan and
+functional pulses, and a change near a functional clock edge can shorten one
+pulse. ``tst_mode`` is therefore changed only with every domain in reset, so
+that a short pulse reaches only flip-flops held in reset.
 
 1. Stop ``scan_clk`` low, set ``scan_en`` to 0 and keep both triggers low.
 2. Pull ``rst_dsp_n``, ``rst_afe_n`` and ``rst_ring_n`` low, with ``clk_dsp``,
-   ``clk_afe`` and ``clk_ring`` running, for at least the minimum lengths in
-   the specification (section Resets).
+   ``clk_afe`` and ``clk_ring`` running, for at least 4 cycles of each
+   domain's clock (27.8 ns, 83.3 ns and 200 ns).
 3. Change ``tst_mode``.
 4. Wait 100 ns, so that both pulse gates have taken the new enable, and
-   release the resets. After entry only ``rst_dsp_n`` matters, and after exit
-   all three domains start from their reset state.
+   release the resets.
 
 The sequence is the same in both directions. After entry the controllers
-are not armed, so the first step of a test is a shift.
-
-Power-up in test mode. The controller flip-flops power up at random values,
-and ``scan_en`` at 1 holds the test-mode reset off. A chip that comes up with
-``tst_mode`` at 1 must therefore pulse ``rst_dsp_n`` low with ``scan_en`` at 0
-before the first shift. Otherwise a random pulse count can pass functional
-pulses into the chains while they shift.
+are not armed, so the first step of a test is a shift. A chip that powers up
+with ``tst_mode`` at 1 must pulse ``rst_dsp_n`` low with ``scan_en`` at 0
+before the first shift, because the controller flip-flops power up at random
+and ``scan_en`` at 1 holds their reset off.
 
 Shift
 -----
 
-With ``scan_en`` at 1, ``scan_clk`` clocks all chained flip-flops. Chains 0 to
-3 hold the lanes, 4 and 5 the rest of the dsp domain, 6 the afe domain and 7
-the ring domain, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain
-``i``. Both ends and ``scan_en`` are timed at 16 ns against ``scan_clk``.
+With ``scan_en`` at 1, ``scan_clk`` clocks all chained flip-flops on its
+rising edge. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``,
+and both ends and ``scan_en`` are timed at 16 ns against ``scan_clk``.
 
-Each controller has a pulse-count flip-flop, ``u_occ_dsp.u_count_flop`` in a
-dsp chain and ``u_occ_afe.u_count_flop`` in chain 6. The pattern loads it like
-any other flip-flop: 0 gives one pulse and 1 gives two. Its position is in the
-scan chain list.
+=======  ========  =============  ===========================================
+Chain    Domain    Flip-flops     Pulse-count flip-flop
+=======  ========  =============  ===========================================
+0 to 3   dsp       745 each       none (one lane each)
+4        dsp       744            ``u_occ_dsp.u_count_flop`` at position 716
+5        dsp       745            none
+6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 110
+7        ring      403            none
+=======  ========  =============  ===========================================
+
+Positions count from 0 at the flip-flop that ``scan_in`` feeds. In a shift of
+``N`` edges, the bit at position ``p`` is the one applied at edge
+``N - 1 - p``, counting edges from 0. In a full shift of 1,263 edges, for
+example, the dsp count is the bit on ``scan_in[4]`` at edge 546 and the afe
+count the bit on ``scan_in[6]`` at edge 1,152. The count flip-flop is loaded
+like any other: 0 gives one pulse and 1 gives two. The positions come from
+the stitched netlist of the release build (``build/flow/scan_chains.txt``),
+and the controller check and the scan shift simulation used them.
 
 Capture in a fast domain
 ------------------------
@@ -73,18 +83,13 @@ Capture in a fast domain
    ``tst_trig_afe``) and keep the other trigger low.
 5. Wait 250 ns. One or two full-width functional pulses reach the domain, as
    the count flip-flop says, and the other fast domain gets none.
-6. Raise ``scan_en`` to 1 with ``scan_clk`` still low, wait one ``scan_clk``
-   period (40 ns) and resume shifting. Lower the trigger at any time during this shift.
+6. Raise ``scan_en`` to 1 with ``scan_clk`` still low, wait 40 ns (one
+   ``scan_clk`` period) and resume shifting. Lower the trigger at any time
+   during this shift.
 
-The controller takes one trigger edge per shift. The shift arms it, and the
-first accepted edge disarms it, so a second rising edge in the same capture
-window (a trigger that bounces, for example) adds no pulse. A trigger raised
-after a reset and before any shift gives no pulse either.
-
-The specification gives no wait times. We derived them from the controller's
-structure (two-flip-flop synchronizers, an edge flip-flop, the pulse counter
-and the latch-based gate), counted in cycles of the domain's clock, and added
-margin. The controller check uses this sequence and these waits.
+The waits follow from the controller as built: two-stage synchronizers, an
+edge flip-flop, the pulse counter and the latch-based gate, counted in cycles
+of the domain's clock, with margin added.
 
 ======================  ====================================  =======  =======  ============
 Wait                    Cycles                                clk_dsp  clk_afe  Used
@@ -96,13 +101,12 @@ Trigger to ``scan_en``  7 (sampling 1, synchronizer 2,        49 ns    146 ns   
                         gate closing 1)
 ======================  ====================================  =======  =======  ============
 
-The first pulse comes three to four cycles after the trigger rises, on the
-fourth rising edge of the functional clock after it (21 to 27 ns on
-``clk_dsp`` and 66 to 80 ns on ``clk_afe`` in the controller check on the
-placed netlist). The trigger is
-asynchronous and needs no alignment. It must have been low for at least three
-cycles before it rises, which the first wait covers if it was lowered during
-the shift.
+In the controller check on the release netlist the first pulse came
+22.5 to 26.8 ns after the trigger on ``clk_dsp`` and 68.8 to 77.0 ns after it on
+``clk_afe``. The trigger is asynchronous and needs no alignment, but it
+must have been low for at least three cycles before it rises. The shift arms
+the controller and the first accepted trigger edge disarms it, so a bouncing
+trigger adds no pulse, and a trigger before the first shift gives none.
 
 Capture in the ring domain
 --------------------------
@@ -115,18 +119,16 @@ nothing because their scan gates are shut. Then raise ``scan_en`` with
 Never
 -----
 
-- Change ``scan_en`` while ``scan_clk`` is running. The scan gates take
-  ``scan_en`` while ``scan_clk`` is low, and a change near a rising edge can
-  leave a gate's latch undecided and pass a short pulse. Dropping it while
-  ``scan_clk`` is high also gives the ring domain a capture edge that the
-  pattern did not plan.
-- Raise a trigger while ``scan_en`` is 1 or within the first wait. The
-  controller ignores a trigger edge while its synchronized ``scan_en`` is 1,
-  so no pulse follows.
+- Change ``scan_en`` while ``scan_clk`` is running. The scan gates take it
+  while ``scan_clk`` is low, so a change near a rising edge can pass a short
+  pulse, and a fall while ``scan_clk`` is high gives the ring domain an
+  unplanned capture edge.
+- Raise a trigger while ``scan_en`` is 1 or within the first wait. No pulse
+  follows.
 - Raise both triggers in one capture, or pulse ``scan_clk`` during a
-  fast-domain capture. Domains would then capture at unrelated times.
+  fast-domain capture.
 - Leave a trigger high into the next capture. Without a new rising edge no
   pulse follows.
-- Change ``tst_mode`` outside the entry and exit sequence above.
+- Change ``tst_mode`` outside the entry and exit sequence.
 - Stop or slow ``clk_dsp`` or ``clk_afe`` during a test. The synchronizers
   stall, and the capture is no longer at speed.

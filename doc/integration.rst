@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sonora-EMR is delivered as one hard block in IHP SG13G2, about 31,000 cells and
+Sonora-EMR is delivered as one hard block in IHP SG13G2, 38,873 cells and
 seven SRAMs, placed and routed flat. Its signals use Metal1 to Metal5 and its
 supply grid Metal5 and TopMetal1. TopMetal2 over the block belongs to the
 chip. The block sits between the coil front end on its south edge, the MCU on
@@ -9,29 +9,30 @@ its north edge and the configuration ring, which enters on the west edge and
 leaves on the east edge. Clocks, resets and test controls come in at the
 northwest corner, next to the chip's clock generator and test controller.
 
-No layout has been built yet. Sizes below are the estimates derived in
-Floorplan and clocking, and the hand-off views will carry the measured
-figures.
+Every figure in these notes comes from the release build (run ``release-1``
+in ``runs/``) unless another run is named.
 
 Placement
 ---------
 
-The outline is a 3:2 rectangle with its long sides north and south, estimated
-at 1,837 by 1,225 um around a core of 1,817 by 1,202 um, and it is fixed at RTL
-freeze.
-The block is placed unrotated and unmirrored, since the pins of each edge face
-the neighbour on that side.
+The block is 1,899.45 by 1,266.30 um (a 3:2 rectangle, fixed at RTL freeze)
+around a core of 1,879.20 by 1,243.62 um. It is placed unrotated and
+unmirrored, since the pins of each edge face the neighbour on that side.
 
-The block draws no TopMetal2. The chip may route its TopMetal2 straps and
-signals over it, and the kit's TopMetal2 spacing rules there are the chip's to
-meet.
+The block draws no TopMetal2, and its abstract has no obstruction on
+TopMetal1 or TopMetal2. The chip may route TopMetal2 straps and signals over
+it, and the kit's TopMetal2 spacing rules there are the chip's to meet. The
+block's own check finds no TopMetal2 shape in its GDS.
 
 Ports by edge
 -------------
 
 Pins on the north and south edges are on Metal2 and those on the west and
-east edges on Metal3. The bit order and the exact pin positions are in the pin
-order view. Port behaviour is in the interface document.
+east edges on Metal3. The pin order (``doc/sonora_pins.txt``) gives each
+port's direction, edge, layer, centre and the clock that times it in
+functional and shift mode. It is written by ``make handoff`` from the
+signed-off database, and the sign-off compares the committed copy with the
+one just built. Port behaviour is in the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +117,8 @@ order view. Port behaviour is in the interface document.
      - ``clk_afe``
 
 There are 312 signal pins in all, 69 on the north edge, 31 on the west, 9 on
-the east and 203 on the south.
+the east and 203 on the south. Every port that switches has a buffer at its
+pin, scan outputs and ``scan_clk`` included.
 
 Clocks
 ------
@@ -137,19 +139,83 @@ chip needs no phase relation between any two clocks. The ratio does matter for
 throughput. The front end delivers a set every 16 ``clk_afe`` cycles and a lane
 needs 42 ``clk_dsp`` cycles per set (specification, Lanes), so ``clk_dsp`` must
 stay above 2.625 times ``clk_afe``. At the nominal ratio the lanes have 48
-cycles. Sets that do not fit are discarded and counted, never corrupted.
+cycles, and the testbench's workload measures 48 cycles a set. Sets that do
+not fit are discarded and counted, never corrupted.
 
 ``clk_dsp`` and ``clk_afe`` must keep running at full frequency in test mode,
 during shift too, because the clock controllers and their synchronizers run on
 them.
+
+Clock insertion delay
+---------------------
+
+The chip balances its clocks to the MCU and ring registers against these
+figures. They are the clock arrivals at every register and SRAM clock pin of
+each tree, from the block's clock pin, measured by the block's clock tree
+check on the final layout with extracted parasitics (capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one, as the sign-off scales it).
+The limits are 2.7 ns of insertion for ``clk_dsp`` and ``clk_afe``, and 0.6 ns
+and 0.8 ns of skew, in functional and capture mode.
+
+=================  ========  ========================  ========================  ========================
+Tree               Mode      Slow: min / mean / max    Typical                   Fast
+=================  ========  ========================  ========================  ========================
+``clk_dsp``        func      1.95 / 2.05 / 2.18        1.24 / 1.31 / 1.42        0.84 / 0.89 / 1.00
+``clk_dsp``        capture   1.95 / 2.05 / 2.18        1.24 / 1.31 / 1.42        0.84 / 0.89 / 1.00
+``clk_afe``        func      1.21 / 1.35 / 1.38        0.76 / 0.85 / 0.87        0.51 / 0.57 / 0.59
+``clk_afe``        capture   1.21 / 1.35 / 1.38        0.76 / 0.85 / 0.87        0.51 / 0.57 / 0.59
+``clk_ring``       func      1.58 / 1.59 / 1.62        0.99 / 1.00 / 1.02        0.65 / 0.66 / 0.68
+``scan_clk``, dsp  shift     2.49 / 2.58 / 2.72        1.51 / 1.58 / 1.69        0.98 / 1.03 / 1.14
+``scan_clk``, afe  shift     2.00 / 2.14 / 2.17        1.26 / 1.34 / 1.37        0.84 / 0.90 / 0.92
+``scan_clk``, ring shift     2.19 / 2.20 / 2.23        1.31 / 1.32 / 1.34        0.83 / 0.84 / 0.86
+=================  ========  ========================  ========================  ========================
+
+Times are in ns. The ring domain captures on ``scan_clk`` in capture mode,
+with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.23 ns at the
+slow corner and that of ``clk_afe`` 0.17 ns.
+
+Each controller's own flip-flops sit on a buffer right at the clock pin,
+ahead of the tree. The Liberty models therefore give a minimum clock tree
+path of about 0.2 ns for ``clk_dsp`` and ``clk_afe``, which belongs to those
+flip-flops and not to any port path.
+
+Port timing
+-----------
+
+These budgets are the specification's limits, and the sign-off meets them at
+every corner. Each gives the time taken outside the block, with a minimum of
+0 ns everywhere.
+
+==================  ============  =====  ======  =================================
+Ports               Clock         In     Out     Counted from
+==================  ============  =====  ======  =================================
+``afe_*``           ``clk_afe``   9.4    8.3     the ``clk_afe`` pin
+``rpt_*``           ``clk_dsp``   3.1    3.1     mean register clock arrival
+``cfg_*``           ``clk_ring``  25.0   25.0    mean register clock arrival
+All, in shift       ``scan_clk``  16.0   16.0    mean register clock arrival
+==================  ============  =====  ======  =================================
+
+Delays are in ns. Inputs are assumed to be driven by an ``sg13g2_buf_4`` and
+outputs to see 25 fF.
+
+For the coil front end this means that inputs launched by a ``clk_afe`` edge
+may change once that edge reaches the block's pin and must settle within
+9.4 ns after it. The outputs are valid from 8.3 ns before the next edge until
+that edge. The front end's interface is source-synchronous and needs no
+knowledge of the block's clock tree.
+
+The MCU, ring and scan budgets count from the mean register clock arrival in
+the table above, for example 2.05 ns after the ``clk_dsp`` pin at the slow
+corner for ``rpt_*``. The chip's clock to the MCU's registers must be
+balanced to that arrival.
 
 Resets
 ------
 
 All three resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in the domain's clock. Neither edge needs any timing
-relation to a clock. Any reset may be used alone, in any order with the
-others.
+relation to a clock. Any reset may be used alone, and they may be released
+in any order.
 
 ==============  ==============  =========  ======================================================
 Reset           Minimum low     Nominal    After release
@@ -170,10 +236,38 @@ The clocks must run while a reset is low and after it is released. A reset of
 either fast domain clears the sample FIFO on both sides by a handshake, and it
 needs both ``clk_dsp`` and ``clk_afe`` to complete. While a domain is in reset
 its ports take no transfer: ``afe_smp_valid`` is ignored,
-``rpt_valid`` is low and ring frames are neither taken nor forwarded.
+``rpt_valid`` is low and ring frames are neither taken nor forwarded. No
+order of release is needed. After all three are released, the block is
+ready once the memory clear of ``rst_dsp_n`` has ended (256 ``clk_dsp``
+cycles) and the ring has sent the settings to the sequencer, and the MCU then
+starts scanning through the ring.
 
 In test mode (``tst_mode`` at 1) every domain's reset comes from
 ``rst_dsp_n``, and ``rst_afe_n`` and ``rst_ring_n`` are ignored.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply is
+joined to ``VDD`` inside. Both nets come out as 42 TopMetal1 straps running
+north-south, 5 um wide, alternating ``VDD`` and ``VSS`` at 45 um, so each net
+has a strap every 90 um. The chip's TopMetal2 must connect to them.
+
+The block's IR drop analysis feeds each net at 77 points, where the chip's
+TopMetal2 crosses the TopMetal1 straps every 180 um in both directions
+(``VDD`` at x = 77.58 + 180k um, ``VSS`` at x = 32.58 + 180k um, both at
+y = 90 + 180j um). With fewer connections the figures below no longer hold.
+
+=========================  ========================  =======================
+Figure                     Value                     Limit
+=========================  ========================  =======================
+Power on the workload      43.9 mW (12.9 mW clock)   none
+Static IR drop, per rail   0.12% (1.31 mV)           3% (32.4 mV at 1.08 V)
+=========================  ========================  =======================
+
+Both figures are at the slow corner. The drops of the block and the chip add,
+so the chip's TopMetal2, bumps and pads may take the remaining 2.88% of the
+3% (31.1 mV).
 
 Test
 ----
@@ -184,75 +278,81 @@ and all three resets low, as Clock controller programming gives it (section
 Entering and leaving test mode). The block therefore leaves a test from its
 reset state and not with whatever the last pattern left.
 
+=====================================  ======  ==============================================
+Pins                                   Dir     Use
+=====================================  ======  ==============================================
+``tst_mode``                           in      test mode, static
+``scan_clk``                           in      shift clock, 25 MHz, and the ring domain's
+                                               capture clock
+``scan_en``                            in      1 to shift, 0 to capture
+``scan_in[7:0]``, ``scan_out[7:0]``    in/out  ends of chains 0 to 7
+``tst_trig_dsp``, ``tst_trig_afe``     in      start of an at-speed capture in that domain
+=====================================  ======  ==============================================
+
 The scan ports, ``scan_en`` and the two triggers come from the chip's test
-controller. There are eight scan chains, each within one clock domain, and
-their lengths will be in the scan chain list. How to shift and how to run an
-at-speed capture with the clock controllers is described in Clock controller
-programming.
-
-Port timing
------------
-
-These budgets are the specification's limits. Each gives the share of the
-period taken outside the block, with a minimum of 0 ns everywhere.
-
-==================  ============  =====  ======  =================================
-Ports               Clock         In     Out     Counted from
-==================  ============  =====  ======  =================================
-``afe_*``           ``clk_afe``   9.4    8.3     the ``clk_afe`` pin
-``rpt_*``           ``clk_dsp``   3.1    3.1     mean register clock arrival
-``cfg_*``           ``clk_ring``  25.0   25.0    mean register clock arrival
-All, in shift       ``scan_clk``  16.0   16.0    mean register clock arrival
-==================  ============  =====  ======  =================================
-
-Delays are in ns. Inputs are assumed to be driven by an ``sg13g2_buf_4`` and
-outputs to see 25 fF.
-
-For the coil front end this means that inputs launched by a ``clk_afe`` edge
-may change once that edge reaches the block's pin and must settle within
-9.4 ns after it. The outputs are valid from 8.3 ns before the next edge until
-that edge. The front end's interface is
-source-synchronous and needs no knowledge of the block's clock tree.
-
-The MCU, ring and scan budgets count from the block's register clock. The
-chip must balance its clock to the MCU and ring registers against the block's
-clock insertion delay, which is at most 2.7 ns for ``clk_dsp`` and will be
-given by the Liberty view.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply is
-joined to ``VDD`` inside. Both nets come out as TopMetal1 straps running
-north-south, and the chip's TopMetal2 must connect to them. The block's IR drop
-analysis assumes a connection every 180 um in both directions, about 10 by 7
-points on each net. With fewer connections that figure no longer holds.
-
-Static IR drop is held to 3% per rail at the slow corner (32.4 mV at 1.08 V) at
-the points above. This is the block's share, and the drop in the chip's
-TopMetal2, bumps and pads adds to it.
+controller. There are eight chains with 6,135 flip-flops, each chain within
+one clock domain: chains 0 to 3 (745 flip-flops each) hold the lanes, 4 (744)
+and 5 (745) the rest of the dsp domain, 6 (1,263) the afe domain and 7 (403)
+the ring domain. The chain list, each chain in shift order, is
+``build/flow/scan_chains.txt``. The controllers' own flip-flops are the only
+ones outside the chains. How to shift and how to run an at-speed capture is
+described in Clock controller programming.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/flow/handoff`` (the GDS and netlist stay in ``build/flow``). The
-views come from the signed-off database, the ECO's output.
+``make handoff`` builds every view from the signed-off database (the ECO's
+output) into ``build/flow/handoff``. It runs one OpenROAD session a step:
+extraction, one session for each corner's timing model, one for each mode's
+constraints, the abstract and the pin order. ``make signoff`` runs it after
+the flow and before the sign-off.
 
-=====================  ===================================================  ==================================
-View                   Content                                              File
-=====================  ===================================================  ==================================
-GDS                    full layout, with no TopMetal2                       ``8_final.gds``
-LEF abstract           outline, signal pins, supply pins on TopMetal1       ``handoff/sonora.lef``
-Liberty                timing model at the slow, typical and fast corners   ``handoff/sonora_*.lib``
-Netlist                Verilog gate netlist, scan chains included           ``8_final.v``
-SPEF                   parasitics of the final layout                       ``handoff/sonora.spef``
-SDC                    constraints for ``func``, ``shift`` and ``capture``  ``handoff/sonora_*.sdc``
-Pin order              every port with its edge, layer and position         ``handoff/sonora_pins.txt``
-Scan chain list        each chain's flip-flops in shift order               ``scan_chains.txt``
-Controller note        shift and capture procedure for the test team        Clock controller programming
-=====================  ===================================================  ==================================
+=================  ===========================================================  =====================================
+View               Content                                                      File
+=================  ===========================================================  =====================================
+GDS                full layout, with no TopMetal2                               ``sonora.gds``
+LEF abstract       outline, signal pins as placed, ``VDD`` and ``VSS`` on       ``sonora.lef``
+                   TopMetal1, obstructions on Metal1 to Metal5
+Liberty            timing model of functional mode at the slow, typical and     ``sonora_slow.lib``, ``_typ``, ``_fast``
+                   fast corners, one corner a session
+Netlist            Verilog gate netlist, scan chains included, no fill cells    ``sonora.v``
+SPEF               parasitics of the final layout, one file a corner            ``sonora_slow.spef``, ``_typ``, ``_fast``
+SDC                constraints of ``func``, ``shift`` and ``capture``, as the   ``sonora_func.sdc``, ``_shift``, ``_capture``
+                   layout resolves them at the slow corner
+Pin order          port, direction, edge, layer, position and clock             ``sonora_pins.txt``
+=================  ===========================================================  =====================================
 
-The Liberty models are written one corner a session and have not been
-checked against the routed block's own timing. The SPEF is extracted with
-the kit's nominal rules only.
+The SPEF is extracted with the kit's nominal rules (``IHP_rcx_patterns.rules``)
+and each corner's file scales its capacitance as the sign-off does, by 1.12 at
+the slow corner, 1.0 at the typical one and 0.88 at the fast one. The kit has
+no rules of its own for the other corners, so the corner files and every
+timing figure that rests on them are estimates. Each Liberty model was written
+in its own session from that corner's cell and SRAM libraries and SPEF, with
+the functional constraints and no input driver (``set_drive 0``), so that no
+driving cell is counted into the arcs. Paths through an SRAM rest on the
+kit's models of the macro (the fast corner's SRAM view is characterised at
+-55 C, the cells at -40 C), so their arcs are estimates too.
+
+Two checks of our own hold the views to the layout. ``make check-lef``
+compares the abstract with the database and the GDS: outline, every signal
+pin's layer, rectangle and direction, the supply straps on TopMetal1, and
+obstructions on Metal1 to Metal5 only. ``make check-liberty`` times the block
+itself at each corner, one session a corner, and compares the model's input
+setup and hold, clock-to-output and pin capacitances with it (tolerances in
+the script and in the run record). Both were seen to fail on a planted fault
+(``runs/checks_fault.rst``).
+
+What was not checked
+--------------------
+
+- The Liberty models cover functional mode only. Shift and capture timing at
+  the chip comes from the block's SDC views, and the chip's test timing must
+  be closed with the block's netlist and SPEF.
+- No flat timing of the block inside a chip was run. The chip's own timing
+  of the block rests on the Liberty models.
+- The extraction rules are nominal. Capacitance is scaled per corner, and
+  resistance is not.
+- Dynamic IR drop and electromigration of the signal wires were not analysed.
+  The static drop above uses the workload's average power.
+- The kit's LVS was run by the sign-off on the block alone. The chip's LVS
+  with the block's abstract has not been run.

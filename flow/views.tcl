@@ -1,4 +1,4 @@
-# Hand-off views of sonora, one corner a session
+# Views of the routed layout ahead of the ECO, whose first round reads this SPEF, one corner a session
 # A timing model written with several corners loaded takes the slow corner's
 # clock-to-output at every corner, which hides hold misses at the chip level.
 

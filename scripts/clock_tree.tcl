@@ -1,5 +1,5 @@
 # Clock arrivals at the register and SRAM clock pins of one mode and corner
-# usage: CLOCK_DB=... CLOCK_MODE=func|capture CLOCK_CORNER=slow|fast CLOCK_REPORT=... [CLOCK_SPEF=...] \
+# usage: CLOCK_DB=... CLOCK_MODE=func|capture|shift CLOCK_CORNER=slow|typ|fast CLOCK_REPORT=... [CLOCK_SPEF=...] \
 #        openroad -exit scripts/clock_tree.tcl
 
 source flow/settings.tcl
@@ -44,7 +44,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $spef.nominal
-  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   set input [open $spef.nominal r]
   set output [open $spef w]
   puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] [read $input]]
@@ -140,14 +140,24 @@ proc branch_of {cell gate} {
   return "flops $name"
 }
 
-# The report is written only once both clocks are measured.
+# Each domain's tree starts at its controller's switch, or at the ring mux.
+# The ring domain runs on scan_clk in test mode, and every domain shifts on it.
+set roots {dsp u_occ_dsp.u_switch/X afe u_occ_afe.u_switch/X ring u_ring_mux.u_mux/X}
+set domain_clocks [dict get {
+  func {dsp clk_dsp afe clk_afe ring clk_ring}
+  capture {dsp clk_dsp afe clk_afe ring scan_clk}
+  shift {dsp scan_clk afe scan_clk ring scan_clk}
+} $mode]
+
+# The report is written only once every domain is measured.
 set lines [list "mode $mode corner $corner parasitics \{$parasitics\}"]
 set branch_lines [list [format "%-8s %-44s %6s %8s %8s %8s" clock branch sinks "min" "mean" "max"]]
-foreach clock {clk_dsp clk_afe} domain {dsp afe} {
+foreach {domain root_name} $roots {
+  set clock [dict get $domain_clocks $domain]
   # Layouts made before the controller change end in u_bypass.
-  set root [get_pins -quiet u_occ_$domain.u_bypass/X]
+  set root [get_pins -quiet [string map {u_switch u_bypass} $root_name]]
   if {$root eq ""} {
-    set root [get_pins u_occ_$domain.u_switch/X]
+    set root [get_pins $root_name]
   }
   set sinks [clock_sinks $root $clock]
   set arrivals [lsort -real -index 0 [lmap sink $sinks {
@@ -160,8 +170,9 @@ foreach clock {clk_dsp clk_afe} domain {dsp afe} {
   lassign [lindex $arrivals 0] earliest earliest_pin
   lassign [lindex $arrivals end] latest latest_pin
   set memories [llength [lsearch -all -glob [lmap item $arrivals {lindex $item 2}] "sram *"]]
-  lappend lines [format "clock %s sinks %d memories %d insertion_min %.4f insertion_max %.4f skew %.4f earliest \{%s\} latest \{%s\}" \
-    $clock [llength $sinks] $memories $earliest $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin]
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  lappend lines [format "domain %s clock %s sinks %d memories %d insertion_min %.4f insertion_mean %.4f insertion_max %.4f skew %.4f earliest \{%s\} latest \{%s\}" \
+    $domain $clock [llength $sinks] $memories $earliest $mean $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin]
 
   # Latency by branch, and at each clock gate's input
   set groups [dict create]

@@ -1,5 +1,5 @@
-# Clock insertion delay and skew of clk_dsp and clk_afe in func and capture, at both corners
-# usage: tclsh scripts/clock_tree_check.tcl DATABASE [-spef_slow SPEF] [-spef_fast SPEF]
+# Clock insertion delay and skew of every domain in each mode and corner, against the limits of clk_dsp and clk_afe
+# usage: tclsh scripts/clock_tree_check.tcl DATABASE [-spef_slow SPEF] [-spef_typ SPEF] [-spef_fast SPEF]
 #        [-insertion NS] [-skew_dsp NS] [-skew_afe NS]
 
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
@@ -11,7 +11,7 @@ proc fail {message} {
 
 # The specification's limits, which a fault demonstration tightens
 set limits [dict create insertion 2.7 skew_dsp 0.6 skew_afe 0.8]
-set spef [dict create slow "" fast ""]
+set spef [dict create slow "" typ "" fast ""]
 set database ""
 for {set index 0} {$index < $argc} {incr index} {
   set word [lindex $argv $index]
@@ -24,7 +24,7 @@ for {set index 0} {$index < $argc} {incr index} {
       dict set limits [string range $word 1 end] $value
       incr index
     }
-    -spef_slow - -spef_fast {
+    -spef_slow - -spef_typ - -spef_fast {
       dict set spef [string range $word 6 end] $value
       incr index
     }
@@ -34,7 +34,7 @@ for {set index 0} {$index < $argc} {incr index} {
   }
 }
 if {$database eq ""} {
-  fail "usage: tclsh scripts/clock_tree_check.tcl DATABASE \[-spef_slow SPEF\] \[-spef_fast SPEF\] \[-insertion NS\] \[-skew_dsp NS\] \[-skew_afe NS\]"
+  fail "usage: tclsh scripts/clock_tree_check.tcl DATABASE \[-spef_slow SPEF\] \[-spef_typ SPEF\] \[-spef_fast SPEF\] \[-insertion NS\] \[-skew_dsp NS\] \[-skew_afe NS\]"
 }
 if {![file readable $database]} {
   fail "cannot read $database"
@@ -45,20 +45,20 @@ dict for {corner path} $spef {
   }
 }
 
-# One OpenROAD session for each mode and corner, two at a time. A session
+# One OpenROAD session for each mode and corner, three at a time. A session
 # that hangs is stopped after an hour and leaves no report.
 set dir $check_dir/clock_tree/[file rootname [file tail $database]]
 file mkdir $dir
 set runs {}
-foreach mode {func capture} {
-  foreach corner {slow fast} {
+foreach mode {func capture shift} {
+  foreach corner {slow typ fast} {
     lappend runs [list $mode $corner]
   }
 }
 set start [clock seconds]
-foreach {first second} $runs {
+foreach {first second third} $runs {
   set jobs {}
-  foreach run [list $first $second] {
+  foreach run [list $first $second $third] {
     lassign $run mode corner
     set report $dir/${mode}_$corner.txt
     file delete $report
@@ -75,9 +75,11 @@ foreach {first second} $runs {
 }
 set seconds [expr {[clock seconds] - $start}]
 
-# Every report must hold both clocks with sinks.
+# Every report must hold the three domains with sinks. The limits bind
+# clk_dsp and clk_afe in func and capture; the other trees are reported for
+# the chip's balancing.
 set misses {}
-puts [format "%-8s %-5s %-8s %6s %9s %9s %7s %6s  %s" mode corner clock sinks "min (ns)" "max (ns)" "skew" limit parasitics]
+puts [format "%-8s %-5s %-5s %-9s %6s %9s %9s %9s %7s %6s  %s" mode corner tree clock sinks "min (ns)" "mean (ns)" "max (ns)" "skew" limit parasitics]
 foreach run $runs {
   lassign $run mode corner
   set report $dir/${mode}_$corner.txt
@@ -92,26 +94,29 @@ foreach run $runs {
   }
   set seen {}
   foreach line [lrange $lines 1 end] {
-    if {![regexp {^clock (\S+) sinks (\d+) memories \d+ insertion_min (\S+) insertion_max (\S+) skew (\S+) earliest \{(.*)\} latest \{(.*)\}$} \
-            $line -> clock sinks minimum maximum skew earliest latest]} {
+    if {![regexp {^domain (\S+) clock (\S+) sinks (\d+) memories \d+ insertion_min (\S+) insertion_mean (\S+) insertion_max (\S+) skew (\S+) earliest \{(.*)\} latest \{(.*)\}$} \
+            $line -> domain clock sinks minimum mean maximum skew earliest latest]} {
       fail "unparsed line in $report: $line"
     }
     if {$sinks == 0} {
-      fail "no sinks of $clock in $report"
+      fail "no sinks of $domain in $report"
     }
-    lappend seen $clock
-    set skew_limit [dict get $limits [expr {$clock eq "clk_dsp" ? "skew_dsp" : "skew_afe"}]]
-    if {$maximum > [dict get $limits insertion]} {
-      lappend misses "$mode $corner $clock: insertion $maximum ns at $latest"
+    lappend seen $domain
+    set limit "-"
+    if {$mode in {func capture} && $domain in {dsp afe}} {
+      set limit [dict get $limits skew_$domain]
+      if {$maximum > [dict get $limits insertion]} {
+        lappend misses "$mode $corner $clock: insertion $maximum ns at $latest"
+      }
+      if {$skew > $limit} {
+        lappend misses "$mode $corner $clock: skew $skew ns, from $earliest to $latest"
+      }
     }
-    if {$skew > $skew_limit} {
-      lappend misses "$mode $corner $clock: skew $skew ns, from $earliest to $latest"
-    }
-    puts [format "%-8s %-5s %-8s %6d %9.3f %9.3f %7.3f %6.2f  %s" $mode $corner $clock $sinks $minimum $maximum $skew \
-      $skew_limit $parasitics]
+    puts [format "%-8s %-5s %-5s %-9s %6d %9.3f %9.3f %9.3f %7.3f %6s  %s" $mode $corner $domain $clock $sinks \
+      $minimum $mean $maximum $skew $limit $parasitics]
   }
-  if {[lsort $seen] ne {clk_afe clk_dsp}} {
-    fail "$report lacks a clock, it has $seen"
+  if {[lsort $seen] ne {afe dsp ring}} {
+    fail "$report lacks a tree, it has $seen"
   }
 }
 
@@ -124,4 +129,4 @@ if {[llength $misses] > 0} {
   exit 1
 }
 puts "CLOCKS PASS: insertion within [dict get $limits insertion] ns, skew within [dict get $limits skew_dsp] ns\
-  clk_dsp and [dict get $limits skew_afe] ns clk_afe, in func and capture at both corners, $seconds s"
+  clk_dsp and [dict get $limits skew_afe] ns clk_afe, in func and capture at three corners, $seconds s"

@@ -133,3 +133,8 @@ max = 1899.45
 figure = "die_height_um"
 min = 1266.30
 max = 1266.30
+
+# Pin order, committed for chip integration
+[[rebuilt]]
+committed = "doc/sonora_pins.txt"
+built = "$flow/handoff/sonora_pins.txt"
