@@ -63,6 +63,16 @@ check-lef-fault: handoff
 	$(PYTHON) scripts/lef_check.py $(BUILD)/handoff/sonora.lef $(BUILD)/8_final.gds $(BUILD)/8_final.odb \
 	  --plant $(CHECKS) | grep "^LEF FAIL: [0-9]* items differ"
 
+check-liberty: handoff
+	status=0; for corner in slow typ fast; do \
+	  LIBERTY_CORNER=$$corner LIBERTY_WORK=$(CHECKS) $(OPENROAD) scripts/liberty_check.tcl || status=1; \
+	done; exit $$status
+
+# The slow model checked at the fast corner must fail.
+check-liberty-fault: handoff
+	LIBERTY_CORNER=fast LIBERTY_MODEL=$(BUILD)/handoff/sonora_slow.lib LIBERTY_WORK=$(CHECKS) \
+	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: corner fast, [0-9]* arcs differ"
+
 # Whole sign-off: every stage to GDS, the sign-off command, then our own checks.
 # The checks run even when the sign-off finds an open item, and make fails if
 # either does. SIGNOFF_FLAGS=--record writes the run's figures to runs/.

@@ -8,7 +8,7 @@ file mkdir $view_dir
 # Sign-off scales the capacitance of the kit's nominal extraction by corner,
 # so each corner's model is written from a copy scaled the same way.
 set capacitance_scale(slow) 1.12
-set capacitance_scale(typ) 1.0
+set capacitance_scale(typ) 1
 set capacitance_scale(fast) 0.88
 
 proc read_corner {corner} {
@@ -49,8 +49,16 @@ if {[string match model_* $step]} {
   read_corner $corner
   read_db $::env(HANDOFF_INPUT)
   read_spef [scaled_spef $corner]
+
+  # write_timing_model adds its own load index to the SDC's output load, which
+  # made every clock-to-output 41 to 133 ps late, so the SDC is read without
+  # set_load.
+  rename set_load sdc_set_load
+  proc set_load {args} {}
   set ::clock_tree_built 1
   read_sdc sdc/${design}_func.sdc
+  rename set_load {}
+  rename sdc_set_load set_load
 
   # Without the SDC's input driver, which would count into every arc from a port
   set_drive 0 [all_inputs]

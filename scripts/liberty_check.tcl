@@ -5,7 +5,7 @@ source flow/settings.tcl
 set corner $::env(LIBERTY_CORNER)
 set model_file [expr {[info exists ::env(LIBERTY_MODEL)] ? $::env(LIBERTY_MODEL) : "$build_dir/handoff/${design}_$corner.lib"}]
 set odb_file [expr {[info exists ::env(LIBERTY_ODB)] ? $::env(LIBERTY_ODB) : "$build_dir/8_final.odb"}]
-set spef_file [expr {[info exists ::env(LIBERTY_SPEF)] ? $::env(LIBERTY_SPEF) : "$build_dir/handoff/$design.spef"}]
+set spef_file [expr {[info exists ::env(LIBERTY_SPEF)] ? $::env(LIBERTY_SPEF) : "$build_dir/handoff/${design}_typ.spef"}]
 set work_dir [expr {[info exists ::env(LIBERTY_WORK)] ? $::env(LIBERTY_WORK) : "build/checks"}]
 set sdc_file sdc/${design}_func.sdc
 
@@ -21,10 +21,10 @@ set cap_ratio 0.05
 set cap_floor 0.0001
 
 # Sign-off capacitance scale of the nominal extraction
-array set cap_scale {slow 1.12 typ 1 fast 0.88}
+array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
 
 # Files
-if {![info exists cap_scale($corner)]} {
+if {![info exists capacitance_scale($corner)]} {
   puts "LIBERTY FAIL: corner $corner, no such corner"
   exit 1
 }
@@ -216,7 +216,7 @@ if {![regexp -line {^\*C_UNIT 1 PF$} $spef]} {
 }
 set scaled_spef $work_dir/liberty_$corner.spef
 set output [open $scaled_spef w]
-puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $cap_scale($corner) PF"] $spef]
+puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale($corner) PF"] $spef]
 close $output
 read_spef $scaled_spef
 
@@ -229,7 +229,7 @@ foreach {match name total} [regexp -all -inline -line {^\*D_NET (\S+) (\S+)} $sp
   if {[dict exists $spef_names $name]} {
     set name [dict get $spef_names $name]
   }
-  set wire_cap([string map {\\ ""} $name]) [expr {$total * $cap_scale($corner)}]
+  set wire_cap([string map {\\ ""} $name]) [expr {$total * $capacitance_scale($corner)}]
 }
 unset spef
 
