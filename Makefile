@@ -24,9 +24,10 @@ BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc))
 
 .PHONY: all synth floorplan scan pdn place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
 
+# One thread, since ABC's results come back in a different order otherwise
 synth:
 	@$(STAGE) synth $(BUILD)/1_synth.v $(RTL_FILES) \
-	  flow/synth.tcl flow/rtl_files.tcl flow/settings.tcl -- yosys -c flow/synth.tcl
+	  flow/synth.tcl flow/rtl_files.tcl flow/settings.tcl -- env YOSYS_MAX_THREADS=1 yosys -c flow/synth.tcl
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD)/2_floorplan.odb $(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS) -- \

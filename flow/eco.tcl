@@ -20,15 +20,18 @@ if {![file exists $round_spef]} {
 # capacitance by 1.12 at the slow corner and 0.88 at the fast one. Read
 # nominal, this round kept 53 ps of setup and a 68 fF SRAM output load that
 # the sign-off then missed (signoff-3), so each corner reads its own copy.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set input [open $round_spef r]
-  set scaled [file rootname $::env(ECO_OUTPUT)]_input_$corner.spef
-  set output [open $scaled w]
-  puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] [read $input]]
-  close $input
-  close $output
-  read_spef -corner $corner $scaled
+proc read_scaled_spef {spef_file tag} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set input [open $spef_file r]
+    set scaled [file rootname $::env(ECO_OUTPUT)]_${tag}_$corner.spef
+    set output [open $scaled w]
+    puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] [read $input]]
+    close $input
+    close $output
+    read_spef -corner $corner $scaled
+  }
 }
+read_scaled_spef $round_spef input
 
 # The constraints come after the parasitics, so that the port budgets count
 # from the routed clock arrival.
@@ -45,8 +48,21 @@ foreach inst [$block getInsts] {
 # repair_design finds a driver over its capacitance limit on the SPEF's
 # wires but cannot buffer a net without estimated wires, so it leaves it: a
 # flop routed round lane 1's bank kept 325 fF against 300 fF (run-e). Such a
-# driver takes the next drive strength of its cell instead.
-set macro_output_buffer sg13g2_buf_4
+# driver takes the next drive strength of its cell instead, or a buffer at its
+# pin where the cell has none (a sg13g2_mux4_1 of the FIFO read kept 356 fF in
+# rel-a).
+set output_buffer sg13g2_buf_4
+
+proc buffer_output {inst pin} {
+  set driver [sta::find_pin [$inst getName]/$pin]
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  set name [get_full_name $driver]
+  puts "eco: buffer at $name"
+  insert_buffer -buffer_cell $::output_buffer -net $net -load_pins $loads \
+    -location [list [um $x] [um $y]] -buffer_name [string map {. _ / _ [ _ ] _ \\ ""} $name]_buffer
+}
 
 proc size_up_loaded_drivers {} {
   set report $::report_dir/eco_capacitance.txt
@@ -70,13 +86,18 @@ proc size_up_loaded_drivers {} {
         || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
       continue
     }
+    set sized 0
     foreach bigger {2 4 8 16} {
       set master [$::db findMaster $family$bigger]
       if {$bigger > $size && $master ne "NULL"} {
         puts "eco: $name/$pin [[$inst getMaster] getName] to $family$bigger"
         $inst swapMaster $master
+        set sized 1
         break
       }
+    }
+    if {!$sized} {
+      buffer_output $inst $pin
     }
   }
 }
@@ -97,12 +118,7 @@ proc buffer_loaded_macro_outputs {} {
     if {$cell eq "" || ![string match RM_* [get_property $cell ref_name]]} {
       continue
     }
-    set net [get_nets -of_objects [get_pins $name/$pin]]
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    lassign [[[[ord::get_db_block] findInst $name] findITerm $pin] getAvgXY] found x y
-    puts "eco: buffer at $name/$pin"
-    insert_buffer -buffer_cell $::macro_output_buffer -net $net -load_pins $loads \
-      -location [list [um $x] [um $y]] -buffer_name [string map {. _ / _ [ _ ] _} $name/$pin]_buffer
+    buffer_output [[ord::get_db_block] findInst $name] $pin
   }
 }
 
@@ -122,14 +138,18 @@ if {$mode eq "func"} {
   size_up_loaded_drivers
   buffer_loaded_macro_outputs
 }
-repair_timing -setup -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
+# Setup is repaired to a margin, because the wires that the repair changes are
+# estimated here and routed afterwards: the round before this margin met 0 ps
+# of setup on its own view and kept only 13 ps at sign-off (signoff-5).
+set eco_setup_margin 0.05
+repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
 repair_timing -hold -hold_margin $hold_margin
 join_lane_regions
 detailed_placement
 if {$mode eq "func"} {
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
   join_lane_regions
   detailed_placement
 }
@@ -167,4 +187,7 @@ repair_routed_antennas $report_dir/eco_drc.rpt $report_dir/eco_${mode}_antennas.
 stage_done $::env(ECO_OUTPUT)
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef [file rootname $::env(ECO_OUTPUT)].spef
+
+# Slack on the new wires, scaled per corner as the sign-off reads them
+read_scaled_spef [file rootname $::env(ECO_OUTPUT)].spef output
 report_scene_slacks eco_$mode

@@ -60,7 +60,10 @@ tee -q -o $report_dir/synth_stat.txt stat {*}$liberty_args
 tee -q -o $build_dir/synth_units.json stat -json -liberty $cell_lib(slow)
 
 # Flat netlist. Mapped cells get public names first, so that every cell
-# keeps its unit's path in the flat name.
+# keeps its unit's path in the flat name. rename numbers them in the order
+# they sit in memory, which differs from run to run, and the names change the
+# placement. Writing the design with -sort puts them in name order first.
+write_rtlil -sort $build_dir/1_synth_mapped.il
 yosys rename -enumerate -pattern _%_
 setattr -mod -unset keep_hierarchy
 flatten
