@@ -70,8 +70,9 @@ Positions count from 0 at the flip-flop that ``scan_in`` feeds. In a shift of
 example, the dsp count is the bit on ``scan_in[4]`` at edge 546 and the afe
 count the bit on ``scan_in[6]`` at edge 1,152. The count flip-flop is loaded
 like any other: 0 gives one pulse and 1 gives two. The positions come from
-the stitched netlist of the release build (``build/flow/scan_chains.txt``),
-and the controller check and the scan shift simulation used them.
+the stitched netlist of the release build (the chain list among the
+hand-off views), and the controller check and the scan shift simulation used
+them.
 
 Capture in a fast domain
 ------------------------

@@ -293,10 +293,10 @@ The scan ports, ``scan_en`` and the two triggers come from the chip's test
 controller. There are eight chains with 6,135 flip-flops, each chain within
 one clock domain: chains 0 to 3 (745 flip-flops each) hold the lanes, 4 (744)
 and 5 (745) the rest of the dsp domain, 6 (1,263) the afe domain and 7 (403)
-the ring domain. The chain list, each chain in shift order, is
-``build/flow/scan_chains.txt``. The controllers' own flip-flops are the only
-ones outside the chains. How to shift and how to run an at-speed capture is
-described in Clock controller programming.
+the ring domain. The chain list among the hand-off views gives each chain in
+shift order. The controllers' own flip-flops are the only ones outside the
+chains. How to shift and how to run an at-speed capture is described in
+Clock controller programming.
 
 Hand-off views
 --------------
@@ -320,6 +320,7 @@ SPEF               parasitics of the final layout, one file a corner            
 SDC                constraints of ``func``, ``shift`` and ``capture``, as the   ``sonora_func.sdc``, ``_shift``, ``_capture``
                    layout resolves them at the slow corner
 Pin order          port, direction, edge, layer, position and clock             ``sonora_pins.txt``
+Scan chains        each chain's flip-flops in shift order                       ``sonora_scan_chains.txt``
 =================  ===========================================================  =====================================
 
 The SPEF is extracted with the kit's nominal rules (``IHP_rcx_patterns.rules``)
@@ -348,6 +349,11 @@ What was not checked
 - The Liberty models cover functional mode only. Shift and capture timing at
   the chip comes from the block's SDC views, and the chip's test timing must
   be closed with the block's netlist and SPEF.
+- Each model arc holds one clock-to-output table, from the late analysis. The
+  early arrival at an output is not in the model, so hold at the chip against
+  these outputs reads optimistic by the block's early and late spread (the
+  5% derate on the path and the clock tree), and the model check does not
+  compare it. Output slew tables are not compared either.
 - No flat timing of the block inside a chip was run. The chip's own timing
   of the block rests on the Liberty models.
 - The extraction rules are nominal. Capacitance is scaled per corner, and
