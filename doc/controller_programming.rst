@@ -58,17 +58,17 @@ and both ends and ``scan_en`` are timed at 16 ns against ``scan_clk``.
 Chain    Domain    Flip-flops     Pulse-count flip-flop
 =======  ========  =============  ===========================================
 0 to 3   dsp       745 each       none (one lane each)
-4        dsp       744            ``u_occ_dsp.u_count_flop`` at position 716
+4        dsp       744            ``u_occ_dsp.u_count_flop`` at position 718
 5        dsp       745            none
-6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 110
+6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 126
 7        ring      403            none
 =======  ========  =============  ===========================================
 
 Positions count from 0 at the flip-flop that ``scan_in`` feeds. In a shift of
 ``N`` edges, the bit at position ``p`` is the one applied at edge
 ``N - 1 - p``, counting edges from 0. In a full shift of 1,263 edges, for
-example, the dsp count is the bit on ``scan_in[4]`` at edge 546 and the afe
-count the bit on ``scan_in[6]`` at edge 1,152. The count flip-flop is loaded
+example, the dsp count is the bit on ``scan_in[4]`` at edge 544 and the afe
+count the bit on ``scan_in[6]`` at edge 1,136. The count flip-flop is loaded
 like any other: 0 gives one pulse and 1 gives two. The positions come from
 the stitched netlist of the release build (the chain list among the
 hand-off views), and the controller check and the scan shift simulation used
@@ -103,7 +103,7 @@ Trigger to ``scan_en``  7 (sampling 1, synchronizer 2,        49 ns    146 ns   
 ======================  ====================================  =======  =======  ============
 
 In the controller check on the release netlist the first pulse came
-22.5 to 26.8 ns after the trigger on ``clk_dsp`` and 68.8 to 77.0 ns after it on
+22.0 to 24.3 ns after the trigger on ``clk_dsp`` and 79.5 to 81.7 ns after it on
 ``clk_afe``. The trigger is asynchronous and needs no alignment, but it
 must have been low for at least three cycles before it rises. The shift arms
 the controller and the first accepted trigger edge disarms it, so a bouncing

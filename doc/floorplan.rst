@@ -8,10 +8,10 @@ travel north through the correlator and the centroid to the MCU pins. The
 clock and test pins sit at the northwest corner, where the chip's clock
 generator and test controller are.
 
-No placed run exists yet. The sizes and delays below are derived from the
+The sizes and delays below were derived before the first layout, from the
 kit's LEF and Liberty views and the planned cell count, and all of them are
-estimates. Measured figures will replace them, each with the run that gave
-it.
+estimates. Where a run has measured one, the figure is given beside it with
+the run's name.
 
 Outline
 -------
@@ -277,12 +277,13 @@ the two differ by under 0.1 ns and need no padding.
 
 As built and routed (run ``signoff-5``, extracted, capacitance scaled as the
 sign-off scales it), the tap is reached 0.93 ns after the pin and the clock
-gates' inputs 1.09 to 1.12 ns after it. Every register and SRAM clock pin
-of ``clk_dsp`` sees its edge 1.95 to 2.18 ns after the pin at the slow
-corner, in functional and capture mode alike, so insertion is 2.18 ns and
-skew 0.23 ns. At the fast corner they are 1.00 ns and 0.16 ns. The estimate
-above holds, at its lower end. The run records give
-the latency of each branch.
+gates' inputs 1.09 to 1.12 ns after it. In the release build
+(``release-1``) every register and SRAM clock pin of ``clk_dsp`` sees its
+edge 1.92 to 2.23 ns after the pin at the slow corner, in functional and
+capture mode alike, so insertion is 2.23 ns and skew 0.31 ns. At the fast
+corner they are 1.02 ns and 0.17 ns. The estimate above holds, at its lower
+end. The run records give the latency of each branch of ``signoff-5``, and
+the integration notes every tree of ``release-1`` in each mode and corner.
 
 The bank clocks are not early by design. The SRAM read path keeps the margin
 of the Budgets table below, since a bank and its read registers share their

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sonora-EMR is delivered as one hard block in IHP SG13G2, 38,873 cells and
+Sonora-EMR is delivered as one hard block in IHP SG13G2, 38,767 cells and
 seven SRAMs, placed and routed flat. Its signals use Metal1 to Metal5 and its
 supply grid Metal5 and TopMetal1. TopMetal2 over the block belongs to the
 chip. The block sits between the coil front end on its south edge, the MCU on
@@ -160,24 +160,27 @@ and 0.8 ns of skew, in functional and capture mode.
 =================  ========  ========================  ========================  ========================
 Tree               Mode      Slow: min / mean / max    Typical                   Fast
 =================  ========  ========================  ========================  ========================
-``clk_dsp``        func      1.95 / 2.05 / 2.18        1.24 / 1.31 / 1.42        0.84 / 0.89 / 1.00
-``clk_dsp``        capture   1.95 / 2.05 / 2.18        1.24 / 1.31 / 1.42        0.84 / 0.89 / 1.00
-``clk_afe``        func      1.21 / 1.35 / 1.38        0.76 / 0.85 / 0.87        0.51 / 0.57 / 0.59
-``clk_afe``        capture   1.21 / 1.35 / 1.38        0.76 / 0.85 / 0.87        0.51 / 0.57 / 0.59
-``clk_ring``       func      1.58 / 1.59 / 1.62        0.99 / 1.00 / 1.02        0.65 / 0.66 / 0.68
-``scan_clk``, dsp  shift     2.49 / 2.58 / 2.72        1.51 / 1.58 / 1.69        0.98 / 1.03 / 1.14
-``scan_clk``, afe  shift     2.00 / 2.14 / 2.17        1.26 / 1.34 / 1.37        0.84 / 0.90 / 0.92
-``scan_clk``, ring shift     2.19 / 2.20 / 2.23        1.31 / 1.32 / 1.34        0.83 / 0.84 / 0.86
+``clk_dsp``        func      1.92 / 2.05 / 2.23        1.23 / 1.31 / 1.45        0.84 / 0.90 / 1.02
+``clk_dsp``        capture   1.92 / 2.05 / 2.23        1.23 / 1.31 / 1.45        0.84 / 0.90 / 1.02
+``clk_afe``        func      1.16 / 1.31 / 1.34        0.73 / 0.83 / 0.85        0.49 / 0.55 / 0.57
+``clk_afe``        capture   1.16 / 1.31 / 1.34        0.73 / 0.83 / 0.85        0.49 / 0.55 / 0.57
+``clk_ring``       func      1.86 / 1.88 / 1.90        1.15 / 1.16 / 1.18        0.75 / 0.76 / 0.77
+``scan_clk``, dsp  shift     2.54 / 2.67 / 2.85        1.54 / 1.62 / 1.76        1.00 / 1.05 / 1.17
+``scan_clk``, afe  shift     2.05 / 2.20 / 2.23        1.29 / 1.39 / 1.41        0.86 / 0.93 / 0.95
+``scan_clk``, ring shift     2.55 / 2.57 / 2.59        1.51 / 1.52 / 1.54        0.94 / 0.95 / 0.97
 =================  ========  ========================  ========================  ========================
 
 Times are in ns. The ring domain captures on ``scan_clk`` in capture mode,
-with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.23 ns at the
-slow corner and that of ``clk_afe`` 0.17 ns.
+with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.31 ns at the
+slow corner and that of ``clk_afe`` 0.18 ns.
 
 Each controller's own flip-flops sit on a buffer right at the clock pin,
 ahead of the tree. The Liberty models therefore give a minimum clock tree
-path of about 0.2 ns for ``clk_dsp`` and ``clk_afe``, which belongs to those
-flip-flops and not to any port path.
+path of 0.19 ns for ``clk_dsp`` and ``clk_afe`` at the slow corner (0.08 ns
+at the fast one), which belongs to those flip-flops and not to any port
+path. The models' maximum clock tree paths (``clk_dsp`` 2.12 ns, ``clk_afe``
+1.28 ns and ``clk_ring`` 1.81 ns at the slow corner) are the timer's clock
+latency without the 5% derate that the table above includes.
 
 Port timing
 -----------
@@ -261,13 +264,13 @@ y = 90 + 180j um). With fewer connections the figures below no longer hold.
 =========================  ========================  =======================
 Figure                     Value                     Limit
 =========================  ========================  =======================
-Power on the workload      43.9 mW (12.9 mW clock)   none
-Static IR drop, per rail   0.12% (1.31 mV)           3% (32.4 mV at 1.08 V)
+Power on the workload      44.0 mW (13.0 mW clock)   none
+Static IR drop, per rail   0.17% (1.86 mV)           3% (32.4 mV at 1.08 V)
 =========================  ========================  =======================
 
 Both figures are at the slow corner. The drops of the block and the chip add,
-so the chip's TopMetal2, bumps and pads may take the remaining 2.88% of the
-3% (31.1 mV).
+so the chip's TopMetal2, bumps and pads may take the remaining 2.83% of the
+3% (30.5 mV).
 
 Test
 ----
@@ -329,8 +332,9 @@ the slow corner, 1.0 at the typical one and 0.88 at the fast one. The kit has
 no rules of its own for the other corners, so the corner files and every
 timing figure that rests on them are estimates. Each Liberty model was written
 in its own session from that corner's cell and SRAM libraries and SPEF, with
-the functional constraints and no input driver (``set_drive 0``), so that no
-driving cell is counted into the arcs. Paths through an SRAM rest on the
+the functional constraints, no input driver (``set_drive 0``) and no
+output load, so that neither is counted into the arcs. The output tables
+are indexed by the chip's load at the pin. Paths through an SRAM rest on the
 kit's models of the macro (the fast corner's SRAM view is characterised at
 -55 C, the cells at -40 C), so their arcs are estimates too.
 

@@ -33,6 +33,10 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``signoff-3``     sign-off     -0.053    -0.507      +0.035    0          0      758,294      ``signoff_full3.rst``
 ``signoff-4``     sign-off     +0.013    0           +0.050    0          n/a    not kept     ``signoff_full3.rst``
 ``signoff-5``     sign-off     +0.013    0           +0.050    0          0      758,593      ``signoff_full3.rst``
+``rel-a``         sign-off     +0.130    0           +0.050    0          0      758,062      ``release1.rst``
+``eco-4``         ECO          +0.142    0           +0.050    0          n/a    not kept     ``release1.rst``
+``eco-5``         ECO          +0.131    0           +0.050    0          n/a    not kept     ``release1.rst``
+``release-1``     sign-off     +0.159    0           +0.051    0          0      757,242      ``release1.rst``
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

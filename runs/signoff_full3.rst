@@ -116,9 +116,10 @@ Nothing is pending. These are weak points rather than misses:
 - Setup at the slow corner has 13 ps to spare, in the noise estimator's
   table write path.
 - The signed-off layout comes from a ``make signoff`` that reused
-  ``signoff-3``'s clean build up to the views, as described above. A fresh
-  run at the same commit and thread count repeats those stages, but that
-  was not run again.
+  ``signoff-3``'s clean build up to the views, as described above. We took
+  a fresh run at the same commit and thread count to repeat those stages.
+  That did not hold: synthesis named cells differently on every run, and a
+  fresh build (``rel-a``) gave another layout (``release1.rst``).
 - The hand-off Liberty models are written but not checked against the
   block's own timing, and the SPEF uses the kit's nominal rules.
 - The bank clock antenna seen in ``elec-1`` was not fixed at its cause; it

@@ -11,44 +11,59 @@ clock controller on each fast clock for at-speed capture.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the signed-off layout of run `signoff-5` (Metal1 to Metal5
-and the TopMetal1 straps): the two-port tap banks of the four lanes at the
-west and east edges with each lane between its pair, the baseline and
-amplitude SRAMs on the north edge and the noise table at the south-east.
+The picture shows the routed layout of release 1.0 (run `release-1`, Metal1
+to Metal5 and the TopMetal1 straps): the two-port tap banks of the four
+lanes at the west and east edges with each lane between its pair, the
+baseline and amplitude SRAMs on the north edge and the noise table at the
+south-east.
 
-## Status
+## Release 1.0
 
-The design is **signed off**: run `signoff-5` gave SIGNOFF PASS with 29
-checks passed (none failing, the lock compared), and every one of the
-project's own checks passed on the same layout (scan shift, four-state
-reset, clock controllers, clock insertion and skew, TopMetal2). The pending
-list is empty. `signoff-3` was `make signoff` as one command from a clean
-checkout and failed only `slack` (-0.053 ns) and `electrical` (one SRAM
-output at 68.4 fF against 64 fF). The ECO fix for both (commit `5a324cd`)
-was then rerun on `signoff-3`'s build, whose earlier stages were up to date
-by content hash, and `signoff-5` signed that layout off. So the signed-off
-layout has not itself come out of one command from an empty build folder;
-a fresh `make signoff` at the same commit and 8 threads repeats those
-stages. Setup at the slow corner keeps only 13 ps. The RTL changed once
-after the freeze, in the clock controller (specification, section RTL
-freeze). The runs are in `runs/`.
+Release 1.0 is commit `5e7bc80`. In a fresh clone of that commit with an
+empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built
+the design from RTL to the signed-off GDS, ECO included, wrote the hand-off
+views, ran the whole sign-off and then the project's own checks, in 55
+minutes. The sign-off gave SIGNOFF PASS with 30 checks passed and none
+failing, the lock compared, and every own check passed. `signoff run
+signoff/sonora.toml --release` on the same build then gave SIGNOFF PASS with
+31 checks passed, the record of figures included, and the release bars
+met.
+`make checks-fault` showed every own check failing on its planted fault
+(`runs/checks_fault.rst`). The figures that `--record` wrote are committed in
+`runs/signoff.csv`, and the run is described in `runs/release1.rst`.
+
+The design is **signed off**, and the pending list is empty. The RTL changed
+once after the freeze, in the clock controller (specification, section RTL
+freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | one set per 48 `clk_dsp` cycles | 48 cycles a set | bench `test=workload` |
-| Cells | about 31,000 | 30,611 at synthesis, 38,873 placed and routed | `signoff-5` |
-| Utilization at the start | 53% | 52.9% | `synth-1` |
-| Setup slack, all modes, all corners | 0 or better | +0.013 ns (func and capture, slow) | `signoff-5` |
-| Hold slack, all modes, all corners | 0 or better | +0.050 ns (fast) | `signoff-5` |
-| Insertion delay `clk_dsp`, slow corner | 2.7 ns at most | 2.18 ns in func and capture (fast 1.00 ns) | `signoff-5`, own check |
-| Insertion delay `clk_afe`, slow corner | 2.7 ns at most | 1.38 ns in func and capture (fast 0.59 ns) | `signoff-5`, own check |
-| Skew `clk_dsp` / `clk_afe`, slow corner | 0.6 ns / 0.8 ns | 0.23 ns / 0.17 ns (fast 0.16 / 0.08) | `signoff-5`, own check |
-| Static IR drop | 3% per rail | 0.12% (1.31 mV) | `signoff-5` |
-| Power, workload | none | 43.9 mW, 12.9 mW of it clock | `signoff-5` |
-| DRC, LVS | clean | clean / clean | `signoff-5` |
-| Controller check | exact pulses, no partial pulse | pass, both domains, both counts | `signoff-5`, own check |
-| Scan chains | eight, every flop but the controllers' | 8 chains, 6,135 flops, shift passes | `signoff-5`, own check |
-| Die | 3:2, fixed at RTL freeze | 1,899.45 x 1,266.30 um | `synth-1` |
+| Throughput | one set per 48 `clk_dsp` cycles | 48 cycles a set | `release-1`, bench `test=workload` |
+| Cells | about 31,000 | 30,611 at synthesis, 38,767 placed and routed | `release-1` |
+| Utilization at the start | 53% | 52.9% at the floorplan, 57.1% routed | `synth-1`, `release-1` |
+| Setup slack, all modes, all corners | 0 or better | +0.159 ns (func and capture, slow) | `release-1` |
+| Hold slack, all modes, all corners | 0 or better | +0.050 ns (shift, slow) | `release-1` |
+| Insertion delay `clk_dsp`, func and capture | 2.7 ns at most | 2.23 ns slow, 1.02 ns fast | `release-1`, own check |
+| Insertion delay `clk_afe`, func and capture | 2.7 ns at most | 1.34 ns slow, 0.57 ns fast | `release-1`, own check |
+| Skew `clk_dsp` / `clk_afe`, func and capture | 0.6 ns / 0.8 ns | 0.31 / 0.18 ns slow, 0.17 / 0.09 ns fast | `release-1`, own check |
+| Static IR drop | 3% per rail | 0.17% (1.86 mV) | `release-1` |
+| Power, workload | none | 44.0 mW, 13.0 mW of it clock | `release-1` |
+| DRC, LVS | clean | clean, 12 of 12 LVS items | `release-1` |
+| Controller check | exact pulses, no partial pulse | pass, both domains, both counts | `release-1`, own check |
+| Scan chains | eight, every flop but the controllers' | 8 chains, 6,135 flops, shift passes | `release-1`, own check |
+| Die | 1,899.45 x 1,266.30 um, fixed at RTL freeze | 1,899.45 x 1,266.30 um (goal holds) | `release-1` |
+| Hand-off views | match the block | LEF check and Liberty check (slow, typical, fast) pass | `release-1`, own checks |
+
+These are weak points rather than misses:
+
+- The hand-off SPEF uses the kit's nominal extraction rules, scaled in
+  capacitance only, and SRAM paths rest on the kit's macro models, so those
+  timing figures are estimates (integration notes).
+- The Liberty models carry one clock-to-output table an arc, from the late
+  analysis, so hold at the chip against the block's outputs reads
+  optimistic, and their check does not compare early arrivals.
+- The bank clock antenna seen in `elec-1` was not fixed at its cause; it
+  went away with the rebuilt clock tree.
 
 ## Tests
 
@@ -61,15 +76,23 @@ with the floorplan and scan check, and the early sign-off on the placed
 database. `make signoff` rebuilds everything from a clean checkout to GDS,
 runs the whole sign-off and then the project's own checks (`make checks`:
 scan shift through every chain, four-state reset, clock controllers, clock
-insertion and skew, TopMetal2 spacing). `make checks-fault` shows each own
-check failing on a planted fault. `make handoff` writes the hand-off views
-of the signed-off layout (LEF abstract, Liberty at three corners, SDC for
-each mode, SPEF and the pin order) to `build/flow/handoff`, beside its GDS
-and netlist (`build/flow/8_final.gds`, `8_final.v`). `make signoff` ran as
-one command from a clean checkout for `signoff-3`, the hand-off views
-included. The integration notes in `doc/` describe the views, and the
-Liberty models have not been checked against the block's own timing.
-`make picture-routed` draws the routed layout from the GDS.
+insertion and skew of every tree, TopMetal2 spacing, and the hand-off LEF
+and Liberty against the layout). `make checks-fault` shows each own check
+failing on a planted fault.
+
+## Rebuilding and the hand-off views
+
+`make signoff` from a clean checkout repeats release 1.0. The flow runs at
+`THREADS=8` and gives the same netlist and placement on every run (a second
+build from an empty folder, `ci-3`, matched `release-1` byte for byte up to
+the placed database). `make handoff` writes the hand-off views of the
+signed-off layout to `build/flow/handoff`: GDS (`sonora.gds`), LEF abstract,
+Liberty at the slow, typical and fast corners, the Verilog netlist, SPEF a
+corner, the SDC of `func`, `shift` and `capture`, the scan chain list and
+the pin order, which is also committed as `doc/sonora_pins.txt`. The
+integration notes in `doc/` describe the views and how they were made, and
+Clock controller programming is the test team's note. `make picture-routed`
+draws the routed layout from the GDS.
 
 ## Tools
 
