@@ -7,18 +7,18 @@ its domain ``scan_clk`` while ``scan_en`` is 1, and after a trigger it passes
 one or two full pulses of the functional clock for an at-speed capture. The
 ring domain runs on ``scan_clk`` in test mode and captures on it.
 
-=================================  ====================  =====================  =====================
-Pin                                Shift                 Fast-domain capture    Ring capture
-=================================  ====================  =====================  =====================
-``tst_mode``                       1                     1                      1
-``scan_en``                        1                     0                      0
-``scan_clk``                       25 MHz, ends low      low                    one pulse
-``clk_dsp``, ``clk_afe``           running (144 MHz,     running                running
-                                   48 MHz)
-``tst_trig_dsp``, ``tst_trig_afe`` low, or falling       one rises              low
-``rst_dsp_n``                      1                     1                      1
-``rst_afe_n``, ``rst_ring_n``      ignored               ignored                ignored
-=================================  ====================  =====================  =====================
+====================================  ====================  =====================  =====================
+Pin                                   Shift                 Fast-domain capture    Ring capture
+====================================  ====================  =====================  =====================
+``tst_mode``                          1                     1                      1
+``scan_en``                           1                     0                      0
+``scan_clk``                          25 MHz, ends low      low                    one pulse
+``clk_dsp``, ``clk_afe``              running (144 MHz,     running                running
+                                      48 MHz)
+``tst_trig_dsp``, ``tst_trig_afe``    low, or falling       one rises              low
+``rst_dsp_n``                         1                     1                      1
+``rst_afe_n``, ``rst_ring_n``         ignored               ignored                ignored
+====================================  ====================  =====================  =====================
 
 A low ``rst_dsp_n`` in test mode resets every domain. ``clk_ring`` is not
 used in test mode.

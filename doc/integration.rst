@@ -157,18 +157,18 @@ check on the final layout with extracted parasitics (capacitance scaled by
 The limits are 2.7 ns of insertion for ``clk_dsp`` and ``clk_afe``, and 0.6 ns
 and 0.8 ns of skew, in functional and capture mode.
 
-=================  ========  ========================  ========================  ========================
-Tree               Mode      Slow: min / mean / max    Typical                   Fast
-=================  ========  ========================  ========================  ========================
-``clk_dsp``        func      1.92 / 2.05 / 2.23        1.23 / 1.31 / 1.45        0.84 / 0.90 / 1.02
-``clk_dsp``        capture   1.92 / 2.05 / 2.23        1.23 / 1.31 / 1.45        0.84 / 0.90 / 1.02
-``clk_afe``        func      1.16 / 1.31 / 1.34        0.73 / 0.83 / 0.85        0.49 / 0.55 / 0.57
-``clk_afe``        capture   1.16 / 1.31 / 1.34        0.73 / 0.83 / 0.85        0.49 / 0.55 / 0.57
-``clk_ring``       func      1.86 / 1.88 / 1.90        1.15 / 1.16 / 1.18        0.75 / 0.76 / 0.77
-``scan_clk``, dsp  shift     2.54 / 2.67 / 2.85        1.54 / 1.62 / 1.76        1.00 / 1.05 / 1.17
-``scan_clk``, afe  shift     2.05 / 2.20 / 2.23        1.29 / 1.39 / 1.41        0.86 / 0.93 / 0.95
-``scan_clk``, ring shift     2.55 / 2.57 / 2.59        1.51 / 1.52 / 1.54        0.94 / 0.95 / 0.97
-=================  ========  ========================  ========================  ========================
+====================  ========  ========================  ========================  ========================
+Tree                  Mode      Slow: min / mean / max    Typical                   Fast
+====================  ========  ========================  ========================  ========================
+``clk_dsp``           func      1.92 / 2.05 / 2.23        1.23 / 1.31 / 1.45        0.84 / 0.90 / 1.02
+``clk_dsp``           capture   1.92 / 2.05 / 2.23        1.23 / 1.31 / 1.45        0.84 / 0.90 / 1.02
+``clk_afe``           func      1.16 / 1.31 / 1.34        0.73 / 0.83 / 0.85        0.49 / 0.55 / 0.57
+``clk_afe``           capture   1.16 / 1.31 / 1.34        0.73 / 0.83 / 0.85        0.49 / 0.55 / 0.57
+``clk_ring``          func      1.86 / 1.88 / 1.90        1.15 / 1.16 / 1.18        0.75 / 0.76 / 0.77
+``scan_clk``, dsp     shift     2.54 / 2.67 / 2.85        1.54 / 1.62 / 1.76        1.00 / 1.05 / 1.17
+``scan_clk``, afe     shift     2.05 / 2.20 / 2.23        1.29 / 1.39 / 1.41        0.86 / 0.93 / 0.95
+``scan_clk``, ring    shift     2.55 / 2.57 / 2.59        1.51 / 1.52 / 1.54        0.94 / 0.95 / 0.97
+====================  ========  ========================  ========================  ========================
 
 Times are in ns. The ring domain captures on ``scan_clk`` in capture mode,
 with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.31 ns at the

@@ -37,6 +37,7 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``eco-4``         ECO          +0.142    0           +0.050    0          n/a    not kept     ``release1.rst``
 ``eco-5``         ECO          +0.131    0           +0.050    0          n/a    not kept     ``release1.rst``
 ``release-1``     sign-off     +0.159    0           +0.051    0          0      757,242      ``release1.rst``
+``rep-2``         hand-off     same      same        same      same       same   757,242      ``release1.rst``
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

@@ -142,8 +142,22 @@ LEF abstract        pass    outline, 312 signal pins, 42 TopMetal1 straps, obstr
 Liberty models      pass    851 arcs and 312 pin capacitances at each of slow, typical and fast
 ==================  ======  ===================================================================
 
+Repeat build
+------------
+
+``rep-2`` was ``make handoff THREADS=8`` in another fresh clone of
+``5e7bc80`` with an empty build folder, while nothing else ran. Compared with
+``release-1``'s build, the synthesized netlist, the databases of placement,
+clock tree, routing, ECO and the final layout, both DEFs and netlists, the
+scan chain list, the abstract, the three Liberty models and the pin order
+were identical byte for byte. The GDS differed only in its time stamp
+(KLayout's layout comparison found no difference), and the SPEF and SDC
+views only in their date lines.
+
 Not run or not checked
 ----------------------
+
+- ``rep-2`` ran no sign-off of its own, since its layout is ``release-1``'s.
 
 - ``eco-4`` and ``eco-5`` ran only the timing and electrical checks.
 - The hand-off models' early clock-to-output and output slews are not

@@ -27,10 +27,11 @@ minutes. The sign-off gave SIGNOFF PASS with 30 checks passed and none
 failing, the lock compared, and every own check passed. `signoff run
 signoff/sonora.toml --release` on the same build then gave SIGNOFF PASS with
 31 checks passed, the record of figures included, and the release bars
-met.
-`make checks-fault` showed every own check failing on its planted fault
+met. `make checks-fault` showed every own check failing on its planted fault
 (`runs/checks_fault.rst`). The figures that `--record` wrote are committed in
 `runs/signoff.csv`, and the run is described in `runs/release1.rst`.
+The commits after `5e7bc80` add the run's records and figures to `runs/`,
+`doc/` and this file, and change no RTL, flow, constraint or check.
 
 The design is **signed off**, and the pending list is empty. The RTL changed
 once after the freeze, in the clock controller (specification, section RTL
@@ -83,9 +84,12 @@ failing on a planted fault.
 ## Rebuilding and the hand-off views
 
 `make signoff` from a clean checkout repeats release 1.0. The flow runs at
-`THREADS=8` and gives the same netlist and placement on every run (a second
-build from an empty folder, `ci-3`, matched `release-1` byte for byte up to
-the placed database). `make handoff` writes the hand-off views of the
+`THREADS=8` and gives the same results on every run: a second build of
+`5e7bc80` from an empty folder (`rep-2`, through `make handoff`) matched
+`release-1` byte for byte in the netlists, every database up to the
+signed-off one, the DEF, the LEF, the Liberty models and the pin order. Its
+GDS had the same geometry by KLayout's layout comparison, and its SPEF and
+SDC files differed only in their date lines. `make handoff` writes the hand-off views of the
 signed-off layout to `build/flow/handoff`: GDS (`sonora.gds`), LEF abstract,
 Liberty at the slow, typical and fast corners, the Verilog netlist, SPEF a
 corner, the SDC of `func`, `shift` and `capture`, the scan chain list and
