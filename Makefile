@@ -22,7 +22,7 @@ all: signoff_gds
 
 BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc))
 
-.PHONY: all synth floorplan scan pdn place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
+.PHONY: all synth floorplan scan pdn place_global spares place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
 
 # One thread, since ABC's results come back in a different order otherwise
 synth:
@@ -41,9 +41,17 @@ pdn: scan
 	@$(STAGE) pdn $(BUILD)/2_pdn.odb $(BUILD)/2_scan.odb flow/pdn.tcl $(SETTINGS) -- \
 	  $(OPENROAD) flow/pdn.tcl
 
-place: pdn
-	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/2_pdn.odb $(BUILD_SDC) \
-	  flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) -- $(OPENROAD) flow/place.tcl
+place_global: pdn
+	@$(STAGE) place_global $(BUILD)/3_1_place.odb $(BUILD)/2_pdn.odb $(BUILD_SDC) \
+	  flow/place_global.tcl flow/scan_stitch.tcl $(SETTINGS) -- $(OPENROAD) flow/place_global.tcl
+
+spares: place_global
+	@$(STAGE) spares $(BUILD)/3_2_spares.odb $(BUILD)/3_1_place.odb flow/spares.tcl $(SETTINGS) -- \
+	  $(OPENROAD) flow/spares.tcl
+
+place: spares
+	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/3_2_spares.odb $(BUILD_SDC) \
+	  flow/place.tcl $(SETTINGS) -- $(OPENROAD) flow/place.tcl
 
 cts_tree: place
 	@$(STAGE) cts_tree $(BUILD)/4_1_cts.odb $(BUILD)/3_place.odb $(BUILD_SDC) flow/cts.tcl $(SETTINGS) -- \
