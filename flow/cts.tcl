@@ -376,6 +376,16 @@ clock_tree_synthesis \
   -clk_nets [join $clock_nets " "] \
   -apply_ndr none
 
+# The ring mux is a small cell, and the tree builder puts the ring's root
+# buffer at the middle of its sinks, far from the mux. A strong buffer beside
+# the mux drives that wire, so that the clock's slew stays within its limit.
+# It goes in after the tree, since the builder skips a net that a buffer
+# already drives.
+set ring_mux [lindex [instances_of {^u_ring_mux\.u_mux$}] 0]
+lassign [$ring_mux getLocation] x y
+insert_buffer -buffer_cell $clock_entry_buffer -net [get_nets [[[$ring_mux findITerm X] getNet] getName]] \
+  -location [list [um $x] [um $y]] -buffer_name clk_ring_entry_buffer -net_name clk_ring_entry
+
 # Legal placement of the tree's buffers
 foreach inst [concat $clock_entry_cells $trunk_cells] {
   $inst setPlacementStatus PLACED

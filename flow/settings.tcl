@@ -90,7 +90,7 @@ set setup_moves {unbuffer sizeup swap buffer clone split}
 set setup_passes 5000
 set routed_setup_moves {unbuffer sizeup swap}
 set port_buffer sg13g2_buf_1
-set port_clock_buffer sg13g2_buf_4
+set port_clock_buffer sg13g2_buf_16
 
 # Slew and capacitance margin of every repair_design, in percent of the
 # limit. The sign-off extracts with the same nominal rules as the flow and
@@ -116,6 +116,7 @@ set clock_cluster_spans {100 400 0}
 set clock_leaf_buffer sg13g2_buf_8
 set clock_tree_level_buffer sg13g2_buf_16
 set clock_pad_buffer sg13g2_buf_8
+set clock_entry_buffer sg13g2_buf_16
 set timing_modes {func shift capture}
 set cts_setup_margin 0.1
 set hold_margin 0.05
