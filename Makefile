@@ -99,22 +99,20 @@ signoff_gds: signoff_final
 	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
 	  -rd def_file=$(BUILD)/8_final.def -rd top=sonora -rd output=$(BUILD)/8_final.gds
 
-# One session a corner and a mode: the slow functional one also extracts the
-# SPEF and writes the abstract and the pin order.
-VIEW_SESSIONS := slow/func typ/func fast/func slow/shift slow/capture
-
+# Parasitics of the routed layout for the ECO's first round
 views: final
-	@$(STAGE) views $(BUILD)/views/sonora.lef $(BUILD)/6_final.odb $(BUILD_SDC) flow/views.tcl $(SETTINGS) -- \
-	  sh -c 'for session in $(VIEW_SESSIONS); do VIEW_INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(BUILD)/views \
-	    VIEW_CORNER=$${session%/*} VIEW_MODE=$${session#*/} $(OPENROAD) flow/views.tcl || exit 1; done'
+	@$(STAGE) views $(BUILD)/views/sonora.spef $(BUILD)/6_final.odb flow/views.tcl $(SETTINGS) -- \
+	  sh -c 'VIEW_INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(BUILD)/views $(OPENROAD) flow/views.tcl'
 
 # Hand-off views of the signed-off layout: parasitics first, then one
-# session a corner for the timing models and one a mode for the constraints
-HANDOFF_STEPS := extract model_slow model_typ model_fast sdc_func sdc_shift sdc_capture abstract pins
+# session a mode and corner for the late and early timing models, and one a
+# mode for the constraints
+HANDOFF_STEPS := extract model_func_slow model_func_typ model_func_fast model_shift_slow model_shift_fast \
+  sdc_func sdc_shift sdc_capture abstract pins
 
 handoff: signoff_gds
 	@$(STAGE) handoff $(BUILD)/handoff/sonora_pins.txt $(BUILD)/8_final.odb $(BUILD)/8_final.gds $(BUILD)/8_final.v \
-	  $(BUILD)/scan_chains.txt $(BUILD_SDC) flow/handoff.tcl $(SETTINGS) -- \
+	  $(BUILD)/scan_chains.txt $(BUILD_SDC) flow/handoff.tcl scripts/early_model.tcl $(SETTINGS) -- \
 	  sh -c 'for step in $(HANDOFF_STEPS); do HANDOFF_STEP=$$step HANDOFF_DIR=$(BUILD)/handoff \
 	    HANDOFF_INPUT=$(BUILD)/8_final.odb HANDOFF_GDS=$(BUILD)/8_final.gds HANDOFF_NETLIST=$(BUILD)/8_final.v \
 	    $(OPENROAD) flow/handoff.tcl || exit 1; done'

@@ -1,7 +1,7 @@
 # Own checks: scan shift, four-state reset, clock controllers, clock tree, TopMetal2,
 # and the hand-off abstract and timing models
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 FINAL_NETLIST := $(BUILD)/8_final.v
 CHAIN_LIST := $(BUILD)/scan_chains.txt
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -44,9 +44,11 @@ check-controller-fault: signoff_final
 check-clocks: signoff_final
 	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb
 
-# A tenth of the specification's limits must fail.
+# A tenth of the specification's limits must fail, and so must a tenth of the
+# SDC's clock-path transition limit, in the trees that meet the limit itself.
 check-clocks-fault: signoff_final
-	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb -insertion 0.27 -skew_dsp 0.06 -skew_afe 0.08 | grep "^CLOCKS FAIL: .* misses"
+	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb -insertion 0.27 -skew_dsp 0.06 -skew_afe 0.08 | grep "^CLOCKS FAIL: [0-9]* misses over the limits"
+	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb -slew_scale 0.1 | grep "^CLOCKS FAIL: .*transition misses in clk_afe, clk_dsp"
 
 check-tm2: signoff_gds
 	$(PYTHON) scripts/tm2_spacing.py $(BUILD)/8_final.gds --top sonora
@@ -63,15 +65,22 @@ check-lef-fault: handoff
 	$(PYTHON) scripts/lef_check.py $(BUILD)/handoff/sonora.lef $(BUILD)/8_final.gds $(BUILD)/8_final.odb \
 	  --plant $(CHECKS) | grep "^LEF FAIL: [0-9]* items differ"
 
+# The late and early models of each mode and corner, one session each
+LIBERTY_MODELS := func/slow func/typ func/fast shift/slow shift/fast
+
 check-liberty: handoff
-	status=0; for corner in slow typ fast; do \
-	  LIBERTY_CORNER=$$corner LIBERTY_WORK=$(CHECKS) $(OPENROAD) scripts/liberty_check.tcl || status=1; \
+	status=0; for model in $(LIBERTY_MODELS); do \
+	  LIBERTY_MODE=$${model%/*} LIBERTY_CORNER=$${model#*/} LIBERTY_WORK=$(CHECKS) \
+	    $(OPENROAD) scripts/liberty_check.tcl || status=1; \
 	done; exit $$status
 
-# The slow model checked at the fast corner must fail.
+# The slow model checked at the fast corner must fail, and so must a fast
+# early model with the block's early derate counted in.
 check-liberty-fault: handoff
 	LIBERTY_CORNER=fast LIBERTY_MODEL=$(BUILD)/handoff/sonora_slow.lib LIBERTY_WORK=$(CHECKS) \
-	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: corner fast, [0-9]* arcs differ"
+	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: func fast late, [0-9]* of [0-9]* items differ"
+	LIBERTY_CORNER=fast LIBERTY_FAULT=early_derate LIBERTY_WORK=$(CHECKS) \
+	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: func fast early, [0-9]* of [0-9]* items differ"
 
 # Whole sign-off: every stage to GDS, the sign-off command, then our own checks.
 # The checks run even when the sign-off finds an open item, and make fails if

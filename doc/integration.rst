@@ -306,58 +306,165 @@ Hand-off views
 
 ``make handoff`` builds every view from the signed-off database (the ECO's
 output) into ``build/flow/handoff``. It runs one OpenROAD session a step:
-extraction, one session for each corner's timing model, one for each mode's
-constraints, the abstract and the pin order. ``make signoff`` runs it after
-the flow and before the sign-off.
+extraction, one session for each mode and corner's timing models, one for
+each mode's constraints, the abstract and the pin order. ``make signoff``
+runs it after the flow and before the sign-off. These are the only abstract,
+pin order and timing models in the build. The flow's ``views`` stage ahead of
+the ECO writes nothing but the SPEF that the ECO's first round reads.
 
-=================  ===========================================================  =====================================
-View               Content                                                      File
-=================  ===========================================================  =====================================
-GDS                full layout, with no TopMetal2                               ``sonora.gds``
-LEF abstract       outline, signal pins as placed, ``VDD`` and ``VSS`` on       ``sonora.lef``
-                   TopMetal1, obstructions on Metal1 to Metal5
-Liberty            timing model of functional mode at the slow, typical and     ``sonora_slow.lib``, ``_typ``, ``_fast``
-                   fast corners, one corner a session
-Netlist            Verilog gate netlist, scan chains included, no fill cells    ``sonora.v``
-SPEF               parasitics of the final layout, one file a corner            ``sonora_slow.spef``, ``_typ``, ``_fast``
-SDC                constraints of ``func``, ``shift`` and ``capture``, as the   ``sonora_func.sdc``, ``_shift``, ``_capture``
-                   layout resolves them at the slow corner
-Pin order          port, direction, edge, layer, position and clock             ``sonora_pins.txt``
-Scan chains        each chain's flip-flops in shift order                       ``sonora_scan_chains.txt``
-=================  ===========================================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - View
+     - Content
+     - File
+   * - GDS
+     - full layout, with no TopMetal2
+     - ``sonora.gds``
+   * - LEF abstract
+     - outline, signal pins as placed, ``VDD`` and ``VSS`` on TopMetal1,
+       obstructions on Metal1 to Metal5
+     - ``sonora.lef``
+   * - Liberty, late
+     - timing model of functional mode at the slow, typical and fast
+       corners, and of shift mode at the slow and fast corners
+     - ``sonora_slow.lib``, ``_typ``, ``_fast``, ``sonora_shift_slow.lib``,
+       ``sonora_shift_fast.lib``
+   * - Liberty, early
+     - the same five models with the early output arrivals
+     - ``sonora_slow_early.lib``, ``sonora_shift_slow_early.lib`` and so on
+   * - Netlist
+     - Verilog gate netlist, scan chains included, no fill cells
+     - ``sonora.v``
+   * - SPEF
+     - parasitics of the final layout, one file a corner
+     - ``sonora_slow.spef``, ``_typ``, ``_fast``
+   * - SDC
+     - constraints of ``func``, ``shift`` and ``capture``, as the layout
+       resolves them at the slow corner
+     - ``sonora_func.sdc``, ``_shift``, ``_capture``
+   * - Pin order
+     - port, direction, edge, layer, position and clock
+     - ``sonora_pins.txt``
+   * - Scan chains
+     - each chain's flip-flops in shift order
+     - ``sonora_scan_chains.txt``
 
 The SPEF is extracted with the kit's nominal rules (``IHP_rcx_patterns.rules``)
 and each corner's file scales its capacitance as the sign-off does, by 1.12 at
 the slow corner, 1.0 at the typical one and 0.88 at the fast one. The kit has
 no rules of its own for the other corners, so the corner files and every
-timing figure that rests on them are estimates. Each Liberty model was written
-in its own session from that corner's cell and SRAM libraries and SPEF, with
-the functional constraints, no input driver (``set_drive 0``) and no
-output load, so that neither is counted into the arcs. The output tables
-are indexed by the chip's load at the pin. Paths through an SRAM rest on the
-kit's models of the macro (the fast corner's SRAM view is characterised at
--55 C, the cells at -40 C), so their arcs are estimates too.
+timing figure that rests on them are estimates.
+
+Timing models
+-------------
+
+Each model is the cell ``sonora`` with every port and its capacitance, the
+setup and hold of each input against its clock, the delay and slew of each
+output from its clock, and the minimum and maximum clock tree path of each
+clock pin. The shift models also carry the path from ``scan_en`` to
+``scan_out[7:0]``, because the chain outputs are gated by ``scan_en`` and
+stay low outside shift. The output tables are indexed by the chip's load at
+the pin. Each model was written in its own session from that corner's cell
+and SRAM libraries and SPEF, with the mode's constraints, no input driver
+(``set_drive 0``), no output load and no port delays, so that none of them is
+counted into the arcs. Paths through an SRAM rest on the kit's models of the
+macro (the fast corner's SRAM view is characterised at -55 C, the cells at
+-40 C), so their arcs are estimates too.
+
+The late models come from OpenSTA's ``write_timing_model``. It finds both the
+early and the late arrival at every output, but writes the table of a
+clock-to-output or input-to-output arc from the late one only, since its
+analysis side is fixed to the maximum in the source (``MakeTimingModel``).
+Setup, hold and the clock tree paths come out for both sides. The early
+models are therefore written by our own script, ``scripts/early_model.tcl``,
+in the same session. It copies the late model and moves each delay table by
+the earliest minus the latest arrival of that arc in the layout, so that the
+table meets the min path at the layout's load and keeps the driver's load
+slope. Slews, checks and clock tree paths are copied unchanged, and the first
+line of the file says that it is generated.
+
+Neither model holds a derate. Without it, the early and late arrivals at an
+output differ very little, because every output has one register and a port
+buffer behind it. This is the gap that the late model alone would leave in a
+chip's hold check (run ``models-1``):
+
+==========  ===============  ====================================
+Models      Late - early     Worst arc
+==========  ===============  ====================================
+func slow   0.5 ps           ``cfg_out_frame`` from ``clk_ring``
+func typ    0.2 ps           ``cfg_out_data[0]`` from ``clk_ring``
+func fast   0.4 ps           ``cfg_out_data[4]`` from ``clk_ring``
+shift slow  4.8 ps           ``scan_out[0]`` from ``scan_clk``
+shift fast  2.3 ps           ``scan_out[0]`` from ``scan_clk``
+==========  ===============  ====================================
+
+The block's real early and late spread is the 5% derate on cells and nets
+that its sign-off applies. The chip must apply its own early and late
+derates to the block's arcs as to any cell, and it then sees the block's own
+early and late arrivals. A chip that does not derate the block reads hold
+against these outputs optimistic by 5% of the arc, which is 37 to 73 ps at
+the fast corner in functional mode and 31 to 84 ps in shift mode (run
+``models-1``), and no model covers that.
+
+In OpenSTA the two models of a corner are read as its maximum and minimum
+library, for example ``read_liberty -corner fast -max sonora_fast.lib`` and
+``read_liberty -corner fast -min sonora_fast_early.lib``. In run ``models-1``
+a small netlist around the block took the early model's arc in min analysis
+and the late one in max analysis.
+
+Checks of the views
+-------------------
 
 Two checks of our own hold the views to the layout. ``make check-lef``
 compares the abstract with the database and the GDS: outline, every signal
 pin's layer, rectangle and direction, the supply straps on TopMetal1, and
 obstructions on Metal1 to Metal5 only. ``make check-liberty`` times the block
-itself at each corner, one session a corner, and compares the model's input
-setup and hold, clock-to-output and pin capacitances with it (tolerances in
-the script and in the run record). Both were seen to fail on a planted fault
-(``runs/checks_fault.rst``).
+itself in each mode and corner that has a model, one session each, and
+compares both models with it: every port and its capacitance, the clock tree
+paths, the setup and hold of each input against each clock, and the delay
+and slew tables of every output arc at the layout's load. The late model is
+held to the latest arrival and slew at the port, the early model to the
+earliest. The tolerances are 3% or 10 ps for delays and checks, 5% or 0.1 fF
+for capacitance, and 10% or 10 ps for slews, because the model gives the
+driver's slew and the layout the slew at the port after the wire. The check
+prints a PASS or FAIL line for each model and a table of the item of each
+kind that comes nearest its tolerance.
+
+All ten models pass (run ``models-1``). Setup, hold and the clock tree paths
+agree to the models' five decimals, and the rest comes nearest as follows
+(model minus layout):
+
+==========  ===================  =================  ============  ===========
+Models      Clock to output      Input to output    Output slew   Capacitance
+            (late / early)       (late / early)
+==========  ===================  =================  ============  ===========
+func slow   -0.9 / -0.9 ps       none               +4.6 ps       +0.08 fF
+func typ    -0.9 / -0.9 ps       none               +3.3 ps       +0.09 fF
+func fast   -0.9 / -0.9 ps       none               +2.3 ps       +0.07 fF
+shift slow  -0.9 / -0.9 ps       -0.4 / -0.3 ps     +4.6 ps       +0.08 fF
+shift fast  -0.9 / -0.9 ps       -0.4 / -0.4 ps     +2.3 ps       +0.07 fF
+==========  ===================  =================  ============  ===========
+
+Both checks were seen to fail on a planted fault (``runs/checks_fault.rst``).
+``make check-liberty-fault`` checks the slow model at the fast corner, and a
+fast early model with the 5% early derate counted in, which the chip would
+derate a second time. In run ``models-1`` they failed with 1,456 and 308 of
+1,783 items outside the tolerances.
 
 What was not checked
 --------------------
 
-- The Liberty models cover functional mode only. Shift and capture timing at
-  the chip comes from the block's SDC views, and the chip's test timing must
-  be closed with the block's netlist and SPEF.
-- Each model arc holds one clock-to-output table, from the late analysis. The
-  early arrival at an output is not in the model, so hold at the chip against
-  these outputs reads optimistic by the block's early and late spread (the
-  5% derate on the path and the clock tree), and the model check does not
-  compare it. Output slew tables are not compared either.
+- Capture mode has no timing model, and shift mode none at the typical
+  corner. Capture timing at the chip comes from the block's SDC view and
+  must be closed with the block's netlist and SPEF.
+- The models hold no derate, so they are right only for a chip that derates
+  the block's arcs as its own cells (Timing models).
+- The delay tolerance of the model check (3% or 10 ps) is far wider than the
+  gap between the early and the late arrivals. The check shows that each
+  model matches the layout, but it cannot tell an early model from a late
+  one.
 - No flat timing of the block inside a chip was run. The chip's own timing
   of the block rests on the Liberty models.
 - The extraction rules are nominal. Capacitance is scaled per corner, and

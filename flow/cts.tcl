@@ -386,6 +386,17 @@ lassign [$ring_mux getLocation] x y
 insert_buffer -buffer_cell $clock_entry_buffer -net [get_nets [[[$ring_mux findITerm X] getNet] getName]] \
   -location [list [um $x] [um $y]] -buffer_name clk_ring_entry_buffer -net_name clk_ring_entry
 
+# scan_clk enters at the north-west corner and reaches clk_afe's controller
+# across the whole west side, 2 mm of wire, which no single driver takes
+# within the clock slew limit. That gate gets a repeater halfway.
+set afe_scan_gate [get_pins u_occ_afe.u_scan_gate/CLK]
+set scan_clock_driver [lindex [instances_of {^scan_clk_buffer}] 0]
+lassign [$scan_clock_driver getLocation] from_x from_y
+lassign [[lindex [instances_of {^u_occ_afe\.u_scan_gate$}] 0] getLocation] to_x to_y
+insert_buffer -buffer_cell $clock_pad_buffer -net [get_nets -of_objects $afe_scan_gate] -load_pins $afe_scan_gate \
+  -location [list [um [expr {($from_x + $to_x) / 2}]] [um [expr {($from_y + $to_y) / 2}]]] \
+  -buffer_name scan_clk_afe_repeater -net_name scan_clk_afe
+
 # Legal placement of the tree's buffers
 foreach inst [concat $clock_entry_cells $trunk_cells] {
   $inst setPlacementStatus PLACED

@@ -41,28 +41,38 @@ if {$step eq "extract"} {
   exit
 }
 
-# Timing model of one corner
+# Timing models of one mode and corner
 # A model written with several corners loaded takes the slow corner's
 # clock-to-output at every corner, which hides hold misses at the chip level.
-if {[string match model_* $step]} {
-  set corner [string range $step 6 end]
+if {[regexp {^model_(func|shift)_(slow|typ|fast)$} $step -> mode corner]} {
+  set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
   read_corner $corner
   read_db $::env(HANDOFF_INPUT)
   read_spef [scaled_spef $corner]
 
   # write_timing_model adds its own load index to the SDC's output load, which
   # made every clock-to-output 41 to 133 ps late, so the SDC is read without
-  # set_load.
-  rename set_load sdc_set_load
-  proc set_load {args} {}
+  # set_load. The model sets port delays and derates aside, and the early
+  # model below needs the same timing, so those are left out too.
+  set skipped {set_load set_input_delay set_output_delay}
+  foreach command $skipped {
+    rename $command sdc_$command
+    proc $command {args} {}
+  }
   set ::clock_tree_built 1
-  read_sdc sdc/${design}_func.sdc
-  rename set_load {}
-  rename sdc_set_load set_load
+  read_sdc sdc/${design}_$mode.sdc
+  foreach command $skipped {
+    rename $command {}
+    rename sdc_$command $command
+  }
+  unset_timing_derate
 
   # Without the SDC's input driver, which would count into every arc from a port
   set_drive 0 [all_inputs]
-  write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+  write_timing_model -library_name $model -cell_name $design $view_dir/$model.lib
+
+  source scripts/early_model.tcl
+  write_early_model $view_dir/$model.lib $view_dir/${model}_early.lib ${model}_early
   exit
 }
 
@@ -168,7 +178,10 @@ if {$step eq "pins"} {
   # other view is in place.
   set views [list $design.gds $design.lef $design.v ${design}_scan_chains.txt]
   foreach corner {slow typ fast} {
-    lappend views ${design}_$corner.lib ${design}_$corner.spef
+    lappend views ${design}_$corner.lib ${design}_${corner}_early.lib ${design}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    lappend views ${design}_shift_$corner.lib ${design}_shift_${corner}_early.lib
   }
   foreach mode {func shift capture} {
     lappend views ${design}_$mode.sdc

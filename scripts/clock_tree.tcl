@@ -1,6 +1,6 @@
-# Clock arrivals at the register and SRAM clock pins of one mode and corner
+# Clock arrivals at the register and SRAM clock pins, and clock-path slews, of one mode and corner
 # usage: CLOCK_DB=... CLOCK_MODE=func|capture|shift CLOCK_CORNER=slow|typ|fast CLOCK_REPORT=... [CLOCK_SPEF=...] \
-#        openroad -exit scripts/clock_tree.tcl
+#        [CLOCK_SLEW_SCALE=...] openroad -exit scripts/clock_tree.tcl
 
 source flow/settings.tcl
 
@@ -189,6 +189,133 @@ foreach {domain root_name} $roots {
       [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
   }
 }
+
+# Clock-path transition limits as the session holds them after the SDC. A
+# fault run scales them by CLOCK_SLEW_SCALE.
+set slew_scale 1.0
+if {[info exists ::env(CLOCK_SLEW_SCALE)] && $::env(CLOCK_SLEW_SCALE) ne ""} {
+  set slew_scale $::env(CLOCK_SLEW_SCALE)
+}
+set written_sdc [file rootname $::env(CLOCK_REPORT)].sdc
+write_sdc $written_sdc
+set transition_limits [dict create]
+set input [open $written_sdc r]
+foreach line [split [read $input] \n] {
+  if {![string match "set_max_transition *get_clocks*" $line]} {
+    continue
+  }
+  if {![regexp {^set_max_transition((?: -[a-z_]+)*) ([0-9.eE+-]+) \[get_clocks \{([^\}]+)\}\]$} $line -> options value names]} {
+    puts "ERROR: unparsed transition limit in $written_sdc: $line"
+    exit 1
+  }
+  if {"-data_path" in $options && "-clock_path" ni $options} {
+    continue
+  }
+  set edges {rise fall}
+  if {"-rise" in $options} {
+    set edges rise
+  } elseif {"-fall" in $options} {
+    set edges fall
+  }
+  foreach name $names {
+    foreach edge $edges {
+      dict set transition_limits $name $edge [expr {$value * $slew_scale}]
+    }
+  }
+}
+close $input
+
+# Every pin of a clock's network, from its source port or pin through
+# buffers, inverters, gates, muxes and clock gates to each sink's clock pin.
+# Only pins that the clock reaches count, so a mux input deselected by case
+# analysis or a gate output held constant ends the walk.
+proc clock_network {clock} {
+  set name [get_name $clock]
+  set pins {}
+  set sinks 0
+  set seen [dict create]
+  set queue [get_property $clock sources]
+  set sources $queue
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue driver]
+    set driver_name [get_full_name $driver]
+    if {[string first / $driver_name] < 0} {
+      set net [[[ord::get_db_block] findBTerm $driver_name] getNet]
+      if {$net eq "NULL"} {
+        puts "ERROR: clock port $driver_name has no net"
+        exit 1
+      }
+      set net [get_nets [$net getName]]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+    }
+    if {$net in {"" NULL}} {
+      continue
+    }
+    check_annotated $driver
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set load_name [get_full_name $load]
+      if {[dict exists $seen $load_name] || $name ni [lmap item [get_property $load clocks] {get_name $item}]} {
+        continue
+      }
+      dict set seen $load_name 1
+      lappend pins $load
+      if {[get_property $load is_register_clock]} {
+        incr sinks
+        continue
+      }
+      foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+        set output_name [get_full_name $output]
+        if {![dict exists $seen $output_name] && $name in [lmap item [get_property $output clocks] {get_name $item}]} {
+          dict set seen $output_name 1
+          lappend pins $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return [list $sources $pins $sinks]
+}
+
+# Slew at each pin of each clock's network, against its limit
+set slew_lines {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach edge {rise fall} {
+    if {![dict exists $transition_limits $name $edge]} {
+      puts "ERROR: the SDC sets no clock-path transition limit on the $edge edge of $name"
+      exit 1
+    }
+  }
+  set limit_rise [dict get $transition_limits $name rise]
+  set limit_fall [dict get $transition_limits $name fall]
+  lassign [clock_network $clock] sources pins sinks
+  set worst_excess ""
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [concat $sources $pins] {
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    set excess [expr {max($rise - $limit_rise, $fall - $limit_fall)}]
+    if {$excess > 0} {
+      incr over
+    }
+    if {$worst_excess eq "" || $excess > $worst_excess} {
+      set worst_excess $excess
+      set worst [expr {max($rise, $fall)}]
+      set worst_pin [get_full_name $pin]
+    }
+    lappend slew_lines [format "%-9s %8.4f %8.4f %s" $name $rise $fall [get_full_name $pin]]
+  }
+  lappend lines [format "transition clock %s pins %d sinks %d limit_rise %.4f limit_fall %.4f worst %.4f over %d pin \{%s\}" \
+    $name [llength $pins] $sinks $limit_rise $limit_fall $worst $over $worst_pin]
+}
+set report [open [file rootname $::env(CLOCK_REPORT)].slews w]
+puts $report [format "%-9s %8s %8s %s" clock rise fall pin]
+puts $report [join $slew_lines \n]
+close $report
+
 set report [open $::env(CLOCK_REPORT) w]
 puts $report [join $lines \n]
 close $report

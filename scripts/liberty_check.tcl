@@ -1,22 +1,33 @@
-# Hand-off timing model against the layout's own timing at one corner
+# Hand-off timing models, late and early, against the layout's own timing at one corner and mode
 
 source flow/settings.tcl
 
 set corner $::env(LIBERTY_CORNER)
-set model_file [expr {[info exists ::env(LIBERTY_MODEL)] ? $::env(LIBERTY_MODEL) : "$build_dir/handoff/${design}_$corner.lib"}]
+set mode [expr {[info exists ::env(LIBERTY_MODE)] ? $::env(LIBERTY_MODE) : "func"}]
+set model_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set model_file(late) [expr {[info exists ::env(LIBERTY_MODEL)] ? $::env(LIBERTY_MODEL) : "$build_dir/handoff/$model_name.lib"}]
+set model_file(early) [expr {[info exists ::env(LIBERTY_EARLY)] ? $::env(LIBERTY_EARLY) : "$build_dir/handoff/${model_name}_early.lib"}]
 set odb_file [expr {[info exists ::env(LIBERTY_ODB)] ? $::env(LIBERTY_ODB) : "$build_dir/8_final.odb"}]
 set spef_file [expr {[info exists ::env(LIBERTY_SPEF)] ? $::env(LIBERTY_SPEF) : "$build_dir/handoff/${design}_typ.spef"}]
 set work_dir [expr {[info exists ::env(LIBERTY_WORK)] ? $::env(LIBERTY_WORK) : "build/checks"}]
-set sdc_file sdc/${design}_func.sdc
+set fault [expr {[info exists ::env(LIBERTY_FAULT)] ? $::env(LIBERTY_FAULT) : ""}]
+set sdc_file sdc/${design}_$mode.sdc
+set sides {late early}
+set title "$mode $corner"
 
 # Tolerances (ns, pF)
 # Setup, hold and insertion delay are scalars that the model takes from the
-# same paths, so they agree to its five decimals. Clock-to-output is read by
-# linear interpolation from a seven-point load table that the model builds from
-# the output driver alone, without the port wire's resistance, and the model
-# prints capacitance to 0.1 fF. Those are the only differences allowed for.
+# same paths, so they agree to its five decimals. Clock-to-output and
+# input-to-output delays are read by linear interpolation from a seven-point
+# load table that the model builds from the output driver alone, without the
+# port wire's resistance, and the model prints capacitance to 0.1 fF. Those
+# are the only differences allowed for, in the early model as in the late one.
+# The model's output slew is the driver's own, and the layout's is taken at
+# the port after the wire, so slews get a wider allowance.
 set time_ratio 0.03
 set time_floor 0.010
+set slew_ratio 0.10
+set slew_floor 0.010
 set cap_ratio 0.05
 set cap_floor 0.0001
 
@@ -24,43 +35,68 @@ set cap_floor 0.0001
 array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
 
 # Files
-if {![info exists capacitance_scale($corner)]} {
-  puts "LIBERTY FAIL: corner $corner, no such corner"
+if {![info exists capacitance_scale($corner)] || $mode ni {func shift}} {
+  puts "LIBERTY FAIL: $title, no such corner or mode"
+  exit 1
+}
+if {$fault ni {"" early_derate}} {
+  puts "LIBERTY FAIL: $title, unknown fault $fault"
   exit 1
 }
 set kit_files [list $cell_lib($corner)]
 foreach master $sram_masters {
   lappend kit_files [sram_lib $master $corner]
 }
-foreach file [list $model_file $odb_file $spef_file $sdc_file {*}$kit_files] {
+foreach file [list $model_file(late) $model_file(early) $odb_file $spef_file $sdc_file {*}$kit_files] {
   if {![file readable $file]} {
-    puts "LIBERTY FAIL: corner $corner, missing $file"
+    puts "LIBERTY FAIL: $title, missing $file"
     exit 1
   }
 }
 
-set arcs_compared 0
-set arcs_differ 0
-set caps_compared 0
-set caps_differ 0
-
-proc compare {kind label model layout} {
-  upvar #0 ${kind}s_compared compared ${kind}s_differ differ
-  set ratio [expr {$kind eq "arc" ? $::time_ratio : $::cap_ratio}]
-  set floor [expr {$kind eq "arc" ? $::time_floor : $::cap_floor}]
-  incr compared
-  set allowed [expr {max($ratio * abs($layout), $floor)}]
-  if {abs($model - $layout) > $allowed} {
-    incr differ
-    puts [format "%s: model %.5f, layout %.5f, off by %.5f (allowed %.5f)" \
-      $label $model $layout [expr {$model - $layout}] $allowed]
+# Results by model and kind of item
+set kinds {ports capacitance clock_tree setup hold clock_to_output input_to_output slew}
+array set kind_title {
+  ports "ports" capacitance "pin capacitance" clock_tree "clock tree path" setup "setup" hold "hold"
+  clock_to_output "clock to output" input_to_output "input to output" slew "output slew"
+}
+foreach side $sides {
+  foreach kind $kinds {
+    set compared($side,$kind) 0
+    set differ($side,$kind) 0
   }
 }
 
-proc fail_item {kind text} {
-  upvar #0 ${kind}s_differ differ
-  incr differ
-  puts $text
+proc compare {side kind label model layout} {
+  global compared differ worst
+  switch $kind {
+    capacitance {
+      set allowed [expr {max($::cap_ratio * abs($layout), $::cap_floor)}]
+    }
+    slew {
+      set allowed [expr {max($::slew_ratio * abs($layout), $::slew_floor)}]
+    }
+    default {
+      set allowed [expr {max($::time_ratio * abs($layout), $::time_floor)}]
+    }
+  }
+  incr compared($side,$kind)
+  set difference [expr {$model - $layout}]
+  set share [expr {abs($difference) / $allowed}]
+  if {![info exists worst($side,$kind)] || $share > [lindex $worst($side,$kind) 0]} {
+    set worst($side,$kind) [list $share $difference $allowed $label]
+  }
+  if {$share > 1} {
+    incr differ($side,$kind)
+    puts [format "%s %s: model %.5f, layout %.5f, off by %.5f (allowed %.5f)" \
+      $side $label $model $layout $difference $allowed]
+  }
+}
+
+proc fail_item {side kind text} {
+  global differ
+  incr differ($side,$kind)
+  puts "$side $text"
 }
 
 proc numbers {text} {
@@ -75,92 +111,106 @@ proc numbers {text} {
   return $values
 }
 
-# Model file
-# Arc n of pin p is kept as arc($n,related), arc($n,type), arc($n,sense) and
-# arc($n,table name) = {index values}.
-set model_pins {}
-set model_header {}
-set pin ""
-set arc_count 0
-set in_timing 0
-set template ""
-set table ""
-set line_number 0
-set input [open $model_file r]
-while {[gets $input line] >= 0} {
-  incr line_number
-  if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
-    continue
-  }
-  if {[regexp {^\s*bus\(} $line]} {
-    set pin ""
-    continue
-  }
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    lappend model_pins $pin
-    set arcs($pin) {}
-    set in_timing 0
-    continue
-  }
-  if {$pin eq ""} {
-    if {[regexp {^\s*(nom_voltage|nom_temperature)\s*:\s*([-\d.]+)} $line -> key value]} {
-      dict set model_header $key $value
-    } elseif {$template ne "" && [regexp {^\s*index_1\("(.*)"\)} $line -> text]} {
-      set template_index($template) [numbers $text]
+# Model files
+# Arc n of pin p in model s is kept as arc(s,n,related), arc(s,n,type),
+# arc(s,n,sense) and arc(s,n,table name) = {index values}.
+proc read_model {side file} {
+  global model_pins model_header arcs arc direction capacitance template_index
+  set model_pins($side) {}
+  set model_header($side) {}
+  set pin ""
+  set arc_count 0
+  set in_timing 0
+  set template ""
+  set table ""
+  set line_number 0
+  set input [open $file r]
+  while {[gets $input line] >= 0} {
+    incr line_number
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+      continue
     }
-    continue
-  }
-  if {[regexp {^\s*direction\s*:\s*(\w+)} $line -> value] && !$in_timing} {
-    set direction($pin) $value
-  } elseif {[regexp {^\s*capacitance\s*:\s*([-\d.eE+]+)} $line -> value] && !$in_timing} {
-    set capacitance($pin) $value
-  } elseif {[regexp {^\s*timing\(\)} $line]} {
-    set in_timing 1
-    incr arc_count
-    lappend arcs($pin) $arc_count
-    set arc($arc_count,related) ""
-    set arc($arc_count,sense) ""
-  } elseif {[regexp {^\s*related_pin\s*:\s*"(\S+)"} $line -> value]} {
-    set arc($arc_count,related) $value
-  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> value]} {
-    set arc($arc_count,type) $value
-  } elseif {[regexp {^\s*timing_sense\s*:\s*(\w+)} $line -> value]} {
-    set arc($arc_count,sense) $value
-  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\((\w+)\)} $line -> table table_template]} {
-    set index {}
-    if {$table_template ne "scalar"} {
-      if {![info exists template_index($table_template)]} {
-        puts "LIBERTY FAIL: corner $corner, $model_file line $line_number uses undefined template $table_template"
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+      continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      lappend model_pins($side) $pin
+      set arcs($side,$pin) {}
+      set in_timing 0
+      continue
+    }
+    if {$pin eq ""} {
+      if {[regexp {^\s*(nom_voltage|nom_temperature)\s*:\s*([-\d.]+)} $line -> key value]} {
+        dict set model_header($side) $key $value
+      } elseif {$template ne "" && [regexp {^\s*index_1\("(.*)"\)} $line -> text]} {
+        set template_index($side,$template) [numbers $text]
+      }
+      continue
+    }
+    if {[regexp {^\s*direction\s*:\s*(\w+)} $line -> value] && !$in_timing} {
+      set direction($side,$pin) $value
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-\d.eE+]+)} $line -> value] && !$in_timing} {
+      set capacitance($side,$pin) $value
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set in_timing 1
+      incr arc_count
+      lappend arcs($side,$pin) $arc_count
+      set arc($side,$arc_count,related) ""
+      set arc($side,$arc_count,type) ""
+      set arc($side,$arc_count,sense) ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"(\S+)"} $line -> value]} {
+      set arc($side,$arc_count,related) $value
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> value]} {
+      set arc($side,$arc_count,type) $value
+    } elseif {[regexp {^\s*timing_sense\s*:\s*(\w+)} $line -> value]} {
+      set arc($side,$arc_count,sense) $value
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\((\w+)\)} $line -> table table_template]} {
+      set index {}
+      if {$table_template ne "scalar"} {
+        if {![info exists template_index($side,$table_template)]} {
+          puts "LIBERTY FAIL: $::title, $file line $line_number uses undefined template $table_template"
+          exit 1
+        }
+        set index $template_index($side,$table_template)
+      }
+    } elseif {[regexp {^\s*index_1\("(.*)"\)} $line -> text]} {
+      set index [numbers $text]
+    } elseif {[regexp {^\s*values\("(.*)"\)\s*;\s*$} $line -> text]} {
+      set values [numbers $text]
+      if {[llength $values] != max(1, [llength $index])} {
+        puts "LIBERTY FAIL: $::title, $file line $line_number has [llength $values] values for [llength $index] indices"
         exit 1
       }
-      set index $template_index($table_template)
-    }
-  } elseif {[regexp {^\s*index_1\("(.*)"\)} $line -> text]} {
-    set index [numbers $text]
-  } elseif {[regexp {^\s*values\("(.*)"\)\s*;\s*$} $line -> text]} {
-    set values [numbers $text]
-    if {[llength $values] != max(1, [llength $index])} {
-      puts "LIBERTY FAIL: corner $corner, $model_file line $line_number has [llength $values] values for [llength $index] indices"
+      # The planted fault: an early model with the block's 5% early derate
+      # counted in, which the chip would then apply a second time.
+      if {$side eq "early" && $::fault eq "early_derate" && $table in {cell_rise cell_fall}
+          && $arc($side,$arc_count,type) in {rising_edge falling_edge combinational}} {
+        set values [lmap value $values {expr {0.95 * $value}}]
+      }
+      set arc($side,$arc_count,$table) [list $index $values]
+    } elseif {[regexp {^\s*(values|index_2|index_3)\(} $line]} {
+      puts "LIBERTY FAIL: $::title, $file line $line_number not understood: [string trim $line]"
       exit 1
     }
-    set arc($arc_count,$table) [list $index $values]
-  } elseif {[regexp {^\s*(values|index_2|index_3)\(} $line]} {
-    puts "LIBERTY FAIL: corner $corner, $model_file line $line_number not understood: [string trim $line]"
+  }
+  close $input
+  if {![llength $model_pins($side)] || [dict size $model_header($side)] != 2} {
+    puts "LIBERTY FAIL: $::title, $file holds no cell"
     exit 1
   }
 }
-close $input
-if {![llength $model_pins] || [dict size $model_header] != 2} {
-  puts "LIBERTY FAIL: corner $corner, $model_file holds no cell"
-  exit 1
+
+foreach side $sides {
+  read_model $side $model_file($side)
 }
 
-proc model_table {number table} {
-  upvar #0 arc arc
-  if {![info exists arc($number,$table)]} {
+proc model_table {side number table} {
+  global arc
+  if {![info exists arc($side,$number,$table)]} {
     return {}
   }
-  return $arc($number,$table)
+  return $arc($side,$number,$table)
 }
 
 # Linear in load, as STA reads a one-axis table, extrapolated past the ends
@@ -189,11 +239,13 @@ for {set count 0} {$count < 200 && [gets $input line] >= 0} {incr count} {
 close $input
 foreach key {nom_voltage nom_temperature} {
   if {![dict exists $kit_header $key]} {
-    puts "LIBERTY FAIL: corner $corner, no $key in $cell_lib($corner)"
+    puts "LIBERTY FAIL: $title, no $key in $cell_lib($corner)"
     exit 1
   }
-  if {[dict get $model_header $key] != [dict get $kit_header $key]} {
-    fail_item arc "model $key [dict get $model_header $key], corner $corner has [dict get $kit_header $key]"
+  foreach side $sides {
+    if {[dict get $model_header($side) $key] != [dict get $kit_header $key]} {
+      fail_item $side ports "model $key [dict get $model_header($side) $key], corner $corner has [dict get $kit_header $key]"
+    }
   }
 }
 
@@ -211,10 +263,10 @@ set input [open $spef_file r]
 set spef [read $input]
 close $input
 if {![regexp -line {^\*C_UNIT 1 PF$} $spef]} {
-  puts "LIBERTY FAIL: corner $corner, $spef_file is not a nominal SPEF (*C_UNIT 1 PF)"
+  puts "LIBERTY FAIL: $title, $spef_file is not a nominal SPEF (*C_UNIT 1 PF)"
   exit 1
 }
-set scaled_spef $work_dir/liberty_$corner.spef
+set scaled_spef $work_dir/liberty_${mode}_$corner.spef
 set output [open $scaled_spef w]
 puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale($corner) PF"] $spef]
 close $output
@@ -233,7 +285,7 @@ foreach {match name total} [regexp -all -inline -line {^\*D_NET (\S+) (\S+)} $sp
 }
 unset spef
 
-# Constraints as the model was written
+# Constraints as the models were written
 # write_timing_model sets the SDC's port delays, output loads and derates
 # aside and leaves uncertainty out, so the layout is timed the same way. The
 # port delays are skipped while the SDC is read, because OpenSTA cannot replace
@@ -277,7 +329,7 @@ foreach bterm [$block getBTerms] {
     if {![info exists lib_pin_cap($key)]} {
       set lib_pin [get_lib_pins -quiet */$key]
       if {[llength $lib_pin] != 1} {
-        puts "LIBERTY FAIL: corner $corner, no Liberty pin $key"
+        puts "LIBERTY FAIL: $title, no Liberty pin $key"
         exit 1
       }
       set lib_pin_cap($key) [get_property $lib_pin capacitance]
@@ -286,27 +338,32 @@ foreach bterm [$block getBTerms] {
   }
   set net_name [string map {\\ ""} [$net getName]]
   if {![info exists wire_cap($net_name)]} {
-    puts "LIBERTY FAIL: corner $corner, net $net_name of port $name is not in $spef_file"
+    puts "LIBERTY FAIL: $title, net $net_name of port $name is not in $spef_file"
     exit 1
   }
   set net_cap($name) [expr {$pins_cap + $wire_cap($net_name)}]
 }
 
-foreach name [dict keys $layout_ports] {
-  if {$name ni $model_pins} {
-    fail_item arc "$name: port missing from the model"
+foreach side $sides {
+  foreach name [dict keys $layout_ports] {
+    incr compared($side,ports)
+    if {$name ni $model_pins($side)} {
+      fail_item $side ports "$name: port missing from the model"
+    }
   }
-}
-foreach pin $model_pins {
-  if {![dict exists $layout_ports $pin] && $pin ni {VDD VSS}} {
-    fail_item arc "$pin: model port not in the layout"
+  foreach pin $model_pins($side) {
+    if {![dict exists $layout_ports $pin] && $pin ni {VDD VSS}} {
+      fail_item $side ports "$pin: model port not in the layout"
+    }
   }
 }
 
 # Pin capacitance
-dict for {name io} $layout_ports {
-  if {$name in $model_pins} {
-    compare cap "$name capacitance (pF)" $capacitance($name) $net_cap($name)
+foreach side $sides {
+  dict for {name io} $layout_ports {
+    if {$name in $model_pins($side)} {
+      compare $side capacitance "$name capacitance (pF)" $capacitance($side,$name) $net_cap($name)
+    }
   }
 }
 
@@ -320,9 +377,6 @@ proc port_pin {name} {
 
 # Insertion delay
 dict for {name clock} $clock_ports {
-  if {$name ni $model_pins} {
-    continue
-  }
   with_output_to_variable report [list report_clock_latency -clock $clock -include_internal_latency -digits 5]
   set layout_tree [dict create]
   set transition ""
@@ -338,34 +392,40 @@ dict for {name clock} $clock_ports {
       set transition ""
     }
   }
-  if {![dict size $layout_tree]} {
-    fail_item arc "$name: no clock latency reported for $clock"
-    continue
-  }
-  set model_tree [dict create]
-  foreach number $arcs($name) {
-    if {![regexp {^(min|max)_clock_tree_path$} $arc($number,type) -> side]} {
+  foreach side $sides {
+    if {$name ni $model_pins($side)} {
       continue
     }
-    foreach transition {rise fall} {
-      set table [model_table $number cell_$transition]
-      if {[llength $table]} {
-        dict set model_tree $arc($number,sense) $transition $side [lookup $table 0]
+    if {![dict size $layout_tree]} {
+      fail_item $side clock_tree "$name: no clock latency reported for $clock"
+      continue
+    }
+    set model_tree [dict create]
+    foreach number $arcs($side,$name) {
+      if {![regexp {^(min|max)_clock_tree_path$} $arc($side,$number,type) -> tree_side]} {
+        continue
+      }
+      foreach transition {rise fall} {
+        set table [model_table $side $number cell_$transition]
+        if {[llength $table]} {
+          dict set model_tree $arc($side,$number,sense) $transition $tree_side [lookup $table 0]
+        }
       }
     }
-  }
-  foreach sense {positive_unate negative_unate} {
-    foreach transition {rise fall} {
-      foreach side {min max} {
-        set in_model [dict exists $model_tree $sense $transition $side]
-        set in_layout [dict exists $layout_tree $sense $transition $side]
-        set label "$name ${side}_clock_tree_path $sense $transition"
-        if {$in_model && $in_layout} {
-          compare arc $label [dict get $model_tree $sense $transition $side] [dict get $layout_tree $sense $transition $side]
-        } elseif {$in_layout} {
-          fail_item arc "$label: no arc in the model"
-        } elseif {$in_model} {
-          fail_item arc "$label: no such clock path in the layout"
+    foreach sense {positive_unate negative_unate} {
+      foreach transition {rise fall} {
+        foreach tree_side {min max} {
+          set in_model [dict exists $model_tree $sense $transition $tree_side]
+          set in_layout [dict exists $layout_tree $sense $transition $tree_side]
+          set label "$name ${tree_side}_clock_tree_path $sense $transition"
+          if {$in_model && $in_layout} {
+            compare $side clock_tree $label [dict get $model_tree $sense $transition $tree_side] \
+              [dict get $layout_tree $sense $transition $tree_side]
+          } elseif {$in_layout} {
+            fail_item $side clock_tree "$label: no arc in the model"
+          } elseif {$in_model} {
+            fail_item $side clock_tree "$label: no such clock path in the layout"
+          }
         }
       }
     }
@@ -373,141 +433,278 @@ dict for {name clock} $clock_ports {
 }
 
 # Clock to output
-# The table is read at the driver's whole load in the layout, its own net
-# plus the SDC's output load, as the model's load axis stands for that. The
-# model carries only the late arrival, so the early one is not compared.
+# The late model is held to the latest arrival of each clock edge and output
+# transition, the early one to the earliest, and each model's slew table to
+# the port's slew on that side. Tables are read at the driver's whole load in
+# the layout, its own net plus the SDC's output load, as the model's load axis
+# stands for that.
 sta::find_timing
+foreach side $sides {
+  set path_side($side) [expr {$side eq "late" ? "max" : "min"}]
+}
+proc output_load {name} {
+  return [expr {$::net_cap($name) + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $name] max]]}]
+}
+
+proc compare_slew {side number name label load} {
+  foreach transition {rise fall} {
+    set table [model_table $side $number ${transition}_transition]
+    set slew [get_property [port_pin $name] slew_$::path_side($side)_$transition]
+    if {![llength $table]} {
+      fail_item $side slew "$label: no ${transition}_transition table"
+    } elseif {![string is double -strict $slew]} {
+      fail_item $side slew "$label: no $transition slew at the port in the layout"
+    } else {
+      compare $side slew "$label $transition slew" [lookup $table $load] $slew
+    }
+  }
+}
+
 dict for {name io} $layout_ports {
   if {$io ne "output"} {
     continue
   }
   set vertex [lindex [[port_pin $name] vertices] 0]
-  set latest [dict create]
-  foreach transition {rise fall} {
-    set paths [$vertex path_iterator $transition max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ [v^]max (\S+) ([v^]) } [$path tag] -> clock clock_edge]} {
-        continue
-      }
-      set key [list $clock [expr {$clock_edge eq "^" ? "rising_edge" : "falling_edge"}] $transition]
-      set time [sta::time_sta_ui [$path arrival]]
-      if {![dict exists $latest $key] || $time > [dict get $latest $key]} {
-        dict set latest $key $time
-      }
-    }
-    $paths finish
-  }
-  set load [expr {$net_cap($name) + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $name] max]]}]
-  set modelled [dict create]
-  foreach number $arcs($name) {
-    if {$arc($number,type) ni {rising_edge falling_edge}} {
-      continue
-    }
+  set arrival(late) [dict create]
+  set arrival(early) [dict create]
+  foreach side $sides {
     foreach transition {rise fall} {
-      set table [model_table $number cell_$transition]
-      if {![llength $table]} {
-        fail_item arc "$name $arc($number,type) $arc($number,related): no cell_$transition table"
-        continue
+      set paths [$vertex path_iterator $transition $path_side($side)]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock clock_edge]} {
+          continue
+        }
+        set key [list $clock [expr {$clock_edge eq "^" ? "rising_edge" : "falling_edge"}] $transition]
+        set time [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $arrival($side) $key]
+            || ($side eq "late" && $time > [dict get $arrival($side) $key])
+            || ($side eq "early" && $time < [dict get $arrival($side) $key])} {
+          dict set arrival($side) $key $time
+        }
       }
-      set key [list $arc($number,related) $arc($number,type) $transition]
-      dict set modelled $key 1
-      set label "$name $arc($number,type) $arc($number,related) $transition at [format %.4f $load] pF"
-      if {[dict exists $latest $key]} {
-        compare arc $label [lookup $table $load] [dict get $latest $key]
-      } else {
-        fail_item arc "$label: no clocked path in the layout"
-      }
+      $paths finish
     }
   }
-  foreach key [dict keys $latest] {
-    if {![dict exists $modelled $key] && [lindex $key 0] in [dict values $clock_ports]} {
-      fail_item arc "$name [join $key]: no arc in the model"
+  set load [output_load $name]
+  foreach side $sides {
+    set modelled [dict create]
+    foreach number $arcs($side,$name) {
+      if {$arc($side,$number,type) ni {rising_edge falling_edge}} {
+        continue
+      }
+      set clock $arc($side,$number,related)
+      if {[dict exists $clock_ports $clock]} {
+        set clock [dict get $clock_ports $clock]
+      }
+      set label "$name $arc($side,$number,type) $arc($side,$number,related)"
+      foreach transition {rise fall} {
+        set table [model_table $side $number cell_$transition]
+        if {![llength $table]} {
+          fail_item $side clock_to_output "$label: no cell_$transition table"
+          continue
+        }
+        set key [list $clock $arc($side,$number,type) $transition]
+        dict set modelled $key 1
+        if {[dict exists $arrival($side) $key]} {
+          compare $side clock_to_output "$label $transition at [format %.4f $load] pF" \
+            [lookup $table $load] [dict get $arrival($side) $key]
+        } else {
+          fail_item $side clock_to_output "$label $transition: no clocked path in the layout"
+        }
+      }
+      compare_slew $side $number $name $label $load
+    }
+    foreach key [dict keys $arrival($side)] {
+      if {![dict exists $modelled $key] && [lindex $key 0] in [dict values $clock_ports]} {
+        fail_item $side clock_to_output "$name [join $key]: no arc in the model"
+      }
     }
   }
 }
+
+# Input to output
+# The model times these from an unclocked arrival at 0 ns at the input, so
+# the layout does the same, one input and output pair at a time.
+set data_inputs {}
+dict for {name io} $layout_ports {
+  if {$io eq "input" && ![dict exists $clock_ports $name]} {
+    lappend data_inputs $name
+  }
+}
+set_input_delay 0 [get_ports $data_inputs]
+dict for {name io} $layout_ports {
+  if {$io ne "output"} {
+    continue
+  }
+  set through [dict create]
+  foreach start [get_fanin -to [get_ports $name] -startpoints_only -flat] {
+    set from [get_full_name $start]
+    if {$from ni $data_inputs} {
+      continue
+    }
+    foreach side $sides {
+      set ends [find_timing_paths -from [get_ports $from] -to [get_ports $name] -unconstrained \
+        -path_delay $path_side($side) -group_path_count 100 -endpoint_path_count 2]
+      foreach end $ends {
+        set transition [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
+        set key [list $side $from $transition]
+        set time [sta::time_sta_ui [$end data_arrival_time]]
+        if {![dict exists $through $key]
+            || ($side eq "late" && $time > [dict get $through $key])
+            || ($side eq "early" && $time < [dict get $through $key])} {
+          dict set through $key $time
+        }
+      }
+    }
+  }
+  set load [output_load $name]
+  foreach side $sides {
+    set modelled [dict create]
+    foreach number $arcs($side,$name) {
+      if {$arc($side,$number,type) ne "combinational"} {
+        continue
+      }
+      set from $arc($side,$number,related)
+      set label "$name combinational $from"
+      foreach transition {rise fall} {
+        set table [model_table $side $number cell_$transition]
+        set key [list $side $from $transition]
+        dict set modelled $key 1
+        if {![llength $table]} {
+          fail_item $side input_to_output "$label: no cell_$transition table"
+        } elseif {[dict exists $through $key]} {
+          compare $side input_to_output "$label $transition at [format %.4f $load] pF" \
+            [lookup $table $load] [dict get $through $key]
+        } else {
+          fail_item $side input_to_output "$label $transition: no path in the layout"
+        }
+      }
+      compare_slew $side $number $name $label $load
+    }
+    foreach key [dict keys $through] {
+      if {[lindex $key 0] eq $side && ![dict exists $modelled $key]} {
+        fail_item $side input_to_output "$name [join [lrange $key 1 end]]: no arc in the model"
+      }
+    }
+  }
+}
+unset_input_delay [get_ports $data_inputs]
 
 # Input setup and hold
 # With the input at 0 ns the model's setup is the worst (data arrival -
 # capture clock latency + setup time) over the port's paths, that is
 # period - slack - setup uncertainty, and its hold is the worst (capture clock
-# latency - data arrival + hold time), that is -slack - hold uncertainty.
-# Ports that the model leaves without an arc get any clock, to show that
-# nothing is timed from them.
-set any_clock [get_name [lindex [all_clocks] 0]]
-set input_clock [dict create]
-dict for {name io} $layout_ports {
-  if {$io ne "input" || [dict exists $clock_ports $name]} {
-    continue
-  }
-  set clock $any_clock
-  foreach number $arcs($name) {
-    if {$arc($number,related) ne ""} {
-      set clock $arc($number,related)
-    }
-  }
-  dict lappend input_clock $clock $name
+# latency - data arrival + hold time), that is -slack - hold uncertainty. The
+# inputs are launched by each clock in turn and only paths captured by that
+# clock count, since a path between two clocks would be timed over their
+# common period. The early model carries the same checks.
+foreach name $data_inputs {
+  set worst_margin($name) [dict create]
 }
-dict for {clock names} $input_clock {
-  set_input_delay 0.0 -clock $clock [get_ports $names]
-}
-
-dict for {clock names} $input_clock {
-  foreach name $names {
-    set worst [dict create]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set_input_delay 0.0 -clock $clock [get_ports $data_inputs]
+  foreach name $data_inputs {
     foreach transition {rise fall} {
       set ends [find_timing_paths -${transition}_from [get_ports $name] -path_delay min_max \
         -group_path_count 100000 -endpoint_path_count 1]
       foreach end $ends {
         set edge [$end target_clk_edge]
-        if {$edge eq "NULL"} {
+        if {$edge eq "NULL" || [get_name [$edge clock]] ne $clock_name} {
           continue
         }
-        set side [$end min_max]
+        set check_side [$end min_max]
         set clock_edge [expr {[$edge transition] eq "^" ? "rising" : "falling"}]
-        set arrival [$end data_arrival_time]
+        set arrival_time [$end data_arrival_time]
         set latency [$end target_clk_delay]
-        set margin [expr {$side eq "max" ? $arrival - $latency + [$end margin] : $latency - $arrival + [$end margin]}]
-        set key [list [get_name [$edge clock]] [expr {$side eq "max" ? "setup" : "hold"}]_$clock_edge $transition]
+        set margin [expr {$check_side eq "max" ? $arrival_time - $latency + [$end margin] : $latency - $arrival_time + [$end margin]}]
+        set key [list $clock_name [expr {$check_side eq "max" ? "setup" : "hold"}]_$clock_edge $transition]
         set margin [sta::time_sta_ui $margin]
-        if {![dict exists $worst $key] || $margin > [dict get $worst $key]} {
-          dict set worst $key $margin
+        if {![dict exists $worst_margin($name) $key] || $margin > [dict get $worst_margin($name) $key]} {
+          dict set worst_margin($name) $key $margin
         }
       }
     }
+  }
+  unset_input_delay -clock $clock [get_ports $data_inputs]
+}
+
+foreach name $data_inputs {
+  foreach side $sides {
     set modelled [dict create]
-    foreach number $arcs($name) {
-      if {![regexp {^(setup|hold)_(rising|falling)$} $arc($number,type)]} {
+    foreach number $arcs($side,$name) {
+      if {![regexp {^(setup|hold)_(rising|falling)$} $arc($side,$number,type) -> check]} {
         continue
       }
+      set related $arc($side,$number,related)
+      if {[dict exists $clock_ports $related]} {
+        set related [dict get $clock_ports $related]
+      }
       foreach transition {rise fall} {
-        set table [model_table $number ${transition}_constraint]
+        set table [model_table $side $number ${transition}_constraint]
         if {![llength $table]} {
           continue
         }
-        set key [list $arc($number,related) $arc($number,type) $transition]
+        set key [list $related $arc($side,$number,type) $transition]
         dict set modelled $key 1
-        set label "$name $arc($number,type) $arc($number,related) $transition"
-        if {[dict exists $worst $key]} {
-          compare arc $label [lookup $table 0] [dict get $worst $key]
+        set label "$name $arc($side,$number,type) $arc($side,$number,related) $transition"
+        if {[dict exists $worst_margin($name) $key]} {
+          compare $side $check $label [lookup $table 0] [dict get $worst_margin($name) $key]
         } else {
-          fail_item arc "$label: no timed path in the layout"
+          fail_item $side $check "$label: no timed path in the layout"
         }
       }
     }
-    foreach key [dict keys $worst] {
+    foreach key [dict keys $worst_margin($name)] {
       if {![dict exists $modelled $key]} {
-        fail_item arc "$name [join $key]: no arc in the model ([format %.5f [dict get $worst $key]] ns in the layout)"
+        set check [lindex [split [lindex $key 1] _] 0]
+        fail_item $side $check "$name [join $key]: no arc in the model ([format %.5f [dict get $worst_margin($name) $key]] ns in the layout)"
       }
     }
   }
 }
 
-# Verdict
-set tolerance [format "%g%% or %g ps, capacitance %g%% or %g fF" [expr {100 * $time_ratio}] [expr {1000 * $time_floor}] \
-  [expr {100 * $cap_ratio}] [expr {1000 * $cap_floor}]]
-if {$arcs_differ || $caps_differ} {
-  puts "LIBERTY FAIL: corner $corner, [expr {$arcs_differ + $caps_differ}] arcs differ ($arcs_differ timing, $caps_differ capacitance) in $model_file"
-  exit 1
+# Worst differences
+# The item of each kind that comes nearest its allowance, model minus layout
+puts ""
+puts "Worst differences, $title (ns, capacitance in pF)"
+puts [format "%-6s %-16s %6s %6s %10s %9s  %s" Model Kind Items Differ Difference Allowed Item]
+foreach side $sides {
+  foreach kind $kinds {
+    if {[info exists worst($side,$kind)]} {
+      lassign $worst($side,$kind) share difference allowed label
+      puts [format "%-6s %-16s %6d %6d %+10.5f %9.5f  %s" $side $kind_title($kind) $compared($side,$kind) \
+        $differ($side,$kind) $difference $allowed $label]
+    } else {
+      puts [format "%-6s %-16s %6d %6d %10s %9s  %s" $side $kind_title($kind) $compared($side,$kind) \
+        $differ($side,$kind) - - -]
+    }
+  }
 }
-puts "LIBERTY PASS: corner $corner, $arcs_compared arcs and $caps_compared pin capacitances within $tolerance"
+puts ""
+
+# Verdict, one line a model
+set tolerance [format "times %g%% or %g ps, slews %g%% or %g ps, capacitance %g%% or %g fF" \
+  [expr {100 * $time_ratio}] [expr {1000 * $time_floor}] [expr {100 * $slew_ratio}] [expr {1000 * $slew_floor}] \
+  [expr {100 * $cap_ratio}] [expr {1000 * $cap_floor}]]
+set status 0
+foreach side $sides {
+  set items 0
+  set failed 0
+  foreach kind $kinds {
+    incr items $compared($side,$kind)
+    incr failed $differ($side,$kind)
+  }
+  set file [file tail $model_file($side)]
+  if {$failed} {
+    puts "LIBERTY FAIL: $title $side, $failed of $items items differ in $file"
+    set status 1
+  } elseif {$compared($side,clock_to_output) == 0 || $compared($side,capacitance) == 0} {
+    puts "LIBERTY FAIL: $title $side, nothing compared in $file"
+    set status 1
+  } else {
+    puts "LIBERTY PASS: $title $side, $items items of $file within $tolerance"
+  }
+}
+exit $status

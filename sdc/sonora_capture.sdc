@@ -17,6 +17,9 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# Clock paths
+set_max_transition -clock_path $clock_path_transition [all_clocks]
+
 # Test controls
 # The test controller holds tst_mode high through shift and capture, so the
 # controllers pass their switch and the ring mux passes scan_clk.

@@ -1,5 +1,9 @@
 # Sonora-EMR constraints shared by every mode
 
+# Clock-path transition, set in each mode once its clocks exist
+# 0.4 ns keeps half the bank read margin at the slow corner (Floorplan and clocking, section Clocks).
+set clock_path_transition 0.4
+
 # Controller clock-path pins
 set pulse_gate_outputs [get_pins {u_occ_dsp.u_pulse_gate/GCLK u_occ_afe.u_pulse_gate/GCLK}]
 

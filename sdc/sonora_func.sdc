@@ -17,6 +17,9 @@ create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 set_clock_uncertainty -setup 1.5 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
 
+# Clock paths
+set_max_transition -clock_path $clock_path_transition [all_clocks]
+
 # Test controls
 # The test controller holds tst_mode low in functional mode, so the pulse
 # gates stay open, the scan gates shut and the ring mux passes clk_ring.

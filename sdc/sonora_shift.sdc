@@ -17,6 +17,9 @@ create_clock -name clk_afe -period 20.833 [get_ports clk_afe]
 set_clock_uncertainty -setup 0.625 [get_clocks clk_afe]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_afe]
 
+# Clock paths
+set_max_transition -clock_path $clock_path_transition [all_clocks]
+
 # Test controls
 # The test controller holds tst_mode high through shift and capture, so the
 # controllers pass their switch and the ring mux passes scan_clk.
