@@ -22,7 +22,7 @@ all: signoff_gds
 
 BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc))
 
-.PHONY: all synth floorplan scan pdn place_global spares place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
+.PHONY: all synth floorplan scan pdn place_global spares place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report control-nets picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
 
 # One thread, since ABC's results come back in a different order otherwise
 synth:
@@ -51,7 +51,7 @@ spares: place_global
 
 place: spares
 	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/3_2_spares.odb $(BUILD_SDC) \
-	  flow/place.tcl $(SETTINGS) -- $(OPENROAD) flow/place.tcl
+	  flow/place.tcl flow/control_trees.tcl $(SETTINGS) -- $(OPENROAD) flow/place.tcl
 
 cts_tree: place
 	@$(STAGE) cts_tree $(BUILD)/4_1_cts.odb $(BUILD)/3_place.odb $(BUILD_SDC) flow/cts.tcl $(SETTINGS) -- \
@@ -131,6 +131,18 @@ clock-report: final
 	  flow/clock_report.tcl $(SETTINGS) -- \
 	  sh -c 'for mode in func capture shift; do REPORT_MODE=$$mode $(OPENROAD) flow/clock_report.tcl || exit 1; done'
 
+# Reset and scan enable trees of the signed-off layout: the resets in
+# functional mode, scan_en and the ring's reset select in shift, on the
+# parasitics that the first session extracts
+CONTROL_DIR := $(BUILD)/reports
+control-nets: signoff_final
+	@$(STAGE) control-nets $(CONTROL_DIR)/control_nets_shift.txt $(BUILD)/8_final.odb $(BUILD_SDC) \
+	  scripts/control_nets.tcl $(SETTINGS) -- \
+	  sh -c 'CONTROL_DB=$(BUILD)/8_final.odb CONTROL_MODE=func CONTROL_REPORT=$(CONTROL_DIR)/control_nets_func.txt \
+	    $(OPENROAD) scripts/control_nets.tcl && \
+	    CONTROL_DB=$(BUILD)/8_final.odb CONTROL_MODE=shift CONTROL_SPEF=$(CONTROL_DIR)/control_nets_func.spef \
+	    CONTROL_REPORT=$(CONTROL_DIR)/control_nets_shift.txt $(OPENROAD) scripts/control_nets.tcl'
+
 picture: place
 	@$(STAGE) picture $(BUILD)/3_place.png $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py $(SETTINGS) -- \
 	  sh -c '$(OPENROAD) flow/picture.tcl && klayout -zz -rd shapes=$(BUILD)/3_place_shapes.txt -rd image=$(BUILD)/3_place.png -r flow/picture.py'
@@ -144,10 +156,13 @@ check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must report the orientation of lane 1's bank, turned the wrong
-# way in a copy of the placed database.
+# way in a copy of the placed database, and the reach of the spares in
+# another copy without the cluster that the most flip-flops depend on.
 check-floorplan-fault: place
 	$(OPENROAD) scripts/rotate_bank.tcl
 	CHECK_ODB=$(BUILD)/fault/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl | grep "FAIL memory_orientation"
+	$(OPENROAD) scripts/drop_spare_cluster.tcl
+	CHECK_ODB=$(BUILD)/fault/3_place_spares.odb $(OPENROAD) scripts/check_floorplan.tcl | grep "FAIL spare_spread"
 
 ci-flow: place check-floorplan
 

@@ -8,12 +8,12 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: checks checks-fault signoff check-scan check-scan-fault check-fourstate check-fourstate-fault \
   check-controller check-controller-fault check-clocks check-clocks-fault check-tm2 check-tm2-fault \
-  check-lef check-lef-fault check-liberty check-liberty-fault
+  check-lef check-lef-fault check-liberty check-liberty-fault check-final-floorplan
 
-checks: check-scan check-fourstate check-controller check-clocks check-tm2 check-lef check-liberty
+checks: check-scan check-fourstate check-controller check-clocks check-tm2 check-lef check-liberty check-final-floorplan
 
 checks-fault: check-scan-fault check-fourstate-fault check-controller-fault check-clocks-fault check-tm2-fault \
-  check-lef-fault check-liberty-fault
+  check-lef-fault check-liberty-fault check-floorplan-fault
 
 check-scan: signoff_final
 	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST)
@@ -49,6 +49,11 @@ check-clocks: signoff_final
 check-clocks-fault: signoff_final
 	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb -insertion 0.27 -skew_dsp 0.06 -skew_afe 0.08 | grep "^CLOCKS FAIL: [0-9]* misses over the limits"
 	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb -slew_scale 0.1 | grep "^CLOCKS FAIL: .*transition misses in clk_afe, clk_dsp"
+
+# The floorplan check on the signed-off layout, where it holds the spare
+# cells as placed, besides macros, pins, layers and chains
+check-final-floorplan: signoff_final
+	CHECK_ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-tm2: signoff_gds
 	$(PYTHON) scripts/tm2_spacing.py $(BUILD)/8_final.gds --top sonora

@@ -300,6 +300,195 @@ period it has no insertion limit. In test mode the mux selects ``scan_clk``,
 which also reaches both controllers' scan gates, including ``occ_afe`` on the
 south edge.
 
+Clock transition limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every pin of every clock path is held to a transition of 0.4 ns, in all three
+modes and at every corner. This covers the clock ports, the controllers'
+gates and switches, the ring mux, the clock gates, the input and output of
+every tree buffer and the clock pin of every flip-flop and SRAM. The
+constraints set it with ``set_max_transition -clock_path`` on all clocks.
+
+A slow clock edge costs time at the sinks. These are the slow-corner Liberty
+figures (``slow_1p08V_125C``) at three clock transitions, in ns:
+
+=====================================================  =======  =======  ============
+Figure, slow corner                                    0.2 ns   0.4 ns   0.6 ns
+=====================================================  =======  =======  ============
+``sg13g2_sdfrbpq_1`` clock to Q, 23 fF                 0.476    0.537    0.584
+``sg13g2_sdfrbpq_1`` setup, data at 0.1 ns             0.311    0.273    0.245
+``sg13g2_sdfrbpq_1`` minimum pulse width               0.44     0.70     0.99
+``sg13g2_slgcp_1`` clock to ``GCLK``, 50 fF            0.411    0.468    0.513
+Two-port bank clock to ``DOUT``, 5.1 fF                5.333    5.389    beyond model
+Left of the two-port read stage (Budgets)              0.13     0.07     below 0.02
+=====================================================  =======  =======  ============
+
+The SRAMs' Liberty limits their clock pins to 0.5952 ns, where its tables
+end, so the last read-stage figure is taken at that transition.
+
+The two-port bank decides the value. Its read stage keeps 0.13 ns at the
+0.19 ns clock transition that the Budgets section assumes, and at 0.4 ns the
+access grows by 0.06 ns, which leaves about half of it. A limit close to the
+SRAMs' own 0.5952 ns would leave nothing for the spread of the extraction. A
+flip-flop clocked at 0.4 ns needs 0.10 ns more clock to Q than the 0.44 ns in
+the budgets, and that comes out of the 0.5 ns kept for slews. The minimum pulse
+width stays far below the 3.47 ns half period of ``clk_dsp``, and the tree
+buffers' rise and fall delays differ by under 10 ps a stage at any of these
+transitions, so duty cycle does not decide either.
+
+One value serves all four clocks. Below the controllers, ``clk_dsp``,
+``clk_afe`` and ``scan_clk`` share the same trees, and ``scan_clk`` reaches the
+banks in shift mode. A looser limit for the slow clocks would only apply to
+their entries (the ring mux and the ``scan_clk`` port buffer), where a slow
+edge buys nothing and adds insertion delay and noise sensitivity.
+
+The sign-off holds only the register clock pins, to 150 ps at the typical
+corner (about 0.22 ns at the slow corner, where the clock buffers' transitions
+are 1.45 to 1.5 times longer). Its electrical check does not apply the SDC's
+clock-path limit, and it passes on the release-1 layout with the ring mux at
+0.83 ns. The limit is therefore measured by our clock check (``make
+check-clocks``), at every pin, mode and corner, with the same parasitics as
+insertion and skew. In the release-1 layout (run ``slew-0``) the ``clk_dsp``
+and ``clk_afe`` trees stay within 0.23 and 0.15 ns at the slow corner, while
+the entries of ``clk_ring`` and ``scan_clk`` reach 0.86 ns. The run record
+Clock-path transition on the release-1 layout gives the figures.
+
+Control nets
+------------
+
+Four nets reach hundreds or thousands of pins: the scan enable and the
+synchronized resets of the three domains. Each reset net starts at its
+domain's reset select, which synthesis merges with the synchronizer output
+into one ``sg13g2_o21ai_1``.
+
+====================  ======================  =====  ========================================  ===============
+Net                   Driver                  Sinks  Sinks are                                 Timed in
+====================  ======================  =====  ========================================  ===============
+``scan_en``           port, west edge         6,154  scan enables of the chained flops and     ``shift``
+                                                     clock gates, reset selects, scan output
+                                                     gates, controller inputs
+``rst_dsp_sync_n``    ``u_rst_dsp`` select    4,211  4,068 register resets and 143 gates of    ``func``
+                                                     synchronous resets
+``rst_afe_sync_n``    ``u_rst_afe`` select    641    register resets                           ``func``
+``rst_ring_sync_n``   ``u_rst_ring`` select   273    register resets                           ``func``, ``shift``
+====================  ======================  =====  ========================================  ===============
+
+Left to ``repair_design``, these nets became chains of the smallest buffer,
+up to nine deep, so that one sink of the ``clk_dsp`` reset saw its edge
+0.9 ns after the driver and another 3.7 ns after it. We build them instead
+as trees (``flow/control_trees.tcl``), at placement before the electrical
+repair. Buffers that earlier steps left on a net are removed first. The
+timing-driven global placement buffers ``rst_ring_sync_n``, for example,
+because it is below the large-net threshold that holds the other three.
+
+The sinks of a net are cut into groups of at most eight, the kit's fanout
+limit, by halving the longer side of their box each time, at a count that
+leaves whole groups on each side. A buffer goes to the centre of each group.
+These buffers are grouped the same way, and so on level by level, until at
+most eight are left. Every sink therefore sees the same number of buffers,
+and the wires of one level are alike. In run ``trees-1`` the median leaf group
+spans about 65 um and the median second-level group 190 to 250 um
+(half-perimeter), while a few groups of sparse sinks at the edges of a
+domain span up to 650 um. A centre that falls on a macro or its halo
+moves to the nearest edge, and a buffer that lands in a lane's region joins
+it.
+
+The top level is fed from an ``sg13g2_buf_16`` beside the driver, or at the
+``scan_en`` pin, through more ``sg13g2_buf_16`` at most 500 um apart. The
+last of them sits at the centre of the top level. The repeaters are needed
+because the drivers are far from the centre of their sinks. For ``scan_en``
+that is about 1.5 mm, which at the placement estimate's 2.07 ohm and
+0.173 fF per um is 3.1 kohm and 0.26 pF, some 0.4 ns of distributed RC
+before any load is counted. A repeater stage costs 0.17 to 0.3 ns.
+
+Each buffer's load is its pins' capacitance plus 0.173 fF per um of a
+rectilinear spanning tree over its pins, and it gets the smallest of
+``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16`` for which:
+
+- the load is at most 85% of the cell's ``max_capacitance``, the flow's
+  margin;
+- the drive resistance times the load, which is close to the kit's output
+  transition, is at most 0.5 ns.
+
+The transition limit less the same margin is 2.13 ns, so the 0.5 ns target
+binds. Near the limit a level would cost up to 1.5 ns, and at the target it
+costs about 0.5 ns at the slow corner. For example, a leaf with eight reset
+pins (4.8 fF each) and 100 um of wire drives 56 fF, which an
+``sg13g2_buf_1`` (6.27 kohm) drives in 0.35 ns. A second-level buffer with
+eight ``sg13g2_buf_1`` inputs (2.2 fF) and 400 um of wire drives 87 fF,
+which would take an ``sg13g2_buf_1`` 0.55 ns, so it gets an
+``sg13g2_buf_2``.
+
+A few sinks are fed from the root instead, through buffers of their own,
+one level below it. They are the clock controllers' own flops and gates,
+which run on the raw clock and so see their edge up to 2 ns before the
+rest of their domain, and the reset selects, whose output goes on through
+another of these trees. In shift mode ``scan_en`` reaches the ``clk_dsp``
+controller's flops through the ``scan_en`` tree, the dsp reset select and
+the dsp reset tree, within a bound of 22.944 ns from the ``scan_clk`` edge.
+The port takes 16 ns of it and the reference register's clock latency
+about 2.6 ns, which leaves about 4 ns for both trees. At the full depth of
+both the path missed by 1.9 ns after the clock tree (run ``trees-0``). Groups of these sinks
+are also halved while they span more than 500 um, because the two
+controllers sit at opposite edges. The controllers' pulse-count flops are
+chained and clocked from the tree, so they stay with the other sinks.
+
+The trees as built at placement (run ``trees-1``), by level from the
+leaves, in drive strengths of ``sg13g2_buf_N``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 16 14 10 8 10 16
+
+   * - Net
+     - Sinks
+     - Level 1 (leaves)
+     - Level 2
+     - Level 3
+     - Level 4
+     - Root and repeaters
+     - Fed from the root
+   * - ``scan_en``
+     - 6,154
+     - 753 x1, 14 x2, 2 x4
+     - 67 x1, 30 x2
+     - 6 x2, 7 x4
+     - 2 x8
+     - 5 x16
+     - 5 sinks on 3 x1
+   * - ``rst_dsp_sync_n``
+     - 4,211
+     - 511 x1, 14 x2, 1 x4
+     - 39 x1, 26 x2, 1 x4
+     - 9 x4
+     - 2 x4
+     - 3 x16
+     - 8 sinks on 1 x1
+   * - ``rst_afe_sync_n``
+     - 641
+     - 72 x1, 8 x2
+     - 6 x1, 4 x2
+     - 1 x2, 1 x4
+     -
+     - 2 x16
+     - 8 sinks on 1 x1
+   * - ``rst_ring_sync_n``
+     - 273
+     - 35 x1
+     - 5 x1
+     -
+     -
+     - 3 x16
+     - none
+
+At placement the ``clk_dsp`` reset reaches its 4,203 tree sinks 2.49 to
+2.96 ns after its driver, and ``scan_en`` its 6,149 tree sinks 2.80 to
+3.21 ns after the pin. The synchronous reset paths, which had been the worst
+``clk_dsp`` paths at placement, gain 1.2 ns. ``repair_design`` finds no
+violation on these nets and the setup repair at placement leaves them
+alone, so they need no ``dont_touch``. The run record Control-net trees
+gives the figures before and after, and what the later repairs changed.
+
 Power grid
 ----------
 
@@ -388,3 +577,159 @@ the layout:
 - The ``rpt_`` outputs must reach the pins 3.63 ns after the register clock
   (6.944 less 3.1 ns outside and 0.21 ns uncertainty), so the report
   registers sit in the gap under those pins.
+
+Spare cells
+-----------
+
+A logic fix found after the base layers are fixed can only rewire cells
+that are already there. We therefore place clusters of spare cells across
+the core, tied off and unused, so that such a fix costs metal and via masks
+only. Every spare is an ordinary kit cell whose name starts with
+``spare_``, and the spares stage (``flow/spares.tcl``) adds them between
+global placement and the rest of placement.
+
+Reach
+~~~~~
+
+A fix that uses a spare routes an existing net to the spare and the
+spare's output back to the load, so the spare adds its own delay and the
+delay of driving that wire there and back. We allow a fix one eighth of the
+``clk_dsp`` period at the slow corner, 0.868 ns. In the signed-off layout
+of ``release-1`` (extracted, capacitance scaled by 1.12), 12,750 of the
+13,360 ``clk_dsp`` endpoints (95.4%) have at least that much setup slack, so
+most logic can take a fix without new timing work.
+
+The delays below were computed with OpenSTA from the kit's slow Liberty. An
+``sg13g2_inv_1`` drives the spare through d um of wire, and the spare drives
+another ``sg13g2_inv_1`` through d um more. Each wire is a lumped load of
+0.194 fF/um (the platform's 0.173 fF/um for signal wires, scaled by 1.12 as
+the sign-off does) with its Elmore delay at 2.07 ohm/um added. The figure is
+the delay from the driver's input to the load's input, less that of the
+direct connection, on the spare's slowest input.
+
+=====================  =========  =========  =========  =========
+Spare, slowest input   100 um     150 um     195 um     250 um
+=====================  =========  =========  =========  =========
+``inv_1``              0.344      0.465      0.571      0.698
+``buf_1``              0.366      0.471      0.561      0.677
+``nand2_1`` (B)        0.377      0.523      0.655      0.816
+``nor2_1`` (B)         0.457      0.620      0.763      0.936
+``a21oi_1`` (B1)       0.471      0.634      0.778      0.951
+``o21ai_1`` (A1)       0.534      0.706      0.859      1.045
+``xor2_1`` (A)         0.510      0.666      0.807      0.980
+``xnor2_1`` (A)        0.502      0.657      0.797      0.967
+``mux2_1`` (S)         0.506      0.610      0.704      0.817
+=====================  =========  =========  =========  =========
+
+Delays are in ns. The ``o21ai_1`` binds, and it stays within 0.868 ns up to
+195 um, which is the reach: every flip-flop must lie within 195 um
+(Manhattan distance) of a cluster centre. At that length the worst output
+slew is 0.65 ns and a spare drives about 41 fF, far inside the Liberty
+limits of 2.51 ns and 300 fF even after the flow's 15% margin and the
+sign-off's scaling. A spare flip-flop's clock-to-output grows from 0.28 ns
+to 0.46 ns on 195 um of wire.
+
+Mix and count
+~~~~~~~~~~~~~
+
+The mix follows the cells that synthesis chose for the design, counted by
+function in the globally placed netlist of ``release-1`` (flip-flops, ties,
+buffers and clock cells left out):
+
+=============================================  =======  =======  ===========
+Function                                       Cells    Share    In a cluster
+=============================================  =======  =======  ===========
+NAND, two to four inputs                       3,936    17.1%    2 ``nand2_1``
+XOR, XNOR                                      3,617    15.8%    1 ``xor2_1``,
+                                                                 1 ``xnor2_1``
+AOI (``a21oi``, ``a22oi``, ``a221oi``)         3,561    15.5%    2 ``a21oi_1``
+MUX (``mux2``, ``mux4``)                       3,322    14.5%    2 ``mux2_1``
+NOR, two to four inputs                        3,286    14.3%    2 ``nor2_1``
+OAI (``o21ai``)                                2,285    10.0%    1 ``o21ai_1``
+AND, OR, AO                                    1,888     8.2%    none
+Inverters                                      1,069     4.7%    2 ``inv_1``
+=============================================  =======  =======  ===========
+
+Each class gets its share of twelve gates, rounded, with at least one. AND
+and OR are built from a NAND or NOR and an inverter, so their share goes to
+the inverters, which most fixes need for a polarity anyway. A buffer
+(``buf_1``) serves fixes of delay and fanout, and one ``sg13g2_sdfrbpq_1``,
+the flip-flop that the chains hold, serves a missing register stage. All are
+the smallest size, for which the reach above was derived.
+
+The inputs of a cluster (35 in all) are tied low through five
+``sg13g2_tielo``, at most eight pins a tie, which is the Liberty fanout
+limit. Outputs are left open. The flip-flop's clock, reset, data and scan
+pins are tied low too, so it holds 0, no clock tree sees it and it is on no
+scan chain.
+
+================  ==========  =====================
+Cells             Area (um2)  Count in a cluster
+================  ==========  =====================
+Gates, buffer     139.7       14
+Flip-flop         63.5        1
+Ties              36.3        5
+Cluster           239.5       20
+================  ==========  =====================
+
+Placement
+~~~~~~~~~
+
+The clusters are placed in two passes. The first puts one cluster at the
+flip-flop centroid of every unit (``u_lane[0..3]``, ``u_refs``, ``u_corr``,
+``u_noise``, ``u_cent``, ``u_rpt``, ``u_rx``, ``u_seq``, ``u_ring``,
+``u_lctl`` and ``u_tbl``). The second puts a cluster at the flip-flop farthest
+from every cluster until all are within 185 um, which leaves 10 um for the
+moves of legalization and of the later repairs. A few flip-flops lie over a
+memory, its keep-out or a foreign lane region after global placement, and
+legalization moves them to the nearest free row, once by about 130 um. The
+spares stage takes them at that row.
+
+Each cluster is packed into rows at most 24 um wide (three rows of 3.78 um)
+on the nearest legal sites, on whole row segments so that it stays out of the
+keep-outs, and wholly inside or wholly outside a lane region. The cells are
+placed FIRM, so legalization moves the logic round them and never the
+spares. A cluster inside a lane region joins that region's group.
+
+The gates, the ties and the tie nets carry ``dont_touch``, so no repair,
+resizing or buffer removal changes them. The flip-flops do not, because
+odb then refuses the clock tree builder's connection changes on them
+(ODB-0370). They are kept by their tie nets instead, and no step times or
+repairs a flip-flop whose pins are all constant. Note that global connection
+skips ``dont_touch`` cells, so the spares are joined to the supplies before
+they get it.
+
+In the first build with spares, from synthesis to the final layout after
+the timing ECO, 58 clusters hold 1,160 cells and 13,891 um2. That is 1.98%
+of the standard cell area at placement and 1.84% in the final layout. The
+farthest flip-flop is 186.0 um from its nearest cluster at both. Every spare
+kept its name, master, place and ties through the clock tree, the repairs,
+routing and the ECO.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change clears ``dont_touch`` on the spare and its tie net,
+reconnects the pins, destroys the wires of every net whose pins changed and
+routes them again incrementally. A spare flip-flop takes its clock from the
+nearest leaf buffer of its tree, which makes it a new sink of that tree, and
+it stays off the scan chains unless the change also restitches one.
+
+The floorplan check holds the spares at placement and on the final layout
+(``CHECK_ODB``):
+
+==================  ==============================================================
+Item                Rule
+==================  ==============================================================
+``spare_cells``     every cluster has the mix above
+``spare_ties``      every input on a tie of its own cluster, at most eight a tie,
+                    every output open
+``spare_kept``      all fixed, the gates, ties and tie nets ``dont_touch``
+``spare_list``      names, masters, places and orientations as the spares stage
+                    listed them (``spares.txt`` in the build folder)
+``spare_spread``    every flip-flop within 195 um of a cluster centre
+==================  ==============================================================
+
+The spares are counted apart from the utilization target, since they have
+no function until a change uses them. The check prints the figure with them
+too.

@@ -7,13 +7,6 @@ set_layer_parasitics
 set_flow_dont_use
 read_sdc $sdc_file
 
-set large_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $large_fanout} {
-    lappend large_nets [get_nets [$net getName]]
-  }
-}
-
 # Port buffers, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
@@ -24,43 +17,13 @@ insert_buffer -buffer_cell $port_clock_buffer -net [get_nets [$scan_clock_net ge
   -location [lmap coordinate [pin_location scan_clk] {um $coordinate}] \
   -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
+# Reset and scan enable trees
+source flow/control_trees.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 join_lane_regions
-
-# scan_en is held low in functional mode, so its fanout of six thousand scan
-# enables gets its buffers with the case analysis lifted.
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports $scan_enable_port]
-join_lane_regions
-
-# Reset and scan enable trees. repair_design builds them of its smallest
-# buffer, which costs up to a nanosecond and a half a level at the slow
-# corner on the long wires near each root. The buffers of the upper levels
-# below a net that had more than the large fanout are sized up, and the
-# leaf levels, which drive short wires, stay small.
-proc size_up_tree {net master levels} {
-  if {$levels == 0} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    $inst swapMaster $master
-    size_up_tree [[$inst findITerm X] getNet] $master [expr {$levels - 1}]
-  }
-}
-set tree_master [$db findMaster $tree_buffer]
-foreach net $large_nets {
-  set net [$block findNet [get_full_name $net]]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    size_up_tree $net $tree_master $tree_sized_levels
-  }
-}
 
 # Setup repair. The stock move order gives up on the lanes' saturating adders
 # half a nanosecond short, and splitting loads off their select nets recovers

@@ -82,8 +82,6 @@ set source_pitch 180.0
 set place_density 0.60
 set place_timing_driven 1
 set large_fanout 500
-set tree_buffer sg13g2_buf_4
-set tree_sized_levels 3
 set sdc_file [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "sdc/sonora_func.sdc"}]
 set place_setup_margin 0.2
 set setup_moves {unbuffer sizeup swap buffer clone split}
@@ -91,6 +89,23 @@ set setup_passes 5000
 set routed_setup_moves {unbuffer sizeup swap}
 set port_buffer sg13g2_buf_1
 set port_clock_buffer sg13g2_buf_16
+
+# Control nets
+# The resets and the scan enable are built as buffer trees (flow/control_trees.tcl).
+# Each buffer is the smallest that keeps its output slew under control_slew,
+# well inside the Liberty limit, so that a level of eight loads costs about
+# 0.5 ns at the slow corner.
+set control_nets {
+  scan_en         scan_en_tree
+  rst_dsp_sync_n  rst_dsp_tree
+  rst_afe_sync_n  rst_afe_tree
+  rst_ring_sync_n rst_ring_tree
+}
+set control_fanout 8
+set control_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set control_root_buffer sg13g2_buf_16
+set control_slew 0.5
+set control_repeater_pitch 500.0
 
 # Slew and capacitance margin of every repair_design, in percent of the
 # limit. The sign-off extracts with the same nominal rules as the flow and
@@ -101,6 +116,28 @@ set slew_margin 15
 set cap_margin 15
 # The kit's default output limit, less the margin, for the ECO's own check
 set driver_load_limit 0.3
+
+# Spares
+# Every flip-flop lies within the reach of a cluster centre, so that a spare
+# costs a fix at most an eighth of the clk_dsp period at the slow corner
+# (floorplan and clocking, section Spare cells).
+set spare_reach 195.0
+set spare_reach_margin 10.0
+set spare_cells {
+  sg13g2_sdfrbpq_1 1
+  sg13g2_mux2_1 2
+  sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_a21oi_1 2
+  sg13g2_o21ai_1 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_1 2
+  sg13g2_buf_1 1
+}
+set spare_tie_fanout 8
+set spare_cluster_width 24.0
+set spare_units {u_lane[0] u_lane[1] u_lane[2] u_lane[3] u_refs u_corr u_noise u_cent u_rpt u_rx u_seq u_ring u_lctl u_tbl}
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16

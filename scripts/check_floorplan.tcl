@@ -1,8 +1,8 @@
-# Floorplan and scan check of the placed database against the flow settings
-# and the port edges of the interface document.
-# usage: openroad -exit scripts/check_floorplan.tcl   (CHECK_ODB selects another database)
-# make check-floorplan-fault plants a wrongly oriented bank in a copy and
-# expects this check to fail on it.
+# Floorplan, scan and spare check of the placed database against the flow
+# settings and the port edges of the interface document.
+# usage: openroad -exit scripts/check_floorplan.tcl   (CHECK_ODB selects another database, such as the final one)
+# make check-floorplan-fault plants a wrongly oriented bank and a missing
+# spare cluster in copies and expects this check to fail on each.
 
 source flow/common.tcl
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_place.odb"}]
@@ -38,31 +38,57 @@ set core_area [expr {[um [expr {$core_right - $core_left}]] * [um [expr {$core_t
 
 set memories {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend memories $inst
   } else {
     lappend cells $inst
   }
+  if {[string match spare_* [plain_name $inst]]} {
+    lappend spares $inst
+  }
 }
+
+# Layouts from the clock tree on carry its trunk
+set tree_built [expr {[$block findInst clk_dsp_trunk_0] ne "NULL"}]
 
 # Outline
 set ratio [expr {double($die_right - $die_left) / ($die_top - $die_bottom)}]
 verdict outline [expr {abs($ratio - $aspect_ratio) < 0.005}] \
   [format "die %.2f x %.2f um, ratio %.4f" [um $die_right] [um $die_top] $ratio]
 
-# Utilization: cells without fill or decap, plus memories, over the core
+# Utilization: cells without fill or decap, plus memories, over the core.
+# The spares carry no function until a change uses them, so they are
+# counted apart. The tolerance covers placement, and a layout with the clock
+# tree carries the tree and the later repairs as well, so there the figure
+# is only printed.
 set used 0.0
+set cell_area 0.0
+set spare_area 0.0
 foreach inst [concat $cells $memories] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
     continue
   }
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* [plain_name $inst]]} {
+    set spare_area [expr {$spare_area + [master_area $master]}]
+  } else {
+    set used [expr {$used + [master_area $master]}]
+    if {![$master isBlock]} {
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
 }
 set utilization_now [expr {$used / $core_area}]
-verdict utilization [expr {$utilization_now <= $utilization + $utilization_tolerance}] \
-  [format "%.1f%% (target %.0f%%, tolerance %.0f points)" [expr {100 * $utilization_now}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+set utilization_text [format "%.1f%% without spares, %.1f%% with them (target %.0f%%, tolerance %.0f points)" \
+  [expr {100 * $utilization_now}] [expr {100 * ($used + $spare_area) / $core_area}] \
+  [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+if {$tree_built} {
+  puts [format "SKIP %-22s %s, not judged after the clock tree" utilization $utilization_text]
+} else {
+  verdict utilization [expr {$utilization_now <= $utilization + $utilization_tolerance}] $utilization_text
+}
 
 # Memories: count, placement status, core and grid
 verdict memory_count [expr {[llength $memories] == 7}] "[llength $memories] memories"
@@ -244,13 +270,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set wire_steps [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-      lappend wrong_layers "[plain_name $net] on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  for {set step [$decoder next]} {$step != $odb::dbWireDecoder_END_DECODE} {set step [$decoder next]} {
+    if {$step in $wire_steps && [[$decoder getLayer] getName] ni $signal_layers} {
+      lappend wrong_layers "[plain_name $net] on [[$decoder getLayer] getName]"
       break
     }
   }
@@ -259,7 +288,7 @@ verdict routing_layers [expr {[llength $wrong_layers] == 0}] \
   [expr {[llength $wrong_layers] ? [lrange $wrong_layers 0 5] : "signal layers $signal_layers"}]
 
 # Scan: every flop is a scan flop except the clock controllers' own, and
-# every swapped flop shifts on scan_en.
+# every swapped flop shifts on scan_en. The spare flops are held apart below.
 set plain_flops [dict keys $scan_twin]
 set scan_flops [dict values $scan_twin]
 set unswapped {}
@@ -283,6 +312,9 @@ proc buffered_source {net} {
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   set name [plain_name $inst]
+  if {[string match spare_* $name]} {
+    continue
+  }
   if {$master in $plain_flops} {
     if {[regexp $controller_flop_pattern $name]} {
       incr controller
@@ -303,7 +335,7 @@ verdict scan_enable [expr {[llength $loose] == 0}] \
   [expr {[llength $loose] ? "SCE not on $scan_enable_port: [lrange $loose 0 4]" : "every swapped flop has SCE on $scan_enable_port"}]
 
 # Chains: each scan input leads through SCD and Q, and through any repair
-# buffers and the output gate, to its own scan output. A chain holds one domain and does not
+# buffers, hold delay cells and the output gate, to its own scan output. A chain holds one domain and does not
 # end on a synchronizer's first stage, and every scan flop is on a chain.
 proc scan_loads {net} {
   set flops {}
@@ -324,7 +356,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
                 || ([string match scan_out_gate_* [plain_name $inst]] && [[$iterm getMTerm] getName] eq "A")} {
         lappend pending [[$inst findITerm X] getNet]
       }
@@ -366,6 +398,180 @@ for {set chain 0} {$chain < 8} {incr chain} {
 verdict chains [expr {[llength $chain_faults] == 0 && $on_chains == $scan_count}] \
   [format "lengths %s, %d of %d scan flops%s" [join $lengths /] $on_chains $scan_count \
     [expr {[llength $chain_faults] ? ": [join $chain_faults {; }]" : ""}]]
+
+# Spares: clusters of the settings' mix, every input on a tie of its own
+# cluster, every output open, fixed and kept from repair. The flip-flops
+# carry no dont_touch, since it stops the clock tree builder.
+set flop_masters [concat $plain_flops $scan_flops]
+set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
+set wanted [dict create]
+set inputs 0
+foreach {name count} $spare_cells {
+  dict set wanted $name $count
+  foreach mterm [[$db findMaster $name] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      incr inputs $count
+    }
+  }
+}
+dict set wanted [lindex $tie_low 0] [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+
+set clusters [dict create]
+set mix_faults {}
+foreach inst $spares {
+  if {[regexp {^spare_(\d+)_} [plain_name $inst] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  } else {
+    lappend mix_faults "[plain_name $inst] belongs to no cluster"
+  }
+}
+dict for {cluster insts} $clusters {
+  set mix [dict create]
+  foreach inst $insts {
+    dict incr mix [[$inst getMaster] getName]
+  }
+  foreach name [lsort -unique [concat [dict keys $mix] [dict keys $wanted]]] {
+    set have [expr {[dict exists $mix $name] ? [dict get $mix $name] : 0}]
+    set want [expr {[dict exists $wanted $name] ? [dict get $wanted $name] : 0}]
+    if {$have != $want} {
+      lappend mix_faults "cluster $cluster has $have $name, not $want"
+    }
+  }
+}
+verdict spare_cells [expr {[dict size $clusters] > 0 && [llength $mix_faults] == 0}] \
+  [format "%d clusters, %d cells, %.0f um2, %.2f%% of the standard cell area%s" [dict size $clusters] [llength $spares] \
+    $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] \
+    [expr {[llength $mix_faults] ? ": [join [lrange $mix_faults 0 4] {; }]" : ""}]]
+
+set tie_faults {}
+foreach inst $spares {
+  set name [plain_name $inst]
+  regexp {^(spare_\d+_)} $name -> prefix
+  set is_tie [expr {[[$inst getMaster] getName] in $tie_masters}]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin $name/[$mterm getName]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters
+          || ![string match $prefix* [plain_name [$driver getInst]]]} {
+        lappend tie_faults "$pin is not on a tie of its cluster"
+      }
+    } elseif {$is_tie} {
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+      if {$loads < 1 || $loads > $spare_tie_fanout || [llength [$net getBTerms]] > 0} {
+        lappend tie_faults "$pin drives $loads pins"
+      } else {
+        foreach load [$net getITerms] {
+          if {![string match $prefix* [plain_name [$load getInst]]]} {
+            lappend tie_faults "$pin drives [plain_name [$load getInst]]"
+          }
+        }
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend tie_faults "$pin drives [plain_name $net]"
+    }
+  }
+}
+verdict spare_ties [expr {[llength $spares] > 0 && [llength $tie_faults] == 0}] \
+  [expr {[llength $tie_faults] ? [join [lrange $tie_faults 0 4] "; "] \
+    : "every input on a tie of its cluster, at most $spare_tie_fanout a tie, every output open"}]
+
+set kept_faults {}
+foreach inst $spares {
+  set name [plain_name $inst]
+  if {![$inst isFixed]} {
+    lappend kept_faults "$name is [$inst getPlacementStatus]"
+  }
+  if {[[$inst getMaster] getName] ni $flop_masters && ![$inst isDoNotTouch]} {
+    lappend kept_faults "$name lacks dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      lappend kept_faults "net [plain_name $net] lacks dont_touch"
+    }
+  }
+}
+verdict spare_kept [expr {[llength $spares] > 0 && [llength $kept_faults] == 0}] \
+  [expr {[llength $kept_faults] ? [join [lrange [lsort -unique $kept_faults] 0 4] "; "] \
+    : "all fixed, gates, ties and tie nets dont_touch"}]
+
+# The spares as the spares stage left them: same names, masters and places
+set list_file $build_dir/spares.txt
+set list_faults {}
+if {![file readable $list_file]} {
+  lappend list_faults "cannot read $list_file"
+} else {
+  set channel [open $list_file]
+  set listed [dict create]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[llength $line] != 5} {
+      lappend list_faults "unparsed line in $list_file: $line"
+      continue
+    }
+    dict set listed [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  foreach inst $spares {
+    set name [plain_name $inst]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $listed $name]} {
+      lappend list_faults "$name is not listed"
+    } elseif {[dict get $listed $name] ne $now} {
+      lappend list_faults "$name is $now, listed as [dict get $listed $name]"
+    }
+    dict unset listed $name
+  }
+  foreach name [dict keys $listed] {
+    lappend list_faults "$name is missing"
+  }
+}
+verdict spare_list [expr {[llength $list_faults] == 0}] \
+  [expr {[llength $list_faults] ? "[llength $list_faults] differences: [join [lrange $list_faults 0 4] {; }]" \
+    : "[llength $spares] spares as listed in $list_file"}]
+
+# Spread: Manhattan distance from every flip-flop to the nearest cluster centre
+set centres {}
+dict for {cluster insts} $clusters {
+  set box [[lindex $insts 0] getBBox]
+  lassign [box_of $box] left bottom right top
+  foreach inst $insts {
+    lassign [box_of [$inst getBBox]] inst_left inst_bottom inst_right inst_top
+    set left [expr {min($left, $inst_left)}]
+    set bottom [expr {min($bottom, $inst_bottom)}]
+    set right [expr {max($right, $inst_right)}]
+    set top [expr {max($top, $inst_top)}]
+  }
+  lappend centres [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+}
+set worst -1
+set worst_flop none
+set flop_count 0
+foreach inst $cells {
+  if {[[$inst getMaster] getName] ni $flop_masters || [string match spare_* [plain_name $inst]]} {
+    continue
+  }
+  incr flop_count
+  lassign [box_of [$inst getBBox]] left bottom right top
+  set x [expr {($left + $right) / 2}]
+  set y [expr {($bottom + $top) / 2}]
+  set nearest inf
+  foreach centre $centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_flop [plain_name $inst]
+  }
+}
+verdict spare_spread [expr {[llength $centres] > 0 && $flop_count > 0 && [um $worst] <= $spare_reach}] \
+  [format "%d flip-flops, worst %s at %.1f um from the nearest of %d clusters (reach %.0f um)" \
+    $flop_count $worst_flop [um $worst] [llength $centres] $spare_reach]
 
 # Supplies: every supply pin of every cell and memory is on VDD or VSS.
 set loose_supplies 0

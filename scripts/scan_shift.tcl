@@ -41,6 +41,17 @@ dict for {chain members} $chains {
   }
 }
 set scan_flops [regexp -all -inline -line {^\s*sg13g2_sdf\w+\s+\\?(\S+)} $text]
+
+# Spare flip-flops keep their clock tied low and belong to no chain.
+set chained_flops {}
+foreach {match name} $scan_flops {
+  if {![string match spare_* $name]} {
+    lappend chained_flops $match $name
+  } elseif {[dict exists $listed $name]} {
+    fail "spare flop $name is listed in chain [dict get $listed $name]"
+  }
+}
+set scan_flops $chained_flops
 set unlisted {}
 foreach {match name} $scan_flops {
   if {![dict exists $listed $name]} {

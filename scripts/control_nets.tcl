@@ -1,0 +1,295 @@
+# Buffer trees of the reset and scan enable nets: structure, latency, slew and reset timing
+# usage: CONTROL_DB=... CONTROL_MODE=func|shift CONTROL_REPORT=... [CONTROL_SPEF=...] [CONTROL_NETS=...] \
+#        openroad -exit scripts/control_nets.tcl
+
+source flow/settings.tcl
+
+foreach name {CONTROL_DB CONTROL_MODE CONTROL_REPORT} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+set mode $::env(CONTROL_MODE)
+set report_file $::env(CONTROL_REPORT)
+
+# scan_en is held at 0 in functional mode, so it is timed in shift, where the
+# ring's reset select follows it.
+set mode_nets {func {rst_dsp_sync_n rst_afe_sync_n rst_ring_sync_n} shift {scan_en rst_ring_sync_n}}
+if {![dict exists $mode_nets $mode]} {
+  puts "FAIL: no control nets for mode $mode"
+  exit 1
+}
+set net_names [dict get $mode_nets $mode]
+if {[info exists ::env(CONTROL_NETS)]} {
+  set net_names $::env(CONTROL_NETS)
+}
+
+read_liberty $cell_lib(slow)
+foreach master $sram_masters {
+  read_liberty [sram_lib $master slow]
+}
+read_db $::env(CONTROL_DB)
+set block [ord::get_db_block]
+
+# Clocks are propagated once the clock tree is in, and ideal before.
+set ::clock_tree_built [expr {[$block findInst clk_dsp_trunk_0] ne "NULL"}]
+source sdc/sonora_$mode.sdc
+
+# Parasitics: a SPEF if one is given, extraction on a routed layout, or the
+# platform's estimate from placement
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[info exists ::env(CONTROL_SPEF)] && $::env(CONTROL_SPEF) ne ""} {
+  read_spef $::env(CONTROL_SPEF)
+  set parasitics "SPEF $::env(CONTROL_SPEF)"
+} elseif {$routed} {
+  # The kit's extraction rules are nominal. Capacitance is scaled up 12% at
+  # the slow corner, as sign-off scales it.
+  set spef [file rootname $report_file].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef.nominal
+  set input [open $spef.nominal r]
+  set output [open $spef w]
+  puts -nonewline $output [string map {"*C_UNIT 1 PF" "*C_UNIT 1.12 PF"} [read $input]]
+  close $input
+  close $output
+  file delete $spef.nominal
+  read_spef $spef
+  set parasitics "extracted, C x 1.12, $spef"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+set unannotated [dict create]
+if {$parasitics ne "placement estimate"} {
+  set listing [file rootname $report_file].unannotated
+  report_parasitic_annotation -report_unannotated > $listing
+  set input [open $listing r]
+  foreach line [split [read $input] \n] {
+    if {[string trim $line] ne "" && ![string match "Found *" $line]} {
+      dict set unannotated [string map {\\ ""} [string trim $line]] 1
+    }
+  }
+  close $input
+}
+
+proc is_buffer {cell} {
+  set name [get_property $cell ref_name]
+  if {![dict exists $::buffer_cells $name]} {
+    dict set ::buffer_cells $name [get_property [get_property $cell liberty_cell] is_buffer]
+  }
+  return [dict get $::buffer_cells $name]
+}
+set buffer_cells [dict create]
+
+# Tree below a net, through buffers and delay cells: its sinks with their
+# depth in buffers, its buffers by depth, and every pin on it
+proc walk_tree {net} {
+  set sinks {}
+  set buffers {}
+  set pins {}
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      lappend pins $pin
+      set cell [get_cells -of_objects $pin]
+      if {![is_buffer $cell]} {
+        lappend sinks [list $pin $depth]
+        continue
+      }
+      set output [get_pins -of_objects $cell -filter "direction==output"]
+      lappend buffers [list [get_property $cell ref_name] [expr {$depth + 1}]]
+      lappend pins $output
+      set below [get_nets -quiet -of_objects $output]
+      if {$below ne ""} {
+        lappend queue [list $below [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [list $sinks $buffers $pins]
+}
+
+# Latest arrival of an edge at a pin over all its path tags. The pin property
+# reads -INF at a port whose input delay has a reference pin.
+proc latest_arrival {pin edge} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+  while {[$paths has_next]} {
+    set time [sta::time_sta_ui [[$paths next] arrival]]
+    if {[finite $time] && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+# Worst of a property over pins, as {value pin}, or empty
+proc worst_of {pins property lowest} {
+  set worst {}
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {![finite $value]} {
+      continue
+    }
+    if {$worst eq "" || ($lowest ? $value < [lindex $worst 0] : $value > [lindex $worst 0])} {
+      set worst [list $value [get_full_name $pin]]
+    }
+  }
+  return $worst
+}
+
+set async_pins [dict create]
+foreach pin [all_registers -async_pins] {
+  dict set async_pins [get_full_name $pin] 1
+}
+set data_pins [dict create]
+foreach pin [all_registers -data_pins] {
+  dict set data_pins [get_full_name $pin] 1
+}
+
+set lines [list "mode $mode corner slow parasitics \{$parasitics\} database $::env(CONTROL_DB)"]
+set failures {}
+foreach net_name $net_names {
+  set net [get_nets -quiet $net_name]
+  if {$net eq ""} {
+    lappend failures "$net_name: net not found"
+    continue
+  }
+
+  # Root: the port, or the net's driver
+  set root [sta::find_pin $net_name]
+  if {$root eq "NULL" || $root eq ""} {
+    set root [get_pins -quiet -of_objects $net -filter "direction==output"]
+  }
+  if {[llength $root] != 1} {
+    lappend failures "$net_name: no single driver"
+    continue
+  }
+  lassign [walk_tree $net] sinks buffers pins
+  if {[llength $sinks] == 0} {
+    lappend failures "$net_name: no sinks"
+    continue
+  }
+  set missing {}
+  foreach pin [concat [list $root] $pins] {
+    if {[dict exists $unannotated [string map {\\ ""} [get_full_name $pin]]]} {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  if {[llength $missing] > 0} {
+    lappend failures "$net_name: [llength $missing] pins without parasitics, first [lindex $missing 0]"
+  }
+  lappend lines "" "net $net_name root [get_full_name $root]"
+
+  # Structure
+  set depths [lmap sink $sinks {lindex $sink 1}]
+  lappend lines [format "  sinks %d, of them %d register resets" [llength $sinks] \
+    [llength [lsearch -all [lmap sink $sinks {dict exists $async_pins [get_full_name [lindex $sink 0]]}] 1]]]
+  lappend lines [format "  levels %d to %d, buffers %d" [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+    [llength $buffers]]
+  set by_level [dict create]
+  foreach buffer $buffers {
+    lassign $buffer cell depth
+    dict set by_level $depth $cell [expr {[dict exists $by_level $depth $cell] ? [dict get $by_level $depth $cell] + 1 : 1}]
+  }
+  foreach depth [lsort -integer [dict keys $by_level]] {
+    set counts [dict get $by_level $depth]
+    lappend lines "  level $depth: [join [lmap cell [lsort [dict keys $counts]] {format "%d %s" [dict get $counts $cell] $cell}] {, }]"
+  }
+
+  # Latency from the root, the later of the two edges at each sink
+  # Arrivals are searched before the vertices are read.
+  sta::worst_slack_cmd max
+  set starts [lmap edge {rise fall} {latest_arrival $root $edge}]
+  set latencies {}
+  foreach sink $sinks {
+    set pin [lindex $sink 0]
+    set latency {}
+    foreach edge {rise fall} start $starts {
+      set end [latest_arrival $pin $edge]
+      if {$start ne "" && $end ne "" && ($latency eq "" || $end - $start > [lindex $latency 0])} {
+        set latency [list [expr {$end - $start}] [get_full_name $pin] [lindex $sink 1]]
+      }
+    }
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  if {[llength $latencies] == 0} {
+    lappend failures "$net_name: no arrival at any sink"
+  } else {
+    set latencies [lsort -real -index 0 $latencies]
+    lassign [lindex $latencies 0] earliest earliest_pin
+    lassign [lindex $latencies end] latest latest_pin
+    lappend lines [format "  latency %.3f to %.3f ns, spread %.3f ns, %d sinks timed, latest %s" \
+      $earliest $latest [expr {$latest - $earliest}] [llength $latencies] $latest_pin]
+    set depth [tcl::mathfunc::max {*}$depths]
+    set deepest [lmap latency $latencies {expr {[lindex $latency 2] == $depth ? [lindex $latency 0] : [continue]}}]
+    lappend lines [format "  latency at level %d, %d sinks: %.3f to %.3f ns, spread %.3f ns" $depth [llength $deepest] \
+      [lindex $deepest 0] [lindex $deepest end] [expr {[lindex $deepest end] - [lindex $deepest 0]}]]
+  }
+
+  # Slew
+  set slew [worst_of [concat [list $root] $pins] slew_max 0]
+  if {$slew eq ""} {
+    lappend failures "$net_name: no slew"
+  } else {
+    lappend lines [format "  worst slew %.3f ns at %s" {*}$slew]
+  }
+
+  # Reset nets end in recovery and removal checks, scan_en in setup and hold.
+  set checked {}
+  foreach sink $sinks {
+    set name [get_full_name [lindex $sink 0]]
+    if {[dict exists $async_pins $name]} {
+      lappend checked [lindex $sink 0]
+    }
+  }
+  set checks {recovery removal}
+  if {[llength $checked] == 0} {
+    set checks {setup hold}
+    foreach sink $sinks {
+      if {[dict exists $data_pins [get_full_name [lindex $sink 0]]]} {
+        lappend checked [lindex $sink 0]
+      }
+    }
+  }
+  foreach check $checks property {slack_max slack_min} {
+    set worst [worst_of $checked $property 1]
+    if {$worst eq ""} {
+      lappend failures "$net_name: no $check slack at its sinks"
+    } else {
+      lappend lines [format "  worst %s slack %.3f ns at %s" $check {*}$worst]
+    }
+  }
+}
+
+set report [open $report_file w]
+puts $report [join $lines \n]
+foreach failure $failures {
+  puts $report "FAIL $failure"
+}
+close $report
+puts [join $lines \n]
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  exit 1
+}
