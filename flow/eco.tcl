@@ -39,10 +39,20 @@ set ::clock_tree_built 1
 read_sdc sdc/${design}_$mode.sdc
 report_scene_slacks eco_${mode}_before
 
-# Placement before the repair, to find the cells that change
+# Placement and pin connections before the repair, to find the cells that
+# change. A pin swap changes only the connections, and its nets must be
+# routed again as well.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # repair_design finds a driver over its capacitance limit on the SPEF's
@@ -64,6 +74,20 @@ proc buffer_output {inst pin} {
     -location [list [um $x] [um $y]] -buffer_name [string map {. _ / _ [ _ ] _ \\ ""} $name]_buffer
 }
 
+# Output limit of a cell in the slow Liberty, where it sets one
+proc cell_capacitance_limit {master} {
+  if {![info exists ::liberty_text]} {
+    set channel [open $::cell_lib(slow)]
+    set ::liberty_text [read $channel]
+    close $channel
+  }
+  if {[regexp -indices "cell \\(\"?$master\"?\\)" $::liberty_text entry]
+      && [regexp -start [lindex $entry 0] {max_capacitance\s*:\s*([0-9.]+)} $::liberty_text -> limit]} {
+    return $limit
+  }
+  return $::driver_load_limit
+}
+
 proc size_up_loaded_drivers {} {
   set report $::report_dir/eco_capacitance.txt
   set_max_capacitance [expr {$::driver_load_limit * (1.0 - $::cap_margin / 100.0)}] [current_design]
@@ -75,7 +99,7 @@ proc size_up_loaded_drivers {} {
   set lines [split [read $channel] \n]
   close $channel
   foreach line $lines {
-    if {![regexp {^(\S+)/(\w+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
+    if {![regexp {^(\S+)/(\w+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name pin load]} {
       continue
     }
     set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
@@ -84,6 +108,14 @@ proc size_up_loaded_drivers {} {
     }
     if {$inst eq "NULL" || [[[$inst findITerm $pin] getNet] getSigType] eq "CLOCK"
         || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
+      continue
+    }
+
+    # The design limit flags strong drivers too. A cell within the same
+    # margin of its own larger limit is left alone, since a buffer at its pin
+    # would be weaker than the cell (a sg13g2_buf_16 tree root in int-1).
+    set own_limit [cell_capacitance_limit [[$inst getMaster] getName]]
+    if {$load <= $own_limit * (1.0 - $::cap_margin / 100.0)} {
       continue
     }
     set sized 0
@@ -142,23 +174,29 @@ if {$mode eq "func"} {
 # estimated here and routed afterwards: the round before this margin met 0 ps
 # of setup on its own view and kept only 13 ps at sign-off (signoff-5).
 set eco_setup_margin 0.05
-repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
+
+# Only sizing keeps every net's extracted parasitics valid. A pin swap or a
+# removed buffer leaves the nets it rewires without parasitics, so the repair
+# sees them as bare pins: in int-2 and int-3 two swaps gained 73 ps on the
+# repair's view and nothing once routed (-11 ps at sign-off).
+set eco_setup_moves {sizeup}
+repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $eco_setup_moves ,] -max_passes $setup_passes
 repair_timing -hold -hold_margin $hold_margin
 join_lane_regions
 detailed_placement
 if {$mode eq "func"} {
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $routed_setup_moves ,] -max_passes $setup_passes
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $eco_setup_moves ,] -max_passes $setup_passes
   join_lane_regions
   detailed_placement
 }
 
-# Nets of new, resized, moved or flipped cells lose their wires and are
-# routed again.
+# Nets of new, resized, moved, flipped or swapped cells lose their wires and
+# are routed again.
 set touched {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+  set now [cell_state $inst]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
