@@ -154,6 +154,49 @@ proc buffer_loaded_macro_outputs {} {
   }
 }
 
+# Reset and scan enable trees: a buffer whose loads see more than the
+# trees' design transition on the extracted wires takes the next size. A
+# leaf group that straddles a bank routes far longer than the builder's
+# estimate (a 1.12 ns slew on rst_dsp_sync_n in int-4).
+proc size_up_slow_tree_buffers {} {
+  foreach {net_name prefix} $::control_nets {
+    foreach inst [instances_of "^${prefix}_"] {
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"
+          || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
+        continue
+      }
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets [[$output getNet] getName]] -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+      if {$worst <= $::control_slew} {
+        continue
+      }
+      foreach bigger {2 4 8 16} {
+        set master [$::db findMaster $family$bigger]
+        if {$bigger > $size && $master ne "NULL"} {
+          puts [format "eco: %s %s to %s%d, loads at %.3f ns" [$inst getName] [[$inst getMaster] getName] $family $bigger $worst]
+          $inst swapMaster $master
+          break
+        }
+      }
+    }
+  }
+}
+
+# repair_design counts the antenna diodes on a tree's leaf net as loads, so
+# eight sinks and a diode break its fanout limit, though not the sign-off's,
+# and it hung the eight sinks on a new sg13g2_buf_1 (int-4: a ninth level
+# and 1.1 ns of slew on rst_dsp_sync_n). The trees' nets are kept from it.
+set tree_nets {}
+foreach {net_name prefix} $control_nets {
+  lappend tree_nets {*}[get_nets -quiet ${prefix}_*_net]
+}
+
 set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
 remove_fillers
 global_route -start_incremental
@@ -166,10 +209,13 @@ global_route -start_incremental
 # (RSZ-0074). The shift round adds no buffer of its own that the functional
 # round would never time.
 if {$mode eq "func"} {
+  set_dont_touch $tree_nets
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  unset_dont_touch $tree_nets
   size_up_loaded_drivers
   buffer_loaded_macro_outputs
 }
+size_up_slow_tree_buffers
 # Setup is repaired to a margin, because the wires that the repair changes are
 # estimated here and routed afterwards: the round before this margin met 0 ps
 # of setup on its own view and kept only 13 ps at sign-off (signoff-5).
@@ -186,7 +232,9 @@ join_lane_regions
 detailed_placement
 if {$mode eq "func"} {
   estimate_parasitics -placement
+  set_dont_touch $tree_nets
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  unset_dont_touch $tree_nets
   repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $eco_setup_moves ,] -max_passes $setup_passes
   join_lane_regions
   detailed_placement
