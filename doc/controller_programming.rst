@@ -70,9 +70,9 @@ Positions count from 0 at the flip-flop that ``scan_in`` feeds. In a shift of
 example, the dsp count is the bit on ``scan_in[4]`` at edge 544 and the afe
 count the bit on ``scan_in[6]`` at edge 1,136. The count flip-flop is loaded
 like any other: 0 gives one pulse and 1 gives two. The positions come from
-the stitched netlist of the release build (the chain list among the
-hand-off views), and the controller check and the scan shift simulation used
-them.
+the stitched netlist of release 1.1 (run ``release-1.1``, the chain list
+among the hand-off views), and the controller check and the scan shift
+simulation used them.
 
 Capture in a fast domain
 ------------------------
@@ -102,10 +102,14 @@ Trigger to ``scan_en``  7 (sampling 1, synchronizer 2,        49 ns    146 ns   
                         gate closing 1)
 ======================  ====================================  =======  =======  ============
 
-In the controller check on the release netlist the first pulse came
-22.0 to 24.3 ns after the trigger on ``clk_dsp`` and 79.5 to 81.7 ns after it on
-``clk_afe``. The trigger is asynchronous and needs no alignment, but it
-must have been low for at least three cycles before it rises. The shift arms
+In the controller check on the netlist of ``release-1.1`` the first pulse
+came 22.0 to 24.3 ns after the trigger on ``clk_dsp`` and 79.5 to 81.7 ns
+after it on ``clk_afe``. The check simulates the netlist with the kit's
+functional cell models, whose only delay is a fixed clock-to-output time of
+the flip-flops and SRAMs, so these times leave out the clock insertion delay
+given in the integration notes. The trigger is
+asynchronous and needs no alignment, but it must have been low for at least
+three cycles before it rises. The shift arms
 the controller and the first accepted trigger edge disarms it, so a bouncing
 trigger adds no pulse, and a trigger before the first shift gives none.
 

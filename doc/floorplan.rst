@@ -277,13 +277,13 @@ the two differ by under 0.1 ns and need no padding.
 
 As built and routed (run ``signoff-5``, extracted, capacitance scaled as the
 sign-off scales it), the tap is reached 0.93 ns after the pin and the clock
-gates' inputs 1.09 to 1.12 ns after it. In the release build
-(``release-1``) every register and SRAM clock pin of ``clk_dsp`` sees its
-edge 1.92 to 2.23 ns after the pin at the slow corner, in functional and
-capture mode alike, so insertion is 2.23 ns and skew 0.31 ns. At the fast
-corner they are 1.02 ns and 0.17 ns. The estimate above holds, at its lower
+gates' inputs 1.09 to 1.12 ns after it. In the release 1.1 build
+(``release-1.1``) every register and SRAM clock pin of ``clk_dsp`` sees its
+edge 1.94 to 2.16 ns after the pin at the slow corner, in functional and
+capture mode alike, so insertion is 2.16 ns and skew 0.22 ns. At the fast
+corner they are 0.95 ns and 0.12 ns. The estimate above holds, at its lower
 end. The run records give the latency of each branch of ``signoff-5``, and
-the integration notes every tree of ``release-1`` in each mode and corner.
+the integration notes every tree of ``release-1.1`` in each mode and corner.
 
 The bank clocks are not early by design. The SRAM read path keeps the margin
 of the Budgets table below, since a bank and its read registers share their

@@ -1,16 +1,17 @@
 Integration notes
 =================
 
-Sonora-EMR is delivered as one hard block in IHP SG13G2, 38,767 cells and
-seven SRAMs, placed and routed flat. Its signals use Metal1 to Metal5 and its
-supply grid Metal5 and TopMetal1. TopMetal2 over the block belongs to the
-chip. The block sits between the coil front end on its south edge, the MCU on
-its north edge and the configuration ring, which enters on the west edge and
-leaves on the east edge. Clocks, resets and test controls come in at the
-northwest corner, next to the chip's clock generator and test controller.
+Sonora-EMR is delivered as one hard block in IHP SG13G2, 39,524 cells
+(1,160 of them spare cells in 58 clusters) and seven SRAMs, placed and routed
+flat. Its signals use Metal1 to Metal5 and its supply grid Metal5 and
+TopMetal1. TopMetal2 over the block belongs to the chip. The block sits
+between the coil front end on its south edge, the MCU on its north edge and
+the configuration ring, which enters on the west edge and leaves on the east
+edge. Clocks, resets and test controls come in at the northwest corner,
+next to the chip's clock generator and test controller.
 
-Every figure in these notes comes from the release build (run ``release-1``
-in ``runs/``) unless another run is named.
+Every figure in these notes comes from the release 1.1 build (run
+``release-1.1`` in ``runs/``) unless another run is named.
 
 Placement
 ---------
@@ -160,27 +161,34 @@ and 0.8 ns of skew, in functional and capture mode.
 ====================  ========  ========================  ========================  ========================
 Tree                  Mode      Slow: min / mean / max    Typical                   Fast
 ====================  ========  ========================  ========================  ========================
-``clk_dsp``           func      1.92 / 2.05 / 2.23        1.23 / 1.31 / 1.45        0.84 / 0.90 / 1.02
-``clk_dsp``           capture   1.92 / 2.05 / 2.23        1.23 / 1.31 / 1.45        0.84 / 0.90 / 1.02
-``clk_afe``           func      1.16 / 1.31 / 1.34        0.73 / 0.83 / 0.85        0.49 / 0.55 / 0.57
-``clk_afe``           capture   1.16 / 1.31 / 1.34        0.73 / 0.83 / 0.85        0.49 / 0.55 / 0.57
-``clk_ring``          func      1.86 / 1.88 / 1.90        1.15 / 1.16 / 1.18        0.75 / 0.76 / 0.77
-``scan_clk``, dsp     shift     2.54 / 2.67 / 2.85        1.54 / 1.62 / 1.76        1.00 / 1.05 / 1.17
-``scan_clk``, afe     shift     2.05 / 2.20 / 2.23        1.29 / 1.39 / 1.41        0.86 / 0.93 / 0.95
-``scan_clk``, ring    shift     2.55 / 2.57 / 2.59        1.51 / 1.52 / 1.54        0.94 / 0.95 / 0.97
+``clk_dsp``           func      1.94 / 2.05 / 2.16        1.23 / 1.31 / 1.38        0.83 / 0.89 / 0.95
+``clk_dsp``           capture   1.94 / 2.05 / 2.16        1.23 / 1.31 / 1.38        0.83 / 0.89 / 0.95
+``clk_afe``           func      1.19 / 1.31 / 1.35        0.75 / 0.83 / 0.85        0.50 / 0.56 / 0.57
+``clk_afe``           capture   1.19 / 1.31 / 1.35        0.75 / 0.83 / 0.85        0.50 / 0.56 / 0.57
+``clk_ring``          func      1.28 / 1.30 / 1.32        0.84 / 0.85 / 0.86        0.58 / 0.59 / 0.60
+``scan_clk``, dsp     shift     2.11 / 2.22 / 2.33        1.33 / 1.41 / 1.48        0.89 / 0.96 / 1.01
+``scan_clk``, afe     shift     1.77 / 1.89 / 1.93        1.13 / 1.21 / 1.23        0.76 / 0.82 / 0.83
+``scan_clk``, ring    shift     1.48 / 1.49 / 1.51        0.96 / 0.97 / 0.98        0.67 / 0.67 / 0.68
 ====================  ========  ========================  ========================  ========================
 
 Times are in ns. The ring domain captures on ``scan_clk`` in capture mode,
-with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.31 ns at the
-slow corner and that of ``clk_afe`` 0.18 ns.
+with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.22 ns at the
+slow corner and that of ``clk_afe`` 0.16 ns (0.12 ns and 0.07 ns at the fast
+corner).
+
+The mean arrivals of ``clk_dsp`` and ``clk_afe`` are those of release 1.0.
+Those of ``clk_ring`` and ``scan_clk`` are 0.3 to 1.1 ns earlier at the slow
+corner, because the ring mux and the ``scan_clk`` port now drive buffers
+sized for their nets. A chip balanced to release 1.0 must balance its ring
+and scan clocks again to the table above.
 
 Each controller's own flip-flops sit on a buffer right at the clock pin,
 ahead of the tree. The Liberty models therefore give a minimum clock tree
-path of 0.19 ns for ``clk_dsp`` and ``clk_afe`` at the slow corner (0.08 ns
-at the fast one), which belongs to those flip-flops and not to any port
-path. The models' maximum clock tree paths (``clk_dsp`` 2.12 ns, ``clk_afe``
-1.28 ns and ``clk_ring`` 1.81 ns at the slow corner) are the timer's clock
-latency without the 5% derate that the table above includes.
+path of 0.20 ns for ``clk_dsp`` and 0.19 ns for ``clk_afe`` at the slow
+corner (0.08 ns at the fast one), which belongs to those flip-flops and not
+to any port path. The models' maximum clock tree paths (``clk_dsp`` 2.06 ns,
+``clk_afe`` 1.28 ns and ``clk_ring`` 1.25 ns at the slow corner) are the
+timer's clock latency without the 5% derate that the table above includes.
 
 Port timing
 -----------
@@ -264,13 +272,13 @@ y = 90 + 180j um). With fewer connections the figures below no longer hold.
 =========================  ========================  =======================
 Figure                     Value                     Limit
 =========================  ========================  =======================
-Power on the workload      44.0 mW (13.0 mW clock)   none
-Static IR drop, per rail   0.17% (1.86 mV)           3% (32.4 mV at 1.08 V)
+Power on the workload      43.9 mW (12.9 mW clock)   none
+Static IR drop, per rail   0.13% (1.38 mV)           3% (32.4 mV at 1.08 V)
 =========================  ========================  =======================
 
-Both figures are at the slow corner. The drops of the block and the chip add,
-so the chip's TopMetal2, bumps and pads may take the remaining 2.83% of the
-3% (30.5 mV).
+Both figures are at the slow corner, from the sign-off of ``release-1.1``.
+The drops of the block and the chip add, so the chip's TopMetal2, bumps and
+pads may take the remaining 2.87% of the 3% (31.0 mV).
 
 Test
 ----
@@ -388,25 +396,25 @@ line of the file says that it is generated.
 Neither model holds a derate. Without it, the early and late arrivals at an
 output differ very little, because every output has one register and a port
 buffer behind it. This is the gap that the late model alone would leave in a
-chip's hold check (run ``models-1``):
+chip's hold check, as the hand-off step of ``release-1.1`` printed it:
 
 ==========  ===============  ====================================
 Models      Late - early     Worst arc
 ==========  ===============  ====================================
-func slow   0.5 ps           ``cfg_out_frame`` from ``clk_ring``
-func typ    0.2 ps           ``cfg_out_data[0]`` from ``clk_ring``
-func fast   0.4 ps           ``cfg_out_data[4]`` from ``clk_ring``
-shift slow  4.8 ps           ``scan_out[0]`` from ``scan_clk``
-shift fast  2.3 ps           ``scan_out[0]`` from ``scan_clk``
+func slow   6.8 ps           ``cfg_out_frame`` from ``clk_ring``
+func typ    2.9 ps           ``cfg_out_data[1]`` from ``clk_ring``
+func fast   1.1 ps           ``cfg_out_data[2]`` from ``clk_ring``
+shift slow  7.2 ps           ``scan_out[7]`` from ``scan_clk``
+shift fast  1.4 ps           ``scan_out[0]`` from ``scan_clk``
 ==========  ===============  ====================================
 
 The block's real early and late spread is the 5% derate on cells and nets
 that its sign-off applies. The chip must apply its own early and late
 derates to the block's arcs as to any cell, and it then sees the block's own
 early and late arrivals. A chip that does not derate the block reads hold
-against these outputs optimistic by 5% of the arc, which is 37 to 73 ps at
-the fast corner in functional mode and 31 to 84 ps in shift mode (run
-``models-1``), and no model covers that.
+against these outputs optimistic by 5% of the arc, which is 50 to 65 ps at
+the fast corner in functional mode and 56 to 80 ps in shift mode (fast
+models of ``release-1.1`` at 25 fF), and no model covers that.
 
 In OpenSTA the two models of a corner are read as its maximum and minimum
 library, for example ``read_liberty -corner fast -max sonora_fast.lib`` and
@@ -432,26 +440,26 @@ driver's slew and the layout the slew at the port after the wire. The check
 prints a PASS or FAIL line for each model and a table of the item of each
 kind that comes nearest its tolerance.
 
-All ten models pass (run ``models-1``). Setup, hold and the clock tree paths
-agree to the models' five decimals, and the rest comes nearest as follows
-(model minus layout):
+All ten models pass (run ``release-1.1``). Setup, hold and the clock tree
+paths agree to the models' five decimals, and the rest comes nearest as
+follows (model minus layout):
 
 ==========  ===================  =================  ============  ===========
 Models      Clock to output      Input to output    Output slew   Capacitance
             (late / early)       (late / early)
 ==========  ===================  =================  ============  ===========
-func slow   -0.9 / -0.9 ps       none               +4.6 ps       +0.08 fF
-func typ    -0.9 / -0.9 ps       none               +3.3 ps       +0.09 fF
-func fast   -0.9 / -0.9 ps       none               +2.3 ps       +0.07 fF
-shift slow  -0.9 / -0.9 ps       -0.4 / -0.3 ps     +4.6 ps       +0.08 fF
-shift fast  -0.9 / -0.9 ps       -0.4 / -0.4 ps     +2.3 ps       +0.07 fF
+func slow   -1.1 / -1.1 ps       none               +3.8 ps       +0.08 fF
+func typ    -1.0 / -1.0 ps       none               +2.9 ps       +0.08 fF
+func fast   -1.0 / -1.0 ps       none               +1.8 ps       +0.07 fF
+shift slow  -1.1 / -1.1 ps       -0.4 / -0.4 ps     +4.6 ps       +0.08 fF
+shift fast  -1.0 / -1.0 ps       -0.4 / -0.4 ps     +2.2 ps       +0.07 fF
 ==========  ===================  =================  ============  ===========
 
-Both checks were seen to fail on a planted fault (``runs/checks_fault.rst``).
+Both checks were seen to fail on a planted fault (run record Own checks on planted faults).
 ``make check-liberty-fault`` checks the slow model at the fast corner, and a
 fast early model with the 5% early derate counted in, which the chip would
-derate a second time. In run ``models-1`` they failed with 1,456 and 308 of
-1,783 items outside the tolerances.
+derate a second time. On the ``release-1.1`` layout they failed with 1,460
+and 308 of 1,783 items outside the tolerances.
 
 What was not checked
 --------------------
@@ -461,7 +469,7 @@ What was not checked
   must be closed with the block's netlist and SPEF.
 - The models hold no derate, so they are right only for a chip that derates
   the block's arcs as its own cells (Timing models).
-- The delay tolerance of the model check (3% or 10 ps) is far wider than the
+- The delay tolerance of the model check (3% or 10 ps) is wider than the
   gap between the early and the late arrivals. The check shows that each
   model matches the layout, but it cannot tell an early model from a late
   one.

@@ -38,6 +38,17 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``eco-5``         ECO          +0.131    0           +0.050    0          n/a    not kept     ``release1.rst``
 ``release-1``     sign-off     +0.159    0           +0.051    0          0      757,242      ``release1.rst``
 ``rep-2``         hand-off     same      same        same      same       same   757,242      ``release1.rst``
+``slew-0``        own check    n/a       n/a         n/a       n/a        n/a    757,242      ``clock_slew.rst``
+``models-1``      hand-off     n/a       n/a         n/a       n/a        n/a    757,242      ``models.rst``
+``place-5``       placement    -0.387    -6.628      not run   n/a        n/a    not kept     ``control_nets.rst``
+``trees-0``       global rt.   -0.011    not kept    not kept  not kept   n/a    not kept     ``control_nets.rst``
+``trees-1``       global rt.   -0.041    not kept    not kept  not kept   n/a    not kept     ``control_nets.rst``
+``int-1``         sign-off     -0.562    -10.63      +0.051    0          0      768,665      ``release11.rst``
+``int-2``         ECO          -0.013    -0.013      +0.050    0          n/a    not kept     ``release11.rst``
+``int-3``         ECO          -0.011    -0.011      +0.050    0          n/a    not kept     ``release11.rst``
+``int-4``         ECO          +0.106    0           +0.050    0          n/a    not kept     ``release11.rst``
+``int-5``         ECO          +0.078    0           +0.051    0          n/a    767,894      ``release11.rst``
+``release-1.1``   sign-off     +0.078    0           +0.051    0          0      767,894      ``release11.rst``
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

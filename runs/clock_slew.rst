@@ -107,6 +107,51 @@ shift mode at the fast corner stayed under 0.04 ns.
 After
 -----
 
-**Not yet run.** The after figures come from the first layout built with
-the entry fix in the clock tree stage, checked the same way, and go here as
-a second column of the two tables above.
+The clock tree stage now puts an ``sg13g2_buf_16`` beside the ring mux once
+the tree is built (the tree builder skips a net that a buffer already
+drives), the ``scan_clk`` port buffer is an ``sg13g2_buf_16``, and an
+``sg13g2_buf_8`` halfway along the 2 mm branch feeds ``occ_afe``'s scan gate
+(``flow/cts.tcl``, settings ``clock_entry_buffer`` and
+``port_clock_buffer``). At the placement estimate of the clock tree stage
+the mux output fell to 0.10 ns and the ``scan_clk`` buffer's output to
+0.08 ns. On the routed layout of release 1.1 (``int-5``, the same commit
+as ``release-1.1``), checked the same way:
+
+========  ============  =====  =====  ==============  ==============  ======================================
+Mode      Tree          Pins   Sinks  Before, slow    After, slow     Worst pin after
+========  ============  =====  =====  ==============  ==============  ======================================
+func      ``clk_dsp``   6000   4488   0.232           0.233           ``clk_dsp_regs_l3_0/A``
+func      ``clk_afe``   1773   1271   0.151           0.165           ``clkbuf_0_clk_afe_root/A``
+func      ``clk_ring``  565    403    0.865           0.148           ``wire10841/A``
+capture   ``clk_dsp``   6000   4488   0.232           0.233           ``clk_dsp_regs_l3_0/A``
+capture   ``clk_afe``   1773   1271   0.151           0.165           ``clkbuf_0_clk_afe_root/A``
+capture   ``scan_clk``  571    403    0.865           0.232           ``u_occ_afe.u_scan_gate/CLK``
+shift     ``scan_clk``  8322   6146   0.865           0.233           ``clk_dsp_regs_l3_0/A``
+shift     ``clk_dsp``   11     8      0.075           0.081           ``u_occ_dsp.trigger_last_reg/CLK``
+shift     ``clk_afe``   11     8      0.079           0.078           ``u_occ_afe.pulse_count[1]_reg/CLK``
+========  ============  =====  =====  ==============  ==============  ======================================
+
+Pin counts are those of the new layout, which has the two entry buffers
+and the repeater. The worst slew after, by corner, in ns:
+
+========  ============  =====  =====  =====
+Mode      Tree          Slow   Typ    Fast
+========  ============  =====  =====  =====
+func      ``clk_dsp``   0.233  0.166  0.127
+func      ``clk_afe``   0.165  0.105  0.069
+func      ``clk_ring``  0.148  0.116  0.095
+capture   ``scan_clk``  0.232  0.167  0.133
+shift     ``scan_clk``  0.233  0.167  0.133
+========  ============  =====  =====  =====
+
+::
+
+    CLOCKS PASS: insertion within 2.7 ns, skew within 0.6 ns clk_dsp and 0.8 ns clk_afe, in func and
+    capture at three corners; every clock pin within the SDC's transition limit in all modes and corners, 72 s
+
+The ring's insertion at the slow corner fell from 1.90 to 1.32 ns in
+``func`` and from 2.59 to 1.51 ns for ``scan_clk`` in capture, since the
+long wires of both entries are now driven by strong buffers. In shift
+``scan_clk`` reaches the ``clk_dsp`` sinks 2.33 ns after its pin at the
+slow corner. The ``clk_dsp`` and ``clk_afe`` trees were not changed by
+this work, and their small differences come from the new placement.

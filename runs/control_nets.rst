@@ -165,19 +165,51 @@ builder's estimate. The slew is within the limit, so no repair acts on it.
 Routed figures
 --------------
 
-*To be filled from a run of* ``make control-nets`` *on a routed
-``8_final.odb`` built with these trees. No such run has been made yet.*
+The first routed layouts with the trees were the integration runs of
+release 1.1 (Release 1.1 record). In ``int-4`` the ECO's first functional
+round undid part of the work: ``repair_design`` counts the antenna diodes on
+a net as loads, so a leaf with eight sinks and a diode broke its fanout
+limit of 8, and it hung the eight sinks on a new ``sg13g2_buf_1`` (the
+sign-off counts no diode and sees eight). Seven leaves of
+``rst_dsp_sync_n`` gained a level that way, and a few leaf groups that
+straddle a bank drove their long routes with over 1 ns of slew::
 
-=======================  =====  ======  =======  ===========  ======  ==========  ========  =========
-Net, mode                Sinks  Levels  Buffers  Latency      Spread  Worst slew  Recovery  Removal
-                                                                                  or setup  or hold
-=======================  =====  ======  =======  ===========  ======  ==========  ========  =========
-rst_dsp_sync_n, func     n/a    n/a     n/a      n/a          n/a     n/a         n/a       n/a
-rst_afe_sync_n, func     n/a    n/a     n/a      n/a          n/a     n/a         n/a       n/a
-rst_ring_sync_n, func    n/a    n/a     n/a      n/a          n/a     n/a         n/a       n/a
-rst_ring_sync_n, shift   n/a    n/a     n/a      n/a          n/a     n/a         n/a       n/a
-scan_en, shift           n/a    n/a     n/a      n/a          n/a     n/a         n/a       n/a
-=======================  =====  ======  =======  ===========  ======  ==========  ========  =========
+    net rst_dsp_sync_n root _14_/Y
+      levels 1 to 9, buffers 610
+      latency 0.428 to 4.187 ns, spread 3.759 ns, 4217 sinks timed, latest u_lctl.lane_samples[38]_reg/RESET_B
+      worst slew 1.120 ns at u_lane[3]._3438_/B
+
+The ECO now keeps the trees' nets out of ``repair_design`` and gives a
+tree buffer the next size where its loads see more than the trees' 0.5 ns
+on the extracted wires (``flow/eco.tcl``). ``int-5`` is that ECO on the
+same routed layout, and release 1.1 (``release-1.1``) is the same commit
+built again from an empty folder. ``make control-nets`` on ``int-5``,
+extracted, capacitance scaled by 1.12, slow corner:
+
+=======================  ========  =====  ======  =======  ===========  ======  ===============  ==========  ========  =========
+Net, mode                Run       Sinks  Levels  Buffers  Latency      Spread  At full depth    Worst slew  Recovery  Removal
+                                                                                                             or setup  or hold
+=======================  ========  =====  ======  =======  ===========  ======  ===============  ==========  ========  =========
+rst_dsp_sync_n, func     int-4     4,217  1-9     610      0.43-4.19    3.76    3.63-4.19 (12)   1.12        +1.09     +2.82
+rst_dsp_sync_n, func     int-5     4,219  1-7     607      0.43-2.84    2.41    2.27-2.84        0.49        +2.56     +2.82
+rst_afe_sync_n, func     int-5     641    2-5     95       0.59-1.78    1.19    1.53-1.78        0.46        +17.14    +2.26
+rst_ring_sync_n, func    int-5     273    5       43       1.33-1.46    0.13    1.33-1.46        0.45        +45.49    +2.35
+rst_ring_sync_n, shift   int-5     273    5       43       1.33-1.46    0.13    1.33-1.46        0.45        +18.88    +2.93
+scan_en, shift           int-4     6,157  2-9     889      0.36-3.83    3.47    2.46-3.83        1.02        +4.15     +2.10
+scan_en, shift           int-5     6,157  2-9     889      0.36-3.21    2.85    2.46-3.21        0.48        +4.15     +2.11
+=======================  ========  =====  ======  =======  ===========  ======  ===============  ==========  ========  =========
+
+The full depth of ``int-5`` holds 4,207 of the ``rst_dsp_sync_n`` sinks,
+633 of ``rst_afe_sync_n`` and 6,149 of ``scan_en``. The rest hang on the
+short branch from the root (the controllers' flops and the reset
+selects), and they set the lower end of the latency range, so the spread
+over all sinks is mostly that branch. Against ``release-1`` the worst slew
+of each net falls from 0.62, 0.85, 1.03 and 0.85 ns to 0.49, 0.46, 0.45 and
+0.48 ns, the latest reset arrives 0.9 to 1.7 ns earlier, and the worst
+recovery slack of ``clk_dsp`` rises from +1.84 to +2.56 ns. The spread over
+all sinks shrinks for the three resets. For ``scan_en`` it stays about the
+same (3.01 against 2.85 ns), since the pin sits at the north-west corner and
+its root branch is short, while the full depth spreads by 0.75 ns.
 
 The report script
 -----------------
@@ -194,23 +226,25 @@ expected::
     FAIL scan_en: no hold slack at its sinks
     FAIL rpt_valid: no sinks
 
-The release figures above came from running the script by hand on the
-release database, with the parasitics that the functional session
+The ``release-1`` figures above came from running the script by hand on
+the release 1.0 database, with the parasitics that the functional session
 extracted read again in the shift session, as ``make control-nets`` does.
-The make target itself was not run, since its dependencies rebuild the
-whole flow.
+The ``int-4`` and ``int-5`` figures came from ``make control-nets``.
 
 Not checked
 -----------
 
-- No layout with these trees has been routed, extracted or signed off, so
-  the routed table above is empty and every ``trees-1`` figure is an
-  estimate from placement or global routing.
+- The figures of ``trees-1`` are estimates from placement or global
+  routing. The routed ones come from ``int-4`` and ``int-5``.
 - Removal is reported at the slow corner only. The fast corner, where
   removal is tightest, was seen only in the global-route summary above.
 - The leaf groups are cut by position alone, and a group can straddle a
-  bank, as ``rst_dsp_tree_l1_366`` does. Keeping each leaf group inside one
-  lane region, or on one side of a bank, was not tried.
+  bank, as ``rst_dsp_tree_l1_366`` does. The ECO now sizes such a leaf up
+  on its routed wires, but keeping each leaf group inside one lane region,
+  or on one side of a bank, was not tried.
+- A leaf net with an antenna diode drives nine pins. The sign-off counts
+  eight, and the ECO keeps ``repair_design`` off the trees' nets, but the
+  builder does not leave room for the diode.
 - The capture mode was not reported by the script. Its resets are the
   functional ones, and its slacks after the clock tree are in the
   clock-tree stage's reports.
