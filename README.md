@@ -128,6 +128,10 @@ These are weak points rather than misses:
   leaves the spares out (it prints both).
 - The bank clock antenna seen in `elec-1` was not fixed at its cause; it
   went away with the rebuilt clock tree.
+- Two helpers are written twice: `flow/control_trees.tcl` repeats the
+  macro keep-off of `flow/cts.tcl`, and `scripts/control_nets.tcl` the
+  scaled extraction of `scripts/clock_tree.tcl`. They are left so for this
+  release, whose commit is the one that was built.
 
 ## Release 1.0
 
