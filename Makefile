@@ -137,7 +137,7 @@ clock-report: final
 CONTROL_DIR := $(BUILD)/reports
 control-nets: signoff_final
 	@$(STAGE) control-nets $(CONTROL_DIR)/control_nets_shift.txt $(BUILD)/8_final.odb $(BUILD_SDC) \
-	  scripts/control_nets.tcl $(SETTINGS) -- \
+	  scripts/control_nets.tcl scripts/parasitics.tcl $(SETTINGS) -- \
 	  sh -c 'CONTROL_DB=$(BUILD)/8_final.odb CONTROL_MODE=func CONTROL_REPORT=$(CONTROL_DIR)/control_nets_func.txt \
 	    $(OPENROAD) scripts/control_nets.tcl && \
 	    CONTROL_DB=$(BUILD)/8_final.odb CONTROL_MODE=shift CONTROL_SPEF=$(CONTROL_DIR)/control_nets_func.spef \
@@ -170,3 +170,4 @@ clean:
 	rm -rf $(BUILD)
 
 include checks.mk
+include change.mk

@@ -13,7 +13,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 checks: check-scan check-fourstate check-controller check-clocks check-tm2 check-lef check-liberty check-final-floorplan
 
 checks-fault: check-scan-fault check-fourstate-fault check-controller-fault check-clocks-fault check-tm2-fault \
-  check-lef-fault check-liberty-fault check-floorplan-fault
+  check-lef-fault check-liberty-fault check-floorplan-fault change-checks-fault
 
 check-scan: signoff_final
 	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST)
@@ -80,16 +80,24 @@ check-liberty: handoff
 	done; exit $$status
 
 # The slow model checked at the fast corner must fail, and so must a fast
-# early model with the block's early derate counted in.
+# early model with the block's early derate counted in. At the slow corner,
+# where the early and the late model lie furthest apart, either one handed
+# over as the other must fail.
 check-liberty-fault: handoff
 	LIBERTY_CORNER=fast LIBERTY_MODEL=$(BUILD)/handoff/sonora_slow.lib LIBERTY_WORK=$(CHECKS) \
 	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: func fast late, [0-9]* of [0-9]* items differ"
 	LIBERTY_CORNER=fast LIBERTY_FAULT=early_derate LIBERTY_WORK=$(CHECKS) \
 	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: func fast early, [0-9]* of [0-9]* items differ"
+	LIBERTY_CORNER=slow LIBERTY_FAULT=late_as_early LIBERTY_WORK=$(CHECKS) \
+	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: func slow early, [0-9]* of [0-9]* items differ"
+	LIBERTY_CORNER=slow LIBERTY_FAULT=early_as_late LIBERTY_WORK=$(CHECKS) \
+	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: func slow late, [0-9]* of [0-9]* items differ"
 
-# Whole sign-off: every stage to GDS, the sign-off command, then our own checks.
-# The checks run even when the sign-off finds an open item, and make fails if
-# either does. SIGNOFF_FLAGS=--record writes the run's figures to runs/.
+# Whole sign-off: every stage to GDS, the sign-off command, then our own
+# checks, first for release 1.1 and then for release 1.2's change on it. Each
+# part runs even when an earlier one finds an open item, and make fails if any
+# does. SIGNOFF_FLAGS=--record writes both runs' figures to runs/.
 signoff: all handoff
 	signoff run signoff/sonora.toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) checks || status=1; exit $$status
+	$(MAKE) checks || status=1; \
+	$(MAKE) change-signoff CHANGE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; exit $$status

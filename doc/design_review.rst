@@ -405,3 +405,145 @@ worked through and holds.
      - Holds. The buffer is a second load on the pin, not a stage in front
        of the tree, and the specification says so.
      - Argued from the clock tree stage, which places the buffer
+
+Change review: release 1.2
+--------------------------
+
+Release 1.2 drops repeated no-pen reports (specification, section Reports)
+and is made in metal on release 1.1 with spare cells. The change request was
+reviewed against the requirements before it was filed (E1 to E5). The RTL
+change and the new specification text were then reviewed again at their
+limits before the layout work (F1 to F9), by cycle-level simulation of the
+report interface alone against a reference written from the specification
+text, with 16 hand mutants of the new logic. The table gives each finding
+with its outcome and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - E1
+     - The one no-pen report after a pen waits, and an invalid report
+       replaces it with ``overrun``. A state that only says "sent" then drops
+       every later no-pen report, and the MCU keeps a pen that has gone. A
+       ``clk_dsp`` reset did the same.
+     - serious
+     - Fixed in the request. Quiet is set by a queued no-pen report and
+       cleared by a pen report, by an overrun that a no-pen report did not
+       cause, and by ``rst_dsp_n``.
+     - ``test=report`` (an invalid report overruns a waiting no-pen report,
+       and the next one is sent), ``test=reset_dsp`` (reset with quiet set,
+       with two reports waiting and after a pen report was taken); mutants
+       of the overrun term and the reset value
+   * - E2
+     - The new flip-flop needs a leaf of the ``clk_dsp``, reset and
+       ``scan_en`` trees, and almost every leaf already drives eight loads.
+     - serious
+     - The clock leaf beside the cluster drove three loads. The reset and
+       scan enable leaves were split with the cluster's buffer and inverter
+       pair (run record Release 1.2).
+     - ``electrical``, ``slack`` and ``clocks`` of the change's sign-off, own
+       clock check
+   * - E3
+     - Release 1.1's own checks reject a spare on a chain or off its ties.
+     - serious
+     - The scan and floorplan checks read the committed gate list, and still
+       pass on release 1.1 without it.
+     - Own checks on both layouts, and their faults with and without the
+       gate list
+   * - E4
+     - No checksum of release 1.1's layout was ever committed, so a rebuild
+       could only be compared with another rebuild.
+     - serious
+     - A fingerprint of each layer of the signed-off GDS, taken from the
+       ``release-1.1`` build, is committed with the run records, and the
+       change's base stage compares the rebuilt GDS with it.
+     - ``make change-base``; ``make change-base-fault`` (one Metal2 shape
+       moved fails on Metal2 alone)
+   * - E5
+     - A pen on X alone leaves mutants of the ``pen_y`` term alive.
+     - serious
+     - The directed cases bring the pen on X alone and then on Y alone.
+     - ``test=edges``; mutants of each pen term in the drop and in the state
+       update, each killed
+   * - F1
+     - A no-pen report needs ``den`` zero on both axes, so all 128
+       amplitudes of a scan at zero (section Centroid). With noise on any
+       coil the peak is small but its pen bit is set, so with no pen in range
+       the block still reports at every scan.
+     - serious
+     - Not fixed. The request defines a no-pen report by the pen bits, and
+       the specification (No-pen reports) now says when that occurs. A
+       threshold on the peak amplitude would need a decision on its value and
+       more spare cells. Listed as open in the README.
+     - ``test=edges`` feeds pen-free scans with zero samples after a
+       calibration on zero samples; no run measures how often noisy pen-free
+       scans give a no-pen report
+   * - F2
+     - A new flop in chain 4 ahead of position 718 would move the dsp
+       controller's count flop and the test team's pulse count.
+     - serious
+     - The flop joined chain 5 (746 flip-flops), so chain 4 and the shift
+       length are unchanged. The integration notes give 6,136 flip-flops.
+     - Controller check on the changed netlist (count flop at position 718
+       of chain 4), scan shift
+   * - F3
+     - The first text had gaps: invalid reports that overrun, the first
+       report after a reset, and a second no-pen report after an overrun of
+       an invalid report by another.
+     - minor
+     - The specification gives one rule and the N4, I6, N7 example.
+     - ``test=report`` and the random phase of ``test=report`` against the
+       model; the N4, I6, N7 sequence itself has no directed case
+   * - F4
+     - The interface document named only two kinds of invalid report and
+       said nothing of a report that arrives in the cycle the report register
+       is taken.
+     - minor
+     - Fixed in the interface document (Reports and the request table).
+     - Not covered by a directed case: the bench changes ``rpt_ready`` only
+       while no report is on its way, so the same-cycle case is not tested
+       with no-pen or invalid reports
+   * - F5
+     - Only ``rst_dsp_n`` clears quiet, quiet can't be read, and the
+       specification still said that every scan reports.
+     - minor
+     - The Resets table and the opening paragraph say so, and the
+       specification states that a scan period without a report means no pen.
+     - Not covered: no run resets ``clk_afe`` or ``clk_ring`` with quiet set
+   * - F6
+     - A reset case that starts with quiet clear can't show that a reset
+       clears quiet.
+     - minor
+     - The reset cases start with quiet set.
+     - ``test=reset_dsp``; mutants of the reset value and of a reset that
+       keeps quiet, both killed
+   * - F7
+     - The bench's reference queued reports at the model's scan end, and two
+       mutants of the new logic are equivalent (the update on
+       ``report_valid`` in place of ``accepted``, and ``overrun`` without
+       ``to_waiting``).
+     - minor
+     - The model holds the report and waiting registers and quiet. The two
+       equivalent mutants are not in the mutant set.
+     - The twelve runs on the changed copy; the 15 mutants of
+       ``make change-mutants``
+   * - F8
+     - The new paths in spare cells (``rpt_ready`` to quiet) and the
+       flop's reset and scan enable.
+     - minor
+     - No-pen is taken from the valid-gated pen bits, the reset from the
+       synchronized ``clk_dsp`` reset tree, scan enable from the ``scan_en``
+       tree.
+     - ``slack``, ``equiv`` and ``rtl`` of the change's sign-off, scan shift,
+       four-state simulation
+   * - F9
+     - Comments of the RTL change strung facts with colons and semicolons.
+     - minor
+     - Reworded.
+     - None (style)

@@ -709,11 +709,31 @@ routing and the ECO.
 Using a spare
 ~~~~~~~~~~~~~
 
-A metal-only change clears ``dont_touch`` on the spare and its tie net,
-reconnects the pins, destroys the wires of every net whose pins changed and
-routes them again incrementally. A spare flip-flop takes its clock from the
-nearest leaf buffer of its tree, which makes it a new sink of that tree, and
-it stays off the scan chains unless the change also restitches one.
+A metal-only change is written as a gate list: each used spare with its new
+connections, each pin of a placed cell that moves to another net, and the
+RTL register that a spare flip-flop holds. The patch stage applies it to a
+copy of the signed-off database, lifting ``dont_touch`` for the edit only,
+and destroys the wires of every net whose pins changed. Those nets are then
+routed on Metal1 to Metal3 in a scratch session read from the DEF, where
+every other net is made special with its wires, vias and patches as special
+shapes. The router can't move a special net, so every wire outside the
+change stays where it was, and Metal4 and above stay untouched. The new
+routing is spliced into the patched DEF, which is read back as the final
+database.
+
+A spare flip-flop takes its clock from a leaf with room near its cluster.
+Almost every leaf of the reset and scan enable trees drives eight loads, so
+the change splits one with the cluster's buffer or inverter pair and moves
+a few of the leaf's loads behind it. The flip-flop joins the chain whose link
+passes nearest, between two flip-flops that it rewires in metal.
+
+A held wire can lie over a spare's pin or hem in a moved pin, and the
+router then leaves a spacing marker that it can't clear. A net changed by
+the change must also not have wires on Metal4 or above, since it loses them
+all. Release 1.2 met both: it takes the pen bits after the valid gating,
+since ``pen_y`` runs on Metal4, uses leaves whose wires lie on Metal3 and
+below, and routes one neighbour again whose Metal2 crossed the XOR gate's
+output pin (run record Release 1.2).
 
 The floorplan check holds the spares at placement and on the final layout
 (``CHECK_ODB``):
@@ -728,7 +748,13 @@ Item                Rule
 ``spare_list``      names, masters, places and orientations as the spares stage
                     listed them (``spares.txt`` in the build folder)
 ``spare_spread``    every flip-flop within 195 um of a cluster centre
+``spare_used``      with a gate list (``CHECK_GATES``), every used spare connected
+                    as the list says and its other inputs still tied
 ==================  ==============================================================
+
+With a gate list the used spares are counted apart: the tie rules apply to
+the spares left, the spread is taken over the clusters' spares left, and a
+used spare flip-flop counts as a flip-flop that must be on a chain.
 
 The spares are counted apart from the utilization target, since they have
 no function until a change uses them. The check prints the figure with them

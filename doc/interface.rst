@@ -53,6 +53,14 @@ both high. ``rpt_data`` does not change while ``rpt_valid`` is high and
 ``rpt_ready`` is low. Report fields, and what happens when reports come faster
 than the MCU takes them, are in the specification (section Reports).
 
+From release 1.2 the block sends one no-pen report (a valid report with
+``pen_x`` and ``pen_y`` both zero) and then drops further ones until a pen
+report, an overrun by a pen or invalid report, or a ``clk_dsp`` reset.
+Incomplete scans, calibration scans and scans whose baseline is not yet valid
+still report at every scan. The MCU takes its pen state from the last valid
+report and ignores the pen bits of invalid reports, which are always zero.
+Releases 1.0 and 1.1 report at every scan end.
+
 Configuration ring
 ------------------
 
@@ -163,6 +171,12 @@ Lane bank port A against port B         The schedule never reads and writes one 
 Report replacement                      A new report never changes ``rpt_data`` while ``rpt_valid``
                                         is high. It waits, replacing an older waiting report, and
                                         then carries ``overrun = 1``.
+                                        From release 1.2 a no-pen report that
+                                        is dropped (quiet set) replaces nothing.
+                                        A report in the cycle where the report
+                                        register is taken goes to the waiting
+                                        register after the move. This is no
+                                        overrun.
 Settings write during a transfer        The running transfer completes with the old values, and
                                         another transfer with all current values follows.
 Table access write while busy           Ignored.

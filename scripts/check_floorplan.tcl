@@ -1,6 +1,7 @@
 # Floorplan, scan and spare check of the placed database against the flow
 # settings and the port edges of the interface document.
-# usage: openroad -exit scripts/check_floorplan.tcl   (CHECK_ODB selects another database, such as the final one)
+# usage: openroad -exit scripts/check_floorplan.tcl   (CHECK_ODB selects another database, such as the final one,
+# and CHECK_GATES the gate list of a metal-only change made on it)
 # make check-floorplan-fault plants a wrongly oriented bank and a missing
 # spare cluster in copies and expects this check to fail on each.
 
@@ -50,6 +51,77 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Gate list of a metal-only change: the spares that it uses with their new
+# connections, the pins that it moves, and the registers that spare flops hold
+set gate_list [expr {[info exists ::env(CHECK_GATES)] ? $::env(CHECK_GATES) : ""}]
+set used_connections [dict create]
+set used_masters [dict create]
+set moves {}
+set registers {}
+set gate_faults {}
+if {$gate_list ne "" && ![file readable $gate_list]} {
+  lappend gate_faults "cannot read $gate_list"
+} elseif {$gate_list ne ""} {
+  set channel [open $gate_list]
+  foreach line [split [read $channel] \n] {
+    set fields [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+    switch -- [lindex $fields 0] {
+      "" {}
+      cell {
+        lassign $fields kind name master
+        set pins [dict create]
+        foreach pair [lrange $fields 3 end] {
+          if {[regexp {^(\w+)=(\S+)$} $pair -> pin net_name] && ![dict exists $pins $pin]} {
+            dict set pins $pin $net_name
+          } else {
+            lappend gate_faults "unparsed line in $gate_list: $line"
+          }
+        }
+        if {$master eq "" || [dict exists $used_masters $name]} {
+          lappend gate_faults "unparsed line in $gate_list: $line"
+        }
+        dict set used_masters $name $master
+        dict set used_connections $name $pins
+      }
+      move {
+        if {[llength $fields] == 4} {
+          lappend moves [lrange $fields 1 3]
+        } else {
+          lappend gate_faults "unparsed line in $gate_list: $line"
+        }
+      }
+      register {
+        if {[llength $fields] == 3} {
+          lappend registers [lrange $fields 1 2]
+        } else {
+          lappend gate_faults "unparsed line in $gate_list: $line"
+        }
+      }
+      reroute {
+        if {[llength $fields] != 2} {
+          lappend gate_faults "unparsed line in $gate_list: $line"
+        }
+      }
+      default {
+        lappend gate_faults "unparsed line in $gate_list: $line"
+      }
+    }
+  }
+  close $channel
+  if {[dict size $used_masters] == 0} {
+    lappend gate_faults "$gate_list uses no spare"
+  }
+}
+set used_spares {}
+set spares_left {}
+foreach inst $spares {
+  if {[dict exists $used_masters [plain_name $inst]]} {
+    lappend used_spares $inst
+  } else {
+    lappend spares_left $inst
+  }
+}
+
 # Layouts from the clock tree on carry its trunk
 set tree_built [expr {[$block findInst clk_dsp_trunk_0] ne "NULL"}]
 
@@ -66,6 +138,7 @@ verdict outline [expr {abs($ratio - $aspect_ratio) < 0.005}] \
 set used 0.0
 set cell_area 0.0
 set spare_area 0.0
+set used_spare_area 0.0
 foreach inst [concat $cells $memories] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
@@ -73,6 +146,9 @@ foreach inst [concat $cells $memories] {
   }
   if {[string match spare_* [plain_name $inst]]} {
     set spare_area [expr {$spare_area + [master_area $master]}]
+    if {$inst in $used_spares} {
+      set used_spare_area [expr {$used_spare_area + [master_area $master]}]
+    }
   } else {
     set used [expr {$used + [master_area $master]}]
     if {![$master isBlock]} {
@@ -84,6 +160,14 @@ set utilization_now [expr {$used / $core_area}]
 set utilization_text [format "%.1f%% without spares, %.1f%% with them (target %.0f%%, tolerance %.0f points)" \
   [expr {100 * $utilization_now}] [expr {100 * ($used + $spare_area) / $core_area}] \
   [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+
+# The spares that a change uses carry function, so they join the judged figure.
+if {$gate_list ne ""} {
+  set utilization_now [expr {($used + $used_spare_area) / $core_area}]
+  set utilization_text [format "%.1f%% without spares, %.1f%% with the %d used, %.1f%% with all (target %.0f%%, tolerance %.0f points)" \
+    [expr {100 * $used / $core_area}] [expr {100 * $utilization_now}] [llength $used_spares] \
+    [expr {100 * ($used + $spare_area) / $core_area}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+}
 if {$tree_built} {
   puts [format "SKIP %-22s %s, not judged after the clock tree" utilization $utilization_text]
 } else {
@@ -288,7 +372,8 @@ verdict routing_layers [expr {[llength $wrong_layers] == 0}] \
   [expr {[llength $wrong_layers] ? [lrange $wrong_layers 0 5] : "signal layers $signal_layers"}]
 
 # Scan: every flop is a scan flop except the clock controllers' own, and
-# every swapped flop shifts on scan_en. The spare flops are held apart below.
+# every swapped flop shifts on scan_en. The spare flops are held apart below,
+# unless a change uses them.
 set plain_flops [dict keys $scan_twin]
 set scan_flops [dict values $scan_twin]
 set unswapped {}
@@ -297,22 +382,30 @@ set loose {}
 set scan_count 0
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
-# The net's source through any buffers of the scan enable tree
+# The net's source through any buffers or inverter pairs of the scan enable
+# tree. A leaf split by a change can hang on a pair of spare inverters.
 proc buffered_source {net} {
+  set inverted 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
+  return [expr {$inverted ? "NULL" : $net}]
 }
 
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   set name [plain_name $inst]
-  if {[string match spare_* $name]} {
+  if {[string match spare_* $name] && $inst ni $used_spares} {
     continue
   }
   if {$master in $plain_flops} {
@@ -438,15 +531,29 @@ dict for {cluster insts} $clusters {
     }
   }
 }
+set spare_count [format "%d cells, %.0f um2" [llength $spares] $spare_area]
+if {$gate_list ne ""} {
+  set spare_count [format "%d cells (%d used, %d left), %.0f um2 (%.0f used, %.0f left)" [llength $spares] \
+    [llength $used_spares] [llength $spares_left] $spare_area $used_spare_area [expr {$spare_area - $used_spare_area}]]
+}
 verdict spare_cells [expr {[dict size $clusters] > 0 && [llength $mix_faults] == 0}] \
-  [format "%d clusters, %d cells, %.0f um2, %.2f%% of the standard cell area%s" [dict size $clusters] [llength $spares] \
-    $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] \
+  [format "%d clusters, %s, %.2f%% of the standard cell area%s" [dict size $clusters] $spare_count \
+    [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] \
     [expr {[llength $mix_faults] ? ": [join [lrange $mix_faults 0 4] {; }]" : ""}]]
 
+# Whether a net is driven by a tie of the cluster named by prefix
+proc on_cluster_tie {net prefix} {
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $::tie_masters
+    && [string match $prefix* [plain_name [$driver getInst]]]}]
+}
+
+set used_clusters [lsort -unique [lmap inst $used_spares {lindex [split [plain_name $inst] _] 1}]]
 set tie_faults {}
-foreach inst $spares {
+set idle_ties 0
+foreach inst $spares_left {
   set name [plain_name $inst]
-  regexp {^(spare_\d+_)} $name -> prefix
+  regexp {^(spare_(\d+)_)} $name -> prefix cluster
   set is_tie [expr {[[$inst getMaster] getName] in $tie_masters}]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -456,14 +563,16 @@ foreach inst $spares {
     set net [$iterm getNet]
     set pin $name/[$mterm getName]
     if {[$mterm getIoType] eq "INPUT"} {
-      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters
-          || ![string match $prefix* [plain_name [$driver getInst]]]} {
+      if {![on_cluster_tie $net $prefix]} {
         lappend tie_faults "$pin is not on a tie of its cluster"
       }
     } elseif {$is_tie} {
       set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
-      if {$loads < 1 || $loads > $spare_tie_fanout || [llength [$net getBTerms]] > 0} {
+
+      # A change may take every load off a tie of a cluster that it uses.
+      if {$loads == 0 && $cluster in $used_clusters && ($net eq "NULL" || [llength [$net getBTerms]] == 0)} {
+        incr idle_ties
+      } elseif {$loads < 1 || $loads > $spare_tie_fanout || [llength [$net getBTerms]] > 0} {
         lappend tie_faults "$pin drives $loads pins"
       } else {
         foreach load [$net getITerms] {
@@ -477,9 +586,79 @@ foreach inst $spares {
     }
   }
 }
-verdict spare_ties [expr {[llength $spares] > 0 && [llength $tie_faults] == 0}] \
-  [expr {[llength $tie_faults] ? [join [lrange $tie_faults 0 4] "; "] \
-    : "every input on a tie of its cluster, at most $spare_tie_fanout a tie, every output open"}]
+set tie_text "every input on a tie of its cluster, at most $spare_tie_fanout a tie, every output open"
+if {$gate_list ne ""} {
+  set tie_text "[llength $spares_left] spares left: $tie_text, $idle_ties ties idle"
+}
+verdict spare_ties [expr {[llength $spares_left] > 0 && [llength $tie_faults] == 0}] \
+  [expr {[llength $tie_faults] ? [join [lrange $tie_faults 0 4] "; "] : $tie_text}]
+
+# Used spares: every pin that the gate list names on its net, every other
+# input still on a tie of its cluster and every other output open. Moved
+# pins and registers are held to the gate list as well.
+if {$gate_list ne ""} {
+  set used_faults $gate_faults
+  set named_pins 0
+  dict for {name pins} $used_connections {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst ni $spares} {
+      lappend used_faults "$name is no spare of the database"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $used_masters $name]} {
+      lappend used_faults "$name is a [[$inst getMaster] getName], the gate list says [dict get $used_masters $name]"
+    }
+    regexp {^(spare_\d+_)} $name -> prefix
+    foreach pin [dict keys $pins] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        lappend used_faults "$name has no pin $pin"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "nothing" : [plain_name $net]}]
+      if {[dict exists $pins $pin]} {
+        incr named_pins
+        if {$net_name ne [dict get $pins $pin]} {
+          lappend used_faults "$name/$pin is on $net_name, the gate list says [dict get $pins $pin]"
+        }
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        if {![on_cluster_tie $net $prefix]} {
+          lappend used_faults "$name/$pin is on $net_name, the gate list leaves it on its tie"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend used_faults "$name/$pin drives $net_name, the gate list leaves it open"
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move name pin net_name
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL"} {
+      lappend used_faults "moved pin $name/$pin is not in the database"
+    } elseif {[$iterm getNet] eq "NULL" || [plain_name [$iterm getNet]] ne $net_name} {
+      lappend used_faults "moved pin $name/$pin is not on $net_name"
+    }
+  }
+  foreach register $registers {
+    lassign $register rtl_name name
+    if {![dict exists $used_masters $name] || [dict get $used_masters $name] ni $scan_flops} {
+      lappend used_faults "register $rtl_name is held by $name, which is no used spare flip-flop"
+    }
+  }
+  verdict spare_used [expr {[llength $used_spares] > 0 && [llength $used_faults] == 0}] \
+    [expr {[llength $used_faults] ? "[llength $used_faults] differences from $gate_list: [join [lrange $used_faults 0 4] {; }]" \
+      : [format "%d used spares (%d pins) and %d moved pins as in %s, %s" \
+          [llength $used_spares] $named_pins [llength $moves] $gate_list \
+          [join [lmap register $registers {join $register " on "}] ", "]]}]
+}
 
 set kept_faults {}
 foreach inst $spares {
@@ -490,8 +669,12 @@ foreach inst $spares {
   if {[[$inst getMaster] getName] ni $flop_masters && ![$inst isDoNotTouch]} {
     lappend kept_faults "$name lacks dont_touch"
   }
+  set changed_pins [expr {[dict exists $used_connections $name] ? [dict keys [dict get $used_connections $name]] : {}}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] in $changed_pins} {
+      continue
+    }
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
       lappend kept_faults "net [plain_name $net] lacks dont_touch"
     }
@@ -499,7 +682,7 @@ foreach inst $spares {
 }
 verdict spare_kept [expr {[llength $spares] > 0 && [llength $kept_faults] == 0}] \
   [expr {[llength $kept_faults] ? [join [lrange [lsort -unique $kept_faults] 0 4] "; "] \
-    : "all fixed, gates, ties and tie nets dont_touch"}]
+    : "all fixed, gates, ties and tie nets dont_touch[expr {$gate_list eq "" ? "" : ", nets of changed pins aside"}]"}]
 
 # The spares as the spares stage left them: same names, masters and places
 set list_file $build_dir/spares.txt
@@ -535,9 +718,16 @@ verdict spare_list [expr {[llength $list_faults] == 0}] \
   [expr {[llength $list_faults] ? "[llength $list_faults] differences: [join [lrange $list_faults 0 4] {; }]" \
     : "[llength $spares] spares as listed in $list_file"}]
 
-# Spread: Manhattan distance from every flip-flop to the nearest cluster centre
+# Spread: Manhattan distance from every flip-flop to the nearest cluster
+# centre, taken over the spares that a change has left
 set centres {}
-dict for {cluster insts} $clusters {
+set clusters_left [dict create]
+foreach inst $spares_left {
+  if {[regexp {^spare_(\d+)_} [plain_name $inst] -> cluster]} {
+    dict lappend clusters_left $cluster $inst
+  }
+}
+dict for {cluster insts} $clusters_left {
   set box [[lindex $insts 0] getBBox]
   lassign [box_of $box] left bottom right top
   foreach inst $insts {
@@ -553,7 +743,8 @@ set worst -1
 set worst_flop none
 set flop_count 0
 foreach inst $cells {
-  if {[[$inst getMaster] getName] ni $flop_masters || [string match spare_* [plain_name $inst]]} {
+  set name [plain_name $inst]
+  if {[[$inst getMaster] getName] ni $flop_masters || ([string match spare_* $name] && ![dict exists $used_masters $name])} {
     continue
   }
   incr flop_count

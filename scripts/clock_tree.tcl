@@ -3,6 +3,7 @@
 #        [CLOCK_SLEW_SCALE=...] openroad -exit scripts/clock_tree.tcl
 
 source flow/settings.tcl
+source scripts/parasitics.tcl
 
 foreach name {CLOCK_DB CLOCK_MODE CLOCK_CORNER CLOCK_REPORT} {
   if {![info exists ::env($name)]} {
@@ -19,45 +20,13 @@ foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_corner_name.lib
 }
 read_db $::env(CLOCK_DB)
-set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 source sdc/sonora_$mode.sdc
 
-# Parasitics: a SPEF if one is given, extraction on a routed layout, or the
-# platform's estimate from placement
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics "SPEF $::env(CLOCK_SPEF)"
-} elseif {$routed} {
-  # The kit's extraction rules are nominal. Capacitance is scaled by the
-  # spread of its other rule sets, 12% up at the slow corner and down at the
-  # fast one, as sign-off scales it.
-  set spef [file rootname $::env(CLOCK_REPORT)].spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $spef.nominal
-  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-  set input [open $spef.nominal r]
-  set output [open $spef w]
-  puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] [read $input]]
-  close $input
-  close $output
-  file delete $spef.nominal
-  read_spef $spef
-  set parasitics "extracted, C x $scale"
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
+# Parasitics
+set given [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set parasitics [load_parasitics $corner $given [file rootname $::env(CLOCK_REPORT)].spef]
 
 # Pins whose net the parasitics leave out, in whole or in part. Unconnected
 # outputs are listed too, so only pins of the tree count.

@@ -3,6 +3,7 @@
 #        openroad -exit scripts/control_nets.tcl
 
 source flow/settings.tcl
+source scripts/parasitics.tcl
 
 foreach name {CONTROL_DB CONTROL_MODE CONTROL_REPORT} {
   if {![info exists ::env($name)]} {
@@ -36,37 +37,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built [expr {[$block findInst clk_dsp_trunk_0] ne "NULL"}]
 source sdc/sonora_$mode.sdc
 
-# Parasitics: a SPEF if one is given, extraction on a routed layout, or the
-# platform's estimate from placement
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(CONTROL_SPEF)] && $::env(CONTROL_SPEF) ne ""} {
-  read_spef $::env(CONTROL_SPEF)
-  set parasitics "SPEF $::env(CONTROL_SPEF)"
-} elseif {$routed} {
-  # The kit's extraction rules are nominal. Capacitance is scaled up 12% at
-  # the slow corner, as sign-off scales it.
-  set spef [file rootname $report_file].spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $spef.nominal
-  set input [open $spef.nominal r]
-  set output [open $spef w]
-  puts -nonewline $output [string map {"*C_UNIT 1 PF" "*C_UNIT 1.12 PF"} [read $input]]
-  close $input
-  close $output
-  file delete $spef.nominal
-  read_spef $spef
-  set parasitics "extracted, C x 1.12, $spef"
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
+# Parasitics
+set given [expr {[info exists ::env(CONTROL_SPEF)] ? $::env(CONTROL_SPEF) : ""}]
+set spef [file rootname $report_file].spef
+set parasitics [load_parasitics slow $given $spef]
+if {[string match extracted* $parasitics]} {
+  append parasitics ", $spef"
 }
 
 set unannotated [dict create]

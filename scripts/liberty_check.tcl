@@ -22,10 +22,13 @@ set title "$mode $corner"
 # load table that the model builds from the output driver alone, without the
 # port wire's resistance, and the model prints capacitance to 0.1 fF. Those
 # are the only differences allowed for, in the early model as in the late one.
+# Times are held to 2 ps on both sides, about twice the worst interpolation
+# error that we measured (1.1 ps) and well under the widest gap between the
+# early and the late model (7.2 ps). At the fast corner the two models lie
+# within 1.4 ps of each other, so there the check can't tell them apart.
 # The model's output slew is the driver's own, and the layout's is taken at
 # the port after the wire, so slews get a wider allowance.
-set time_ratio 0.03
-set time_floor 0.010
+set time_tolerance 0.002
 set slew_ratio 0.10
 set slew_floor 0.010
 set cap_ratio 0.05
@@ -39,9 +42,16 @@ if {![info exists capacitance_scale($corner)] || $mode ni {func shift}} {
   puts "LIBERTY FAIL: $title, no such corner or mode"
   exit 1
 }
-if {$fault ni {"" early_derate}} {
+if {$fault ni {"" early_derate late_as_early early_as_late}} {
   puts "LIBERTY FAIL: $title, unknown fault $fault"
   exit 1
+}
+
+# Planted faults: one model handed over in place of the other
+if {$fault eq "late_as_early"} {
+  set model_file(early) $model_file(late)
+} elseif {$fault eq "early_as_late"} {
+  set model_file(late) $model_file(early)
 }
 set kit_files [list $cell_lib($corner)]
 foreach master $sram_masters {
@@ -77,7 +87,7 @@ proc compare {side kind label model layout} {
       set allowed [expr {max($::slew_ratio * abs($layout), $::slew_floor)}]
     }
     default {
-      set allowed [expr {max($::time_ratio * abs($layout), $::time_floor)}]
+      set allowed $::time_tolerance
     }
   }
   incr compared($side,$kind)
@@ -685,8 +695,8 @@ foreach side $sides {
 puts ""
 
 # Verdict, one line a model
-set tolerance [format "times %g%% or %g ps, slews %g%% or %g ps, capacitance %g%% or %g fF" \
-  [expr {100 * $time_ratio}] [expr {1000 * $time_floor}] [expr {100 * $slew_ratio}] [expr {1000 * $slew_floor}] \
+set tolerance [format "times %g ps, slews %g%% or %g ps, capacitance %g%% or %g fF" \
+  [expr {1000 * $time_tolerance}] [expr {100 * $slew_ratio}] [expr {1000 * $slew_floor}] \
   [expr {100 * $cap_ratio}] [expr {1000 * $cap_floor}]]
 set status 0
 foreach side $sides {

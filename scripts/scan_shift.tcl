@@ -1,16 +1,22 @@
 # Scan shift simulation through every chain of a stitched netlist
-# usage: tclsh scripts/scan_shift.tcl NETLIST [CHAIN_LIST] [-cut CHAIN | -swap CHAIN]
+# usage: tclsh scripts/scan_shift.tcl NETLIST [CHAIN_LIST] [-gates GATE_LIST] [-cut CHAIN | -swap CHAIN]
 
 source [file join [file dirname [info script]] gatesim.tcl]
 set tag SCAN
 
 set cut ""
 set swap ""
+set gate_list ""
 set positional {}
 for {set index 0} {$index < $argc} {incr index} {
   set word [lindex $argv $index]
   if {$word eq "-cut"} {
     set cut [lindex $argv [incr index]]
+  } elseif {$word eq "-gates"} {
+    set gate_list [lindex $argv [incr index]]
+    if {$gate_list eq ""} {
+      fail "-gates needs a gate list"
+    }
   } elseif {$word eq "-swap"} {
     set swap [lindex $argv [incr index]]
   } else {
@@ -19,7 +25,7 @@ for {set index 0} {$index < $argc} {incr index} {
 }
 lassign $positional netlist chain_file
 if {$netlist eq ""} {
-  fail "usage: tclsh scripts/scan_shift.tcl NETLIST \[CHAIN_LIST\] \[-cut CHAIN | -swap CHAIN\]"
+  fail "usage: tclsh scripts/scan_shift.tcl NETLIST \[CHAIN_LIST\] \[-gates GATE_LIST\] \[-cut CHAIN | -swap CHAIN\]"
 }
 if {$chain_file eq ""} {
   set chain_file [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]/scan_chains.txt
@@ -42,14 +48,83 @@ dict for {chain members} $chains {
 }
 set scan_flops [regexp -all -inline -line {^\s*sg13g2_sdf\w+\s+\\?(\S+)} $text]
 
-# Spare flip-flops keep their clock tied low and belong to no chain.
+# Spares that a metal-only change uses, from the cell lines of its gate list
+set used_spares [dict create]
+if {$gate_list ne ""} {
+  if {![file readable $gate_list]} {
+    fail "cannot read the gate list $gate_list"
+  }
+  set registers {}
+  foreach line [split [read_text $gate_list] \n] {
+    set fields [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+    switch -- [lindex $fields 0] {
+      "" {}
+      cell {
+        if {[llength $fields] < 3 || ![string match spare_* [lindex $fields 1]]} {
+          fail "unparsed line in $gate_list: $line"
+        }
+        foreach pair [lrange $fields 3 end] {
+          if {![regexp {^\w+=\S+$} $pair]} {
+            fail "unparsed line in $gate_list: $line"
+          }
+        }
+        dict set used_spares [lindex $fields 1] [lindex $fields 2]
+      }
+      move {
+        if {[llength $fields] != 4} {
+          fail "unparsed line in $gate_list: $line"
+        }
+      }
+      register {
+        if {[llength $fields] != 3} {
+          fail "unparsed line in $gate_list: $line"
+        }
+        lappend registers [lindex $fields 2]
+      }
+      reroute {
+        if {[llength $fields] != 2} {
+          fail "unparsed line in $gate_list: $line"
+        }
+      }
+      default {
+        fail "unparsed line in $gate_list: $line"
+      }
+    }
+  }
+  if {[dict size $used_spares] == 0} {
+    fail "$gate_list uses no spare"
+  }
+  dict for {name master} $used_spares {
+    if {![regexp -line "^\\s*[regex_quote $master]\\s+\\\\?[regex_quote $name]\\s" $text]} {
+      fail "$name is not a $master in $netlist"
+    }
+  }
+  foreach name $registers {
+    if {![dict exists $used_spares $name] || ![string match sg13g2_sdf* [dict get $used_spares $name]]} {
+      fail "register line of $gate_list names $name, which is no used spare flop"
+    }
+  }
+  puts "[dict size $used_spares] spares used as in $gate_list"
+}
+
+# Spare flip-flops keep their clock tied low and belong to no chain, unless
+# the change uses them, and then they shift like any other flop.
 set chained_flops {}
+set chained_spares 0
 foreach {match name} $scan_flops {
   if {![string match spare_* $name]} {
     lappend chained_flops $match $name
+  } elseif {[dict exists $used_spares $name]} {
+    lappend chained_flops $match $name
+    if {[dict exists $listed $name]} {
+      incr chained_spares
+    }
   } elseif {[dict exists $listed $name]} {
     fail "spare flop $name is listed in chain [dict get $listed $name]"
   }
+}
+if {$gate_list ne ""} {
+  puts "[dict size $listed] flops on the chains, $chained_spares of them used spares"
 }
 set scan_flops $chained_flops
 set unlisted {}

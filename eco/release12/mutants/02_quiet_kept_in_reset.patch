@@ -1,0 +1,12 @@
+deliberate test bug: a clk_dsp reset keeps quiet instead of clearing it
+--- a/rtl/rpt_if.sv
++++ b/rtl/rpt_if.sv
+@@ -61,7 +61,7 @@
+   // invalid report changes it only when it replaces a waiting report.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      quiet <= 1'b0;
++      quiet <= quiet;
+     end else if (accepted && (report_data[63] || overrun)) begin
+       quiet <= no_pen;
+     end

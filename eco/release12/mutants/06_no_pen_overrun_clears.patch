@@ -1,0 +1,12 @@
+deliberate test bug: an overrun clears quiet even when a no-pen report causes it
+--- a/rtl/rpt_if.sv
++++ b/rtl/rpt_if.sv
+@@ -63,7 +63,7 @@
+     if (!rst_n) begin
+       quiet <= 1'b0;
+     end else if (accepted && (report_data[63] || overrun)) begin
+-      quiet <= no_pen;
++      quiet <= no_pen && !overrun;
+     end
+   end
+ 
