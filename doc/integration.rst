@@ -10,8 +10,14 @@ the configuration ring, which enters on the west edge and leaves on the east
 edge. Clocks, resets and test controls come in at the northwest corner,
 next to the chip's clock generator and test controller.
 
-Every figure in these notes comes from the release 1.1 build (run
-``release-1.1`` in ``runs/``) unless another run is named.
+Release 1.2 is release 1.1's layout with a change made in metal (run record
+Release 1.2). Its cells, places, pins, abstract and pin order are release
+1.1's, and its hand-off views come from the changed layout
+(``make change-handoff``, in ``build/change/handoff``). Every figure in these
+notes comes from the release 1.1 build (run ``release-1.1`` in ``runs/``)
+unless another run is named. The release 1.2 build (run ``release-1.2``)
+gave the same figures for the clock trees, the timing models' checks and
+the port timing, and the figures that it changed are given as its own.
 
 Placement
 ---------
@@ -301,10 +307,12 @@ Pins                                   Dir     Use
 =====================================  ======  ==============================================
 
 The scan ports, ``scan_en`` and the two triggers come from the chip's test
-controller. There are eight chains with 6,135 flip-flops, each chain within
-one clock domain: chains 0 to 3 (745 flip-flops each) hold the lanes, 4 (744)
-and 5 (745) the rest of the dsp domain, 6 (1,263) the afe domain and 7 (403)
-the ring domain. The chain list among the hand-off views gives each chain in
+controller. There are eight chains with 6,136 flip-flops in release 1.2
+(6,135 in release 1.1), each chain within one clock domain: chains 0 to 3
+(745 flip-flops each) hold the lanes, 4 (744) and 5 (746, with the report
+interface's new flip-flop) the rest of the dsp domain, 6 (1,263) the afe
+domain and 7 (403) the ring domain. The longest chain, and so the shift
+length, is unchanged. The chain list among the hand-off views gives each chain in
 shift order. The controllers' own flip-flops are the only ones outside the
 chains. How to shift and how to run an at-speed capture is described in
 Clock controller programming.
@@ -434,9 +442,11 @@ compares both models with it: every port and its capacitance, the clock tree
 paths, the setup and hold of each input against each clock, and the delay
 and slew tables of every output arc at the layout's load. The late model is
 held to the latest arrival and slew at the port, the early model to the
-earliest. The tolerances are 3% or 10 ps for delays and checks, 5% or 0.1 fF
-for capacitance, and 10% or 10 ps for slews, because the model gives the
-driver's slew and the layout the slew at the port after the wire. The check
+earliest. The tolerances are 2 ps for delays and checks, 5% or 0.1 fF for
+capacitance, and 10% or 10 ps for slews, because the model gives the
+driver's slew and the layout the slew at the port after the wire. 2 ps is
+about twice the check's worst interpolation error (1.1 ps) and below the
+widest gap between the early and the late models (7.2 ps, shift slow). The check
 prints a PASS or FAIL line for each model and a table of the item of each
 kind that comes nearest its tolerance.
 
@@ -460,6 +470,10 @@ Both checks were seen to fail on a planted fault (run record Own checks on plant
 fast early model with the 5% early derate counted in, which the chip would
 derate a second time. On the ``release-1.1`` layout they failed with 1,460
 and 308 of 1,783 items outside the tolerances.
+At the slow corner, the late model handed over as the early one and the
+early one as the late one both fail, each with 18 of 1,783 items outside
+the tolerance (the ``clk_ring`` outputs, 6.3 to 7.1 ps apart). Release 1.2's
+ten models pass the same check on the changed layout (run ``release-1.2``).
 
 What was not checked
 --------------------
@@ -469,10 +483,8 @@ What was not checked
   must be closed with the block's netlist and SPEF.
 - The models hold no derate, so they are right only for a chip that derates
   the block's arcs as its own cells (Timing models).
-- The delay tolerance of the model check (3% or 10 ps) is wider than the
-  gap between the early and the late arrivals. The check shows that each
-  model matches the layout, but it cannot tell an early model from a late
-  one.
+- At the fast corner the early and the late models lie at most 1.4 ps
+  apart, within the check's 2 ps, so there the check can't tell them apart.
 - No flat timing of the block inside a chip was run. The chip's own timing
   of the block rests on the Liberty models.
 - The extraction rules are nominal. Capacitance is scaled per corner, and

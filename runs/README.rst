@@ -4,8 +4,9 @@ Runs
 Each row is a run of the flow or the sign-off that decided something. Slack
 is in ns at the slow corner for setup and at the fast corner for hold, on
 ``clk_dsp`` in functional mode unless the note says otherwise. Area is the
-standard-cell area without fill. The records beside this file give the
-cause and the fix.
+standard-cell area without fill. For the metal-only change of release 1.2
+(``chg-*``) the DRC column gives the router's markers. The records beside
+this file give the cause and the fix.
 
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
 Run               Stage        WNS       TNS         Hold      Overflow   DRC    Area (um2)   Record
@@ -49,6 +50,13 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``int-4``         ECO          +0.106    0           +0.050    0          n/a    not kept     ``release11.rst``
 ``int-5``         ECO          +0.078    0           +0.051    0          n/a    767,894      ``release11.rst``
 ``release-1.1``   sign-off     +0.078    0           +0.051    0          0      767,894      ``release11.rst``
+``chg-1``         metal ECO    not run   not run     not run   n/a        1      767,894      Release 1.2
+``chg-2``         metal ECO    +0.078    0           +0.051    n/a        0      767,894      Release 1.2
+``chg-3``         metal ECO    not run   not run     not run   n/a        1      767,894      Release 1.2
+``chg-4``         metal ECO    not run   not run     not run   n/a        1      767,894      Release 1.2
+``chg-5``         metal ECO    not run   not run     not run   n/a        2      767,894      Release 1.2
+``chg-6``         metal ECO    +0.078    0           +0.051    n/a        0      767,894      Release 1.2
+``release-1.2``   sign-off     +0.078    0           +0.051    n/a        0      767,894      Release 1.2
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

@@ -31,7 +31,37 @@ Liberty models     fast early model with the 5% early derate     LIBERTY FAIL: f
 Floorplan          lane 1's bank turned to R0                    FAIL memory_orientation     u_lane[1].u_bank.u_macro (R0, flush 1)
 Floorplan          the spare cluster that most flip-flops        FAIL spare_spread           6151 flip-flops, worst
                    depend on removed (cluster 33, 79 of them)    u_corr.u_iq.bank_high[70]_reg at 259.0 um from the nearest of 57 clusters
+Liberty models     slow late model handed over as the early one  LIBERTY FAIL: func slow early, 18 of 1783 items differ in sonora_slow.lib
+Liberty models     slow early model handed over as the late one  LIBERTY FAIL: func slow late, 18 of 1783 items differ in
+                                                                 sonora_slow_early.lib
+Base fingerprint   one Metal2 rectangle of the top cell moved    GDS DIFFER: 1 of 28 layers differ: Metal2.drawing (10/0)
+                   by 0.48 um (a copy with new dates only
+                   matches)
+Scan shift, 1.2    no gate list                                  SCAN FAIL: spare flop spare_7_sdfrbpq_1_0 is listed in chain 5
+Scan shift, 1.2    the new flip-flop left out of the chain list  SCAN FAIL: 1 scan flops are in no chain, first spare_7_sdfrbpq_1_0
+Scan shift, 1.2    chain 3 cut, two links of chain 5 swapped     SCAN FAIL: 331 of 5000 bits wrong; SCAN FAIL: 3 links differ from the
+                                                                 chain list
+Floorplan, 1.2     no gate list                                  FAIL spare_ties             spare_7_a21oi_1_0/A1 is not on a tie of its
+                                                                 cluster; ...
+Floorplan, 1.2     gate list naming another net for the new      FAIL spare_used             1 differences from ...:
+                   flip-flop's scan input                        spare_7_sdfrbpq_1_0/SCD is on u_cent.previous[8], the gate list says
+                                                                 u_cent.previous[9]
+Floorplan, 1.2     gate list leaving out a pin that the change   FAIL spare_used             1 differences from ...: spare_7_a21oi_1_1/B1
+                   connected                                     is on u_rpt._216_, the gate list leaves it on its tie
+Floorplan, 1.2     gate list also claiming cluster 33            FAIL spare_spread           6153 flip-flops, worst
+                                                                 u_corr.u_iq.bank_high[70]_reg at 259.0 um from the nearest of 57 clusters
+LEF, 1.2           one pin moved by 2 um in release 1.1's        LEF FAIL: 1 items differ from build/flow/handoff/sonora.lef: pin
+                   abstract, against the original                afe_drv_amp[0]
 =================  ============================================  ==========================================================================
+
+Release 1.2 added the rows from the model swap down (run ``release-1.2``,
+``make checks-fault`` after its ``make signoff``, exit 0 in 16 minutes).
+There every row above failed as before, the slow model at the fast corner
+with 1,461 items at the new 2 ps tolerance. The change's rows run on
+the changed layout and its gate list. The model swap fails only at the slow
+corner, where the ``clk_ring`` outputs' early and late times lie 6.3 to
+7.1 ps apart; at the fast corner the two models lie within the check's
+2 ps.
 
 The insertion fault counts 22 misses: insertion and skew of ``clk_dsp`` and
 ``clk_afe`` in func and capture at three corners, less the skew of

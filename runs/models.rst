@@ -69,7 +69,10 @@ release 1.1, where the same check passed on the new layout.
 Not checked
 -----------
 
-- The tolerance of 3% or 10 ps is wider than the early-late gap, so the
-  check shows that each model matches the layout but cannot tell an early
-  model from a late one.
+- The tolerance of 3% or 10 ps was wider than the early-late gap, so the
+  check showed that each model matches the layout but could not tell an
+  early model from a late one. From release 1.2 times are held to 2 ps,
+  and the late model handed over as the early one fails at the slow corner
+  (run record Release 1.2). At the fast corner the gap (at most 1.4 ps)
+  still lies within the tolerance.
 - There is no capture-mode model and no shift model at the typical corner.

@@ -31,3 +31,31 @@ high in two cycles in a row, which the integrator's schedule never does.
 Three mutants are caught by one check alone (a low-mu calibration read on
 one lane, one ring-reset trial, one noise read held behind a window-end
 update), so later timing changes could lose them.
+
+Release 1.2
+-----------
+
+On the changed copy (sign-off configuration of release 1.2, run
+``release-1.2``) the draw takes the new expressions of the report interface
+too, and the bench catches 29 of 30 and 16 of 20. The one mutant drawn in
+the new logic (quiet stuck at 0 in the drop condition) is caught by
+``test=edges``. The survivors are the four above and
+``u_corr.set_freq_sel`` without its reset, which the listen-set register
+loads at every listen set before the address, the baseline or the centroid
+reads it. After a reset every baseline flag is clear, so the baseline reads
+zero whatever the bit holds until the first listen set has loaded it.
+
+The new logic has its own 15 mutants (``eco/release12/mutants``), run by
+``make change-mutants`` on the changed copy: the state's reset value and a
+reset that keeps it, the update without the overrun term, without the valid
+bit or on every report, the value without either pen bit, stuck at 1 or
+cleared by a no-pen overrun, the drop without either pen bit or ignoring
+quiet either way, and the two registers taking a dropped report. All 15 are
+caught, by ``test=edges``, ``test=report`` or ``test=reset_dsp``. Two
+mutants of the review are equivalent and not in the set: the update enabled
+by ``report_valid`` in place of ``accepted`` (a dropped report writes 1 into
+a quiet bit that holds 1) and the overrun term without ``to_waiting``. A
+third, the overrun term without ``!register_free``, would need a report in
+the cycle where the report register is taken with both places full, which
+the bench does not make with no-pen or invalid reports, so it is not in the
+set either.

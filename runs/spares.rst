@@ -66,7 +66,9 @@ Not checked
 -----------
 
 - The reach rests on lumped wire estimates with the platform's
-  capacitance per um, not on routed spares. No metal-only fix has been
-  made with them yet.
+  capacitance per um, not on routed spares. Release 1.2 used eleven spares
+  of cluster 7, with new connections of up to 143 um routed on Metal2 and
+  Metal3, and the registers that they feed kept +0.63 ns of setup or more (run
+  record Release 1.2). That is one cluster, not a check of the reach.
 - The delay table behind the reach was computed in a scratch OpenSTA
   session that is not part of the repository.

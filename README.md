@@ -5,27 +5,34 @@ IHP SG13G2 at 144 MHz. Every 48 `clk_dsp` cycles it takes a set of ten 12-bit
 channels from the coil front end, cancels display and mains noise with four
 LMS lanes fed by two idle reference coils, demodulates the pen's ring-down on
 each coil, and at the end of every scan reports the pen position on both axes
-to the MCU. A byte-wide configuration ring sets it up and reads its tables.
+to the MCU, sending a report that no pen is present once rather than at every
+scan (from release 1.2). A byte-wide configuration ring sets it up and reads
+its tables.
 The block has seven SRAMs, about 31,000 cells, full scan in eight chains and a
 clock controller on each fast clock for at-speed capture.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of release 1.1 (run `release-1.1`,
+The picture shows the routed layout of release 1.2 (run `release-1.2`,
 Metal1 to Metal5 and the TopMetal1 straps): the two-port tap banks of the
 four lanes at the west and east edges with each lane between its pair, the
 baseline and amplitude SRAMs on the north edge and the noise table at the
-south-east.
+south-east. At this scale it can't be told from release 1.1; the change
+picture (`runs/release12_change.png`) shows its new wires in black and the
+removed ones in red, between the report header and the report interface
+below the amplitude SRAM.
 
 ## Releases
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 1.2 | `8ee998a` | `release-1.2` | release 1.1 with repeated no-pen reports dropped, a metal-only change on Metal1 to Metal3 with spare cells |
 | 1.1 | `56e42b3` | `release-1.1` | the base for metal-only fixes: spare cells, designed reset and scan-enable trees, a clock-path transition limit, early and shift-mode timing models |
 | 1.0 | `5e7bc80` | `release-1` | the first signed-off layout |
 
-Both build from their own commit with `make signoff`. Release 1.1 keeps the
-RTL, the outline, the pins and every target of 1.0, and changes this:
+Each builds from its own commit with `make signoff`, and release 1.2's
+`make signoff` builds release 1.1 first. Release 1.1 keeps the RTL, the
+outline, the pins and every target of 1.0, and changes this:
 
 - Spare cells. 58 clusters of 20 cells (1,160 cells, 13,891 um2, 1.8% of
   the standard-cell area) are placed after global placement, so that every
@@ -52,6 +59,145 @@ RTL, the outline, the pins and every target of 1.0, and changes this:
   arrivals and shift mode; integration notes).
 - ECO. The routed rounds size cells only and leave the control trees to
   their own sizing (run record Release 1.1).
+
+## Release 1.2
+
+Release 1.2 is commit `8ee998a`, a metal-only change on release 1.1. A
+valid report with neither pen bit is now sent once and then dropped until a
+pen report, an overrun or a `clk_dsp` reset, so the MCU is no longer woken at
+every scan by a report that only says that no pen is present (specification,
+section Reports; interface document, section Reports). The change can't be
+turned off.
+
+Only Metal1, Via1, Metal2, Via2 and Metal3 change, so release 1.2 needs
+those five new masks and keeps every other mask of release 1.1. Every cell,
+its place and orientation, the fill, the pins, the outline, and every wire
+on Via3 and above are release 1.1's, which the change's sign-off holds
+against release 1.1's signed-off database (`[frozen]`).
+
+- Release 1.1's RTL, testbench and flow scripts are unchanged, and `make`
+  rebuilds release 1.1 first. Its GDS must then match, layer by layer, the
+  committed fingerprint of the GDS that was signed off
+  (`runs/release11_gds.txt`, taken from the `release-1.1` build), or the
+  change stops (`make change-base`).
+- The RTL, model and bench changes are patches under `eco/release12/`,
+  which make applies to a copy in the build folder. The copy is synthesized
+  only to find what changed (one register, `u_rpt.quiet_reg`) and as the
+  reference for equivalence.
+- The gate list `eco/release12/gates.txt` maps the change onto eleven spare
+  cells of cluster 7, between the report header and the report interface,
+  and moves ten pins of placed cells. The new flip-flop is
+  `spare_7_sdfrbpq_1_0`. Its clock comes from a `clk_dsp` leaf that had
+  room, its reset and scan enable from leaves split with the cluster's
+  buffer and inverter pair, and it sits on chain 5, so 6,136 flip-flops are
+  on chains.
+- The 26 changed nets are routed on Metal1 to Metal3 with every other wire
+  held, and spliced back into the patched layout (Floorplan and clocking,
+  section Using a spare; run record Release 1.2).
+- `signoff/sonora_change.toml` signs the change off with the same locked
+  limits, the resynthesized copy as `files.synth`, the changed copy as the
+  design and bench, the frozen section, and `cells_added`, `cells_removed`,
+  `cells_resized` and `cells_moved` at 0 as goals. The frozen section lists
+  under `layers` the layers that must stay as they were (Via3 to
+  TopMetal2), since the sign-off compares what it names.
+
+In a fresh clone of `8ee998a` with an empty build folder, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` rebuilt release 1.1 from RTL and signed it
+off as before (SIGNOFF PASS with 30 checks passed, its recorded figures
+unchanged, its GDS equal to the signed-off one on every layer, every own
+check passing), then built the change on it. The change's sign-off gave
+SIGNOFF PASS with 31 checks passed and none failing, the lock compared, and
+every own check passed on the changed layout, in 2 hours 6 minutes for the
+whole command. `signoff run signoff/sonora_change.toml --release` on the same build then gave SIGNOFF PASS with 32 checks passed, the record of figures included (16 of 16), and the release bars met; release mode skipped the kit's extra DRC rules (over 10,000 cells), which the run before had checked, and density is not checked. `make checks-fault` then showed every own check failing on its planted fault, the change's new ones included (run record Own checks on planted faults). The figures that `--record`
+wrote are committed in `runs/signoff.csv` (the rows of `sonora_change`;
+release 1.1's rows did not move), and the run is described in the run
+record Release 1.2. The commits after `8ee998a` add the run's records and
+figures to `runs/`, `doc/` and this file, and change no RTL, flow,
+constraint or check. CI (`.ci/run` with an empty home folder and an empty
+build folder) passed on `8ee998a` in 20 minutes (`ci-7`), beside the
+release run.
+
+The design is **signed off** in release 1.2, and the pending list is empty.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | one set per 48 `clk_dsp` cycles | 48 cycles a set | `release-1.2`, bench `test=workload` |
+| Cells | about 31,000 | 30,623 at synthesis of the changed copy, 39,524 placed and routed (as release 1.1), 11 of the 1,160 spares used | `release-1.2` |
+| Change | metal only, no cell added, removed, resized or moved | `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` 0, 26 nets rerouted, layers Metal1 to Metal3 and Via1 to Via2 | `release-1.2`, frozen check |
+| Setup slack, all modes, all corners | 0 or better | +0.078 ns (func and capture, slow) | `release-1.2` |
+| Hold slack, all modes, all corners | 0 or better | +0.051 ns (func and shift, fast) | `release-1.2` |
+| Insertion delay `clk_dsp`, func and capture | 2.7 ns at most | 2.16 ns slow, 0.95 ns fast | `release-1.2`, own check |
+| Insertion delay `clk_afe`, func and capture | 2.7 ns at most | 1.35 ns slow, 0.57 ns fast | `release-1.2`, own check |
+| Skew `clk_dsp` / `clk_afe`, func and capture | 0.6 ns / 0.8 ns | 0.22 / 0.16 ns slow, 0.12 / 0.07 ns fast | `release-1.2`, own check |
+| Clock-path transition, every tree, mode and corner | 0.4 ns (constraints) | 0.233 ns worst (slow) | `release-1.2`, own check |
+| Static IR drop | 3% per rail | 0.13% (1.39 mV) | `release-1.2` |
+| Power, workload | none | 43.95 mW, 12.94 mW of it clock | `release-1.2` |
+| DRC, LVS | clean | clean, 12 of 12 LVS items | `release-1.2` |
+| Controller check | exact pulses, no partial pulse | pass, both domains, both counts | `release-1.2`, own check |
+| Scan chains | eight, every flop but the controllers' and the unused spares | 8 chains, 6,136 flops, shift passes | `release-1.2`, own check |
+| Spare cells | every flip-flop within the reach of the spares left | 57 clusters untouched and 9 spares left in cluster 7, worst flip-flop 186.0 um of 195 um | `release-1.2`, own check |
+| Mutants of the new logic | each killed | 15 of 15 | `release-1.2`, `make change-mutants` |
+| Die | 1,899.45 x 1,266.30 um, fixed at RTL freeze | 1,899.45 x 1,266.30 um (goal holds) | `release-1.2` |
+| Hand-off views | match the block | LEF and pin order equal to release 1.1's; Liberty check of ten models passes | `release-1.2`, own checks |
+
+Against release 1.1 (`release-1.1`):
+
+| Figure | `release-1.1` | `release-1.2` |
+|---|---|---|
+| Cells placed and routed | 39,524 | 39,524 |
+| Registers | 6,151 | 6,152 |
+| Wire length | 1,981,780 um | 1,982,546 um |
+| Setup / hold, worst | +0.078 / +0.051 ns | +0.078 / +0.051 ns |
+| Recovery `clk_dsp` reset, worst | +2.558 ns | +2.558 ns |
+| Power, workload | 43.94 mW | 43.95 mW |
+| `clk_dsp` insertion / skew, slow | 2.16 / 0.22 ns | 2.16 / 0.22 ns |
+| `clk_dsp` insertion / skew, fast | 0.95 / 0.12 ns | 0.95 / 0.12 ns |
+
+Closed in release 1.2: the model check now holds early and late times to
+2 ps and fails on the late model handed over as the early one (it could not
+tell them apart at 3% or 10 ps), and the clock and control-net reports share
+one scaled extraction (`scripts/parasitics.tcl`). The spares have now been
+used for a metal-only change.
+
+These are open:
+
+- A no-pen report needs all amplitudes of both axes at zero (specification,
+  section Centroid), so with noise on any coil a pen-free scan still reports
+  a pen and is sent at every scan. The change therefore saves wake-ups only
+  while the front end delivers no signal above the baseline. The request
+  defines a no-pen report by the pen bits, so this was not changed (design
+  review, Change review: release 1.2, F1).
+- The bench does not take a report in the cycle where the report register
+  is taken with both places full, with no-pen or invalid reports, nor reset
+  `clk_afe` or `clk_ring` with quiet set (findings F4 and F5).
+- The new logic sits on cluster 7, next to the pins that it connects
+  (`report_valid`, the report header and the report interface's gates 80 to
+  100 um away), not on cluster 8 in the middle of the report interface's
+  flip-flops, 145 to 190 um from those pins. For the same reason its clock
+  comes from leaf `clk_dsp_regs_l1_189`, 40 um away, which clocks the
+  centroid's flip-flops and the chain neighbour `u_cent.peak[6]_reg`; the
+  nearest leaf of the report interface with room (`clk_dsp_regs_l1_207`) is
+  115 um away. Its setup and hold against the report interface keep +0.97
+  and +0.28 ns.
+- The global router does not count the held wires against its capacity, so
+  its congestion map of the change says nothing; four routing runs found
+  the router's markers at held neighbours one at a time (run record
+  Release 1.2).
+- The final database of the change is read back from the spliced DEF, not
+  edited in place. The cell, pin and layer figures match release 1.1's, and
+  the hand-off models differ from release 1.1's by 0.1 ps at most.
+- Early models are derived by our own script from the layout's earliest
+  arrivals, neither model holds the 5% derate, and at the fast corner the
+  check can't tell early from late (the gap is within its 2 ps). There is
+  no capture model and no typical `shift` model.
+- The control trees' leaf groups are cut by position and can straddle a
+  bank, a leaf with an antenna diode drives nine pins, and the control-net
+  report follows the scan enable tree only through buffers.
+- The hand-off SPEF uses the kit's nominal extraction rules scaled in
+  capacitance, and SRAM paths rest on the kit's macro models.
+- The bank clock antenna of `elec-1` was not fixed at its cause.
+- `flow/control_trees.tcl` repeats the macro keep-off of `flow/cts.tcl`,
+  left so because release 1.1's flow scripts stay as they were built.
 
 ## Release 1.1
 
@@ -148,34 +294,49 @@ The test command, which CI runs on every landing, is
 
     signoff run signoff/sonora.toml --only lock,design,bench
 
-and `bash .ci/run` adds coverage and mutants, the flow through placement
-with the floorplan check (macros, pins, layers, chains and the spare cells),
-and the early sign-off on the placed database. `make signoff` rebuilds
-everything from a clean checkout to GDS, runs the whole sign-off and then
-the project's own checks (`make checks`: scan shift through every chain,
-four-state reset, clock controllers, clock insertion, skew and clock-path
-transition of every tree, TopMetal2 spacing, the floorplan check on the
-signed-off layout, and the hand-off LEF and Liberty models against the
-layout). `make checks-fault` shows each own check failing on a planted
-fault, the floorplan check's two included. `make control-nets` reports the
-reset and scan-enable trees of the signed-off layout.
+and `bash .ci/run` adds coverage and mutants, the same three checks and
+coverage and mutants on release 1.2's changed copy
+(`signoff/sonora_change.toml`), the 15 mutants of the new logic
+(`make change-mutants`, each of which some bench run must fail), the flow
+through placement with the floorplan check (macros, pins, layers, chains
+and the spare cells), and the early sign-off on the placed database.
+
+`make signoff` rebuilds everything from a clean checkout. It builds release
+1.1 to GDS, runs its whole sign-off and the project's own checks (`make
+checks`: scan shift through every chain, four-state reset, clock
+controllers, clock insertion, skew and clock-path transition of every tree,
+TopMetal2 spacing, the floorplan check on the signed-off layout, and the
+hand-off LEF and Liberty models against the layout), and then builds
+release 1.2's change on it, runs the change's whole sign-off and the same
+own checks on the changed layout (`make change-signoff`, with `make
+change-checks`: the scan and floorplan checks read the gate list, the LEF
+and pin order must equal release 1.1's, and the new logic's mutants run
+too). `make checks-fault` shows each own check failing on a planted fault,
+the change's included (a moved Metal2 shape against the fingerprint, a
+spare flip-flop on a chain without the gate list, a gate list that names
+another net, a moved LEF pin). `make control-nets` and `make
+change-control-nets` report the reset and scan-enable trees, and `make
+change-report` and `make change-paths` the changed nets and the timing at
+the pins that the change touched.
 
 ## Rebuilding and the hand-off views
 
-`make signoff` from a clean checkout repeats release 1.1. The flow runs at
-`THREADS=8` and gives the same results on every run: `release-1.1` and
-`int-5`, two builds of the same sources in different folders, had
-identical databases from synthesis to the signed-off layout, byte for
-byte, as `release-1` and `rep-2` had for release 1.0.
-`make handoff` writes the hand-off views of the signed-off layout to
-`build/flow/handoff`: GDS (`sonora.gds`), LEF abstract, late Liberty models
-at the slow, typical and fast corners and early ones beside them, `shift`
-models (late and early) at the slow and fast corners, the Verilog netlist,
-SPEF a corner, the SDC of `func`, `shift` and `capture`, the scan chain
-list and the pin order, which is also committed as `doc/sonora_pins.txt`.
-The integration notes in `doc/` describe the views and how they were made,
-and Clock controller programming is the test team's note. `make
-picture-routed` draws the routed layout from the GDS.
+`make signoff` from a clean checkout repeats release 1.1 and then release
+1.2. The flow runs at `THREADS=8` and gives the same results on every run:
+`release-1.2` rebuilt release 1.1's GDS with every layer equal to the
+signed-off one, and two routing runs of the change gave the same DEF.
+`make handoff` writes the hand-off views of release 1.1 to
+`build/flow/handoff`, and `make change-handoff` those of release 1.2 to
+`build/change/handoff`: GDS (`sonora.gds`), LEF abstract, late Liberty
+models at the slow, typical and fast corners and early ones beside them,
+`shift` models (late and early) at the slow and fast corners, the Verilog
+netlist, SPEF a corner, the SDC of `func`, `shift` and `capture`, the scan
+chain list and the pin order, which is also committed as
+`doc/sonora_pins.txt`. Release 1.2's abstract and pin order equal release
+1.1's. The integration notes in `doc/` describe the views and how they were
+made, and Clock controller programming is the test team's note. `make
+picture-routed` draws the routed layout from the GDS, and `make
+change-picture` the change against release 1.1.
 
 ## Tools
 
@@ -193,7 +354,8 @@ Yosys and OpenROAD Tcl in `flow/`, one script a stage, driven by the
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking top-level testbench |
 | `sdc/` | constraints for `func`, `shift` and `capture` |
-| `flow/`, `scripts/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, GDS, views and own checks |
+| `flow/`, `scripts/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, GDS, views, the metal-only change's stages and own checks |
+| `eco/` | release 1.2's RTL, model and bench patches, its gate list and the mutants of its new logic |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan and clocking, review, integration notes |
 | `runs/` | run table, run records and the layout picture |
