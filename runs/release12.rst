@@ -122,8 +122,10 @@ were routed on Metal1 to Metal3 in a session read from the patched DEF, with
 the other 38,881 nets held as special nets (625,150 shapes). The global
 router does not count held wires against its capacity, so its map shows
 no congestion near the report interface under the memories' pins; the
-detailed router's markers were the measure. Four runs found what the
-router could not do with every neighbour held (``chg-1`` to ``chg-5``):
+detailed router's markers were the measure. Five runs found, one at a
+time, what the router could not do with every neighbour held (``chg-1`` to
+``chg-5``), and ``chg-2`` also showed that the frozen section must name the
+held layers, since the sign-off fails every change on the layers it names:
 
 - Splitting reset leaf 451 left one Metal2 spacing marker at
   ``u_cent.right[12]_reg``, whose clock wire, held, runs 0.48 um from its
@@ -138,8 +140,8 @@ router could not do with every neighbour held (``chg-1`` to ``chg-5``):
   the route stage stops on a changed net with wires above Metal3.
 - The held Metal2 of ``u_cent._434_`` runs over the XOR gate's output pin.
   That net, on Metal2 and Metal3 only, is routed again with the change (a
-  reroute line in the gate list), and the run finished with no marker
-  after 27 iterations.
+  reroute line in the gate list), and ``chg-6`` finished with no marker
+  after 27 iterations. ``release-1.2`` routed the same DEF, byte for byte.
 
 Metal1 to Metal3 took the change, so no layer was added. Per net, from
 ``make change-report``:

@@ -180,7 +180,7 @@ These are open:
   115 um away. Its setup and hold against the report interface keep +0.97
   and +0.28 ns.
 - The global router does not count the held wires against its capacity, so
-  its congestion map of the change says nothing; four routing runs found
+  its congestion map of the change says nothing; five routing runs found
   the router's markers at held neighbours one at a time (run record
   Release 1.2).
 - The final database of the change is read back from the spliced DEF, not
