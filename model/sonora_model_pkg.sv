@@ -58,6 +58,12 @@ package sonora_model_pkg;
 
   typedef logic signed [11:0] sample_set_t [10];
 
+  // where a report went in the report and waiting registers
+  localparam int REPORT_DROPPED = 0;
+  localparam int REPORT_TO_REGISTER = 1;
+  localparam int REPORT_TO_WAITING = 2;
+  localparam int REPORT_REPLACED = 3;
+
   // arithmetic helpers
   function automatic longint saturate_signed(longint value, int bits);
     longint high;
@@ -152,6 +158,13 @@ package sonora_model_pkg;
     logic [31:0] set_count;
     logic [15:0] dropped_count;
     logic [63:0] report_queue [$];
+
+    // report and waiting registers towards the MCU
+    logic [63:0] report_register;
+    logic [63:0] waiting_register;
+    bit report_full;
+    bit waiting_full;
+    bit quiet;
 
     function new();
       build_tables();
@@ -304,6 +317,7 @@ package sonora_model_pkg;
       set_count = '0;
       dropped_count = '0;
       report_queue.delete();
+      clear_reports();
     endfunction
 
     // sequencer
@@ -745,6 +759,60 @@ package sonora_model_pkg;
       if (report_queue.size() == 0)
         return '0;
       return report_queue.pop_front();
+    endfunction
+
+    // report and waiting registers
+
+    function bit no_pen(logic [63:0] report);
+      return report[63] && !report[60] && !report[59];
+    endfunction
+
+    // A report from the centroid, placed after any take by the MCU in the
+    // same cycle. While quiet is set a no-pen report is dropped and changes
+    // nothing, not even the overrun bit.
+    function int queue_report(logic [63:0] report);
+      int placed;
+      if (quiet && no_pen(report))
+        return REPORT_DROPPED;
+
+      if (!report_full) begin
+        report_register = report;
+        report_full = 1;
+        placed = REPORT_TO_REGISTER;
+      end else if (!waiting_full) begin
+        waiting_register = report;
+        waiting_full = 1;
+        placed = REPORT_TO_WAITING;
+      end else begin
+        waiting_register = report | (64'b1 << 62);
+        placed = REPORT_REPLACED;
+      end
+
+      // quiet
+      if (no_pen(report))
+        quiet = 1;
+      else if (report[63] || placed == REPORT_REPLACED)
+        quiet = 0;
+      return placed;
+    endfunction
+
+    // the MCU takes the report register and the waiting report moves up
+    function logic [63:0] take_report();
+      logic [63:0] report;
+      report = report_register;
+      report_register = waiting_register;
+      report_full = waiting_full;
+      waiting_full = 0;
+      return report;
+    endfunction
+
+    // a clk_dsp reset empties both registers and clears quiet
+    function void clear_reports();
+      report_register = '0;
+      waiting_register = '0;
+      report_full = 0;
+      waiting_full = 0;
+      quiet = 0;
     endfunction
 
     function logic [63:0] noise_read_clear(int unsigned addr);

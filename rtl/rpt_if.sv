@@ -14,9 +14,19 @@ module rpt_if (
   logic [63:0] waiting_data;
   logic        register_free;
   logic        to_waiting;
+  logic        quiet;
+  logic        no_pen;
+  logic        accepted;
+  logic        overrun;
 
+  // No-pen reports
+  // A no-pen report that comes while quiet is set is dropped, so it takes no
+  // place in either register and sets no overrun.
+  assign no_pen = report_data[63] && !report_data[60] && !report_data[59];
+  assign accepted = report_valid && !(quiet && no_pen);
   assign register_free = !rpt_valid || rpt_ready;
-  assign to_waiting = report_valid && (!register_free || waiting_valid);
+  assign to_waiting = accepted && (!register_free || waiting_valid);
+  assign overrun = to_waiting && waiting_valid && !register_free;
 
   // report register, the waiting report moves up first
   always_ff @(posedge clk or negedge rst_n) begin
@@ -24,10 +34,10 @@ module rpt_if (
       rpt_valid <= 1'b0;
       rpt_data <= '0;
     end else if (register_free) begin
-      rpt_valid <= waiting_valid || report_valid;
+      rpt_valid <= waiting_valid || accepted;
       if (waiting_valid) begin
         rpt_data <= waiting_data;
-      end else if (report_valid) begin
+      end else if (accepted) begin
         rpt_data <= report_data;
       end
     end
@@ -43,6 +53,17 @@ module rpt_if (
       waiting_data <= {report_data[63], waiting_valid && !register_free, report_data[61:0]};
     end else if (register_free) begin
       waiting_valid <= 1'b0;
+    end
+  end
+
+  // Quiet state
+  // Set by a queued no-pen report and cleared by a queued pen report. An
+  // invalid report changes it only when it replaces a waiting report.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= 1'b0;
+    end else if (accepted && (report_data[63] || overrun)) begin
+      quiet <= no_pen;
     end
   end
 
