@@ -7,6 +7,7 @@
 module centroid (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // memory clear
   input  logic        clear_active,
@@ -71,22 +72,37 @@ module centroid (
   logic [16:0] buffer_wdata;
   logic [31:0] buffer_rdata;
 
+  // The write data has a synchronous reset, so its gate opens during reset.
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_active || amp_write),
+    .test_enable (scan_en),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    if (!rst_n || clear_active) begin
+      buffer_wdata <= '0;
+    end else begin
+      buffer_wdata <= amp_write_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_enable <= 1'b0;
       buffer_write <= 1'b0;
       buffer_addr <= '0;
-      buffer_wdata <= '0;
     end else if (clear_active) begin
       buffer_enable <= 1'b1;
       buffer_write <= 1'b1;
       buffer_addr <= clear_addr;
-      buffer_wdata <= '0;
     end else if (amp_write) begin
       buffer_enable <= 1'b1;
       buffer_write <= 1'b1;
       buffer_addr <= amp_write_addr;
-      buffer_wdata <= amp_write_data;
     end else if (read_issue) begin
       buffer_enable <= 1'b1;
       buffer_write <= 1'b0;
@@ -145,12 +161,6 @@ module centroid (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_coil <= '0;
-      previous <= '0;
-      peak <= '0;
-      left <= '0;
-      right <= '0;
-      peak_coil <= '0;
-      right_pending <= 1'b0;
       axis_done <= 1'b0;
       axis_done_y <= 1'b0;
     end else begin
@@ -160,17 +170,43 @@ module centroid (
         search_coil <= '0;
       end else if (sample_valid) begin
         search_coil <= search_coil + 7'd1;
-        previous <= amplitude;
-        if (new_peak) begin
-          peak <= amplitude;
-          left <= axis_first ? 17'd0 : previous;
-          right <= '0;
-          peak_coil <= search_coil[5:0];
-          right_pending <= 1'b1;
-        end else if (right_pending) begin
-          right <= amplitude;
-          right_pending <= 1'b0;
-        end
+      end
+    end
+  end
+
+  // Scan end takes priority over a sample in the search counter, and the
+  // search registers load on a sample only where scan_end is low.
+  logic search_enable;
+  logic search_clk;
+
+  assign search_enable = sample_valid && !scan_end;
+
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (!rst_n || search_enable),
+    .test_enable (scan_en),
+    .gclk        (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous <= '0;
+      peak <= '0;
+      left <= '0;
+      right <= '0;
+      peak_coil <= '0;
+      right_pending <= 1'b0;
+    end else begin
+      previous <= amplitude;
+      if (new_peak) begin
+        peak <= amplitude;
+        left <= axis_first ? 17'd0 : previous;
+        right <= '0;
+        peak_coil <= search_coil[5:0];
+        right_pending <= 1'b1;
+      end else if (right_pending) begin
+        right <= amplitude;
+        right_pending <= 1'b0;
       end
     end
   end
@@ -192,6 +228,7 @@ module centroid (
   centroid_divider u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (axis_done),
     .dividend (numerator_magnitude),
     .divisor  ({denominator[17:0], 1'b0}),
@@ -217,7 +254,17 @@ module centroid (
                   : axis_negative ? {2'b00, axis_coil, 8'd0} - {8'd0, quotient}
                   : {2'b00, axis_coil, 8'd0} + {8'd0, quotient};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic axis_clk;
+  logic position_clk;
+
+  clock_gate u_axis_gate (
+    .clk         (clk),
+    .enable      (!rst_n || axis_done),
+    .test_enable (scan_en),
+    .gclk        (axis_clk)
+  );
+
+  always_ff @(posedge axis_clk or negedge rst_n) begin
     if (!rst_n) begin
       axis_y <= 1'b0;
       axis_negative <= 1'b0;
@@ -226,29 +273,42 @@ module centroid (
       pen_y <= 1'b0;
       amp_x <= '0;
       amp_y <= '0;
+    end else begin
+      axis_y <= axis_done_y;
+      axis_negative <= numerator[17];
+      axis_coil <= peak_coil;
+      if (axis_done_y) begin
+        pen_y <= axis_pen;
+        amp_y <= peak[16:5];
+      end else begin
+        pen_x <= axis_pen;
+        amp_x <= peak[16:5];
+      end
+    end
+  end
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (!rst_n || divide_done),
+    .test_enable (scan_en),
+    .gclk        (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
       position_x <= '0;
       position_y <= '0;
+    end else if (axis_y) begin
+      position_y <= position;
+    end else begin
+      position_x <= position;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       report_valid <= 1'b0;
     end else begin
-      if (axis_done) begin
-        axis_y <= axis_done_y;
-        axis_negative <= numerator[17];
-        axis_coil <= peak_coil;
-        if (axis_done_y) begin
-          pen_y <= axis_pen;
-          amp_y <= peak[16:5];
-        end else begin
-          pen_x <= axis_pen;
-          amp_x <= peak[16:5];
-        end
-      end
-      if (divide_done) begin
-        if (axis_y) begin
-          position_y <= position;
-        end else begin
-          position_x <= position;
-        end
-      end
       report_valid <= divide_done && axis_y;
     end
   end

@@ -11,6 +11,7 @@ module correlator
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // cleaned sets
   input  logic        clean_valid,
@@ -112,6 +113,7 @@ module correlator
   iq_integrator u_iq (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (listen_set),
     .start_clear (sums_clear),
     .samples     (clean_samples),
@@ -140,10 +142,19 @@ module correlator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (!rst_n || sum_valid && !sum_step[0]),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_i <= '0;
-    end else if (sum_valid && !sum_step[0]) begin
+    end else begin
       held_i <= sum;
     end
   end
@@ -168,16 +179,32 @@ module correlator
       base_enable <= 1'b0;
       base_write <= 1'b0;
       base_addr <= '0;
-      base_wdata <= '0;
     end else begin
       base_enable <= channel_ready || ring_issue;
       base_write <= channel_ready && set_calibrate;
       if (channel_ready) begin
         base_addr <= {set_freq_sel, set_group, sum_step[3:1]};
-        base_wdata <= {sum, held_i};
       end else if (ring_issue) begin
         base_addr <= base_read_addr;
       end
+    end
+  end
+
+  // The write data has a synchronous reset, so its gate opens during reset.
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (!rst_n || channel_ready),
+    .test_enable (scan_en),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    if (!rst_n) begin
+      base_wdata <= '0;
+    end else begin
+      base_wdata <= {sum, held_i};
     end
   end
 
@@ -234,46 +261,76 @@ module correlator
   assign i_larger = {1'b0, magnitude_i} + {2'b00, magnitude_q[15:1]};
   assign q_larger = {1'b0, magnitude_q} + {2'b00, magnitude_i[15:1]};
 
+  logic [2:0] written_channel;
+  logic       measured_clk;
+  logic       magnitude_clk;
+  logic       amplitude_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_issued <= 1'b0;
       channel_reading <= 1'b0;
       baseline_ready <= 1'b0;
-      measured <= '0;
       magnitude_valid <= 1'b0;
-      magnitude_i <= '0;
-      magnitude_q <= '0;
-      amp_channel <= '0;
       amp_write <= 1'b0;
-      amp_write_data <= '0;
       scan_end <= 1'b0;
     end else begin
       channel_issued <= channel_ready;
       channel_reading <= channel_issued;
       baseline_ready <= channel_reading;
-      if (channel_reading) begin
-        measured <= base_wdata;
-      end
       magnitude_valid <= baseline_ready;
-      if (baseline_ready) begin
-        magnitude_i <= measured_minus_i[16] ? baseline_minus_i[15:0] : measured_minus_i[15:0];
-        magnitude_q <= measured_minus_q[16] ? baseline_minus_q[15:0] : measured_minus_q[15:0];
-      end
       amp_write <= magnitude_valid && !set_calibrate;
       scan_end <= magnitude_valid && set_scan_end && amp_channel == 3'd7;
-      if (magnitude_valid) begin
-        amp_write_data <= (magnitude_i > magnitude_q) ? i_larger : q_larger;
-        amp_channel <= amp_channel + 3'd1;
-      end
     end
   end
 
-  logic [2:0] written_channel;
+  clock_gate u_measured_gate (
+    .clk         (clk),
+    .enable      (!rst_n || channel_reading),
+    .test_enable (scan_en),
+    .gclk        (measured_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge measured_clk or negedge rst_n) begin
     if (!rst_n) begin
+      measured <= '0;
+    end else begin
+      measured <= base_wdata;
+    end
+  end
+
+  clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (!rst_n || baseline_ready),
+    .test_enable (scan_en),
+    .gclk        (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_i <= '0;
+      magnitude_q <= '0;
+    end else begin
+      magnitude_i <= measured_minus_i[16] ? baseline_minus_i[15:0] : measured_minus_i[15:0];
+      magnitude_q <= measured_minus_q[16] ? baseline_minus_q[15:0] : measured_minus_q[15:0];
+    end
+  end
+
+  clock_gate u_amplitude_gate (
+    .clk         (clk),
+    .enable      (!rst_n || magnitude_valid),
+    .test_enable (scan_en),
+    .gclk        (amplitude_clk)
+  );
+
+  always_ff @(posedge amplitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amp_write_data <= '0;
+      amp_channel <= '0;
       written_channel <= '0;
-    end else if (magnitude_valid) begin
+    end else begin
+      amp_write_data <= (magnitude_i > magnitude_q) ? i_larger : q_larger;
+      amp_channel <= amp_channel + 3'd1;
       written_channel <= amp_channel;
     end
   end

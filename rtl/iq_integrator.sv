@@ -3,13 +3,18 @@
 // channels 0 to 7, and each product is added into a rotating bank of sixteen
 // 27-bit sums. The sum of a step is at the bank's tail in the cycle after its
 // addition, scaled and saturated to 16 bits, so the caller sees a window's
-// final sums as they are formed.
+// final sums as they are formed. With GATED set, the sample queue and the
+// bank have their own clock gates. The noise estimator's copy is built
+// without them, since its whole branch is gated already.
 
 module iq_integrator
   import sine_table_pkg::*;
-(
+#(
+  parameter bit GATED = 1'b1
+) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               start_clear,
   input  logic [95:0]        samples,
@@ -26,26 +31,48 @@ module iq_integrator
   logic        stepping;
   logic [3:0]  step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sample queue loads at a set's start and shifts at every second step.
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = start || (stepping && step[0]);
+
+  if (GATED) begin : g_queue
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (!rst_n || queue_enable),
+      .test_enable (scan_en),
+      .gclk        (queue_clk)
+    );
+  end else begin : g_queue
+    assign queue_clk = clk;
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_queue <= '0;
       set_phase <= '0;
       set_clear <= 1'b0;
-      stepping <= 1'b0;
-      step <= '0;
     end else if (start) begin
       channel_queue <= samples;
       set_phase <= phase;
       set_clear <= start_clear;
+    end else if (GATED || queue_enable) begin
+      channel_queue <= {12'd0, channel_queue[95:12]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stepping <= 1'b0;
+      step <= '0;
+    end else if (start) begin
       stepping <= 1'b1;
       step <= '0;
     end else if (stepping) begin
       step <= step + 4'd1;
       if (step == 4'd15) begin
         stepping <= 1'b0;
-      end
-      if (step[0]) begin
-        channel_queue <= {12'd0, channel_queue[95:12]};
       end
     end
   end
@@ -120,28 +147,45 @@ module iq_integrator
   assign low_sum = {1'b0, low_addend} + {1'b0, term[12:0]};
   assign high_sum = high_addend + {{7{term[19]}}, term[19:13]} + {13'd0, carry_addend};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic bank_clk;
+
+  if (GATED) begin : g_bank
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (!rst_n || term_valid),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+  end else begin : g_bank
+    assign bank_clk = clk;
+  end
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < 16; entry++) begin
         bank_high[entry] <= '0;
         bank_carry[entry] <= 1'b0;
         bank_low[entry] <= '0;
       end
-      sum_valid <= 1'b0;
       sum_step <= 4'd15;
+    end else if (GATED || term_valid) begin
+      for (int entry = 0; entry < 15; entry++) begin
+        bank_high[entry] <= bank_high[entry + 1];
+        bank_carry[entry] <= bank_carry[entry + 1];
+        bank_low[entry] <= bank_low[entry + 1];
+      end
+      bank_high[15] <= high_sum;
+      bank_carry[15] <= low_sum[13];
+      bank_low[15] <= low_sum[12:0];
+      sum_step <= sum_step + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
     end else begin
       sum_valid <= term_valid;
-      if (term_valid) begin
-        for (int entry = 0; entry < 15; entry++) begin
-          bank_high[entry] <= bank_high[entry + 1];
-          bank_carry[entry] <= bank_carry[entry + 1];
-          bank_low[entry] <= bank_low[entry + 1];
-        end
-        bank_high[15] <= high_sum;
-        bank_carry[15] <= low_sum[13];
-        bank_low[15] <= low_sum[12:0];
-        sum_step <= sum_step + 4'd1;
-      end
     end
   end
 

@@ -9,6 +9,7 @@ module lane_ctl
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // FIFO head
   input  logic         rd_valid,
@@ -124,11 +125,20 @@ module lane_ctl
   end
 
   // set held for the lanes
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic set_clk;
+
+  clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (!rst_n || rd_pop),
+    .test_enable (scan_en),
+    .gclk        (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_q <= '0;
       samples_q <= '0;
-    end else if (rd_pop) begin
+    end else begin
       tag_q <= rd_tag;
       samples_q <= rd_samples[95:0];
     end
@@ -174,11 +184,20 @@ module lane_ctl
   // counters
   assign dropped_sum = {1'b0, dropped_count_q} + 17'(tag_q.discarded);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || lane_start_q),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sets_count_q <= '0;
       dropped_count_q <= '0;
-    end else if (lane_start_q) begin
+    end else begin
       sets_count_q <= sets_count_q + 32'd1;
       if (dropped_sum[16]) begin
         dropped_count_q <= 16'hffff;

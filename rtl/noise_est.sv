@@ -90,9 +90,12 @@ module noise_est
   logic [3:0]         sum_step;
   logic signed [15:0] sum;
 
-  iq_integrator u_iq (
+  iq_integrator #(
+    .GATED (1'b0)
+  ) u_iq (
     .clk         (gated_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (idle_set),
     .start_clear (sums_clear),
     .samples     (clean_samples),

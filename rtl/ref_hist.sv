@@ -8,6 +8,7 @@ module ref_hist
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ref_shift,
   input  logic [23:0] ref_samples,
   input  logic [3:0]  ref_word,
@@ -17,14 +18,23 @@ module ref_hist
   logic [11:0] history [N_REFS][N_TAPS];
 
   // histories
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (!rst_n || ref_shift),
+    .test_enable (scan_en),
+    .gclk        (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < N_REFS; r++) begin
         for (int k = 0; k < N_TAPS; k++) begin
           history[r][k] <= '0;
         end
       end
-    end else if (ref_shift) begin
+    end else begin
       for (int r = 0; r < N_REFS; r++) begin
         history[r][0] <= ref_samples[12*r+11 -: 12];
         for (int k = 1; k < N_TAPS; k++) begin

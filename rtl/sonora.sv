@@ -205,6 +205,7 @@ module sonora
   lane_ctl u_lctl (
     .clk           (clk_dsp_root),
     .rst_n         (rst_dsp_sync_n),
+    .scan_en       (scan_en),
     .rd_valid      (rd_valid),
     .rd_pop        (rd_pop),
     .rd_samples    (rd_samples),
@@ -230,6 +231,7 @@ module sonora
   ref_hist u_refs (
     .clk         (clk_dsp_root),
     .rst_n       (rst_dsp_sync_n),
+    .scan_en     (scan_en),
     .ref_shift   (ref_shift),
     .ref_samples (ref_samples),
     .ref_word    (ref_word),
@@ -270,6 +272,7 @@ module sonora
   correlator u_corr (
     .clk                 (clk_dsp_root),
     .rst_n               (rst_dsp_sync_n),
+    .scan_en             (scan_en),
     .clean_valid         (clean_valid),
     .clean_samples       (clean_samples),
     .clean_tag           (clean_tag),
@@ -315,6 +318,7 @@ module sonora
   centroid u_cent (
     .clk                 (clk_dsp_root),
     .rst_n               (rst_dsp_sync_n),
+    .scan_en             (scan_en),
     .clear_active        (clear_active),
     .clear_addr          (clear_addr),
     .amp_write           (amp_write),
@@ -344,6 +348,7 @@ module sonora
   tbl_port u_tbl (
     .clk             (clk_dsp_root),
     .rst_n           (rst_dsp_sync_n),
+    .scan_en         (scan_en),
     .tbl_req         (tbl_req),
     .tbl_sel         (tbl_sel),
     .tbl_addr        (tbl_addr),

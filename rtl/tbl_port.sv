@@ -3,6 +3,7 @@
 module tbl_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // ring handshake
   input  logic        tbl_req,
@@ -84,14 +85,23 @@ module tbl_port (
   // The data register has no reset. A dsp reset can cut the acknowledge
   // short after the ring has already seen it, and the ring then still takes
   // the word that was read.
-  always_ff @(posedge clk) begin
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      ((access_start && tbl_sel[1]) || noise_read_done || base_read_done),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (access_start && tbl_sel == 2'd2) begin
       tbl_data <= {12'd0, last_epoch, dsp_ready, base_valid, dropped_count, sets_count};
     end else if (access_start && tbl_sel == 2'd3) begin
       tbl_data <= '0;
     end else if (noise_read_done) begin
       tbl_data <= noise_read_data;
-    end else if (base_read_done) begin
+    end else begin
       tbl_data <= {32'd0, base_read_data};
     end
   end
