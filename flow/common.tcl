@@ -238,6 +238,34 @@ proc report_scene_slacks {label} {
   puts [exec cat $file]
 }
 
+# A tree buffer whose centre falls on a macro or its halo moves to the
+# nearest edge of that box, since legalization alone may carry it far across
+# the macro. The point also stays inside the core.
+proc keep_off_macros {x y} {
+  set block [ord::get_db_block]
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    set halo [dbu $::macro_halo]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
+    }
+  }
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  set core [$block getCoreArea]
+  return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+}
+
 proc stage_done {odb_file} {
   write_db $odb_file
   puts "wrote $odb_file"

@@ -156,39 +156,17 @@ proc driver_load {inst} {
 
 # Smallest buffer that drives the load within both limits. The kit's output
 # transition is close to the drive resistance times the load.
-proc buffer_for_load {load} {
+proc buffer_for_load {load {slew_limit ""}} {
+  if {$slew_limit eq ""} {
+    set slew_limit $::slew_limit
+  }
   foreach limits $::buffer_limits {
     lassign $limits master max_load resistance
-    if {$load <= $max_load && $resistance * $load <= $::slew_limit} {
+    if {$load <= $max_load && $resistance * $load <= $slew_limit} {
       return $master
     }
   }
   error [format "no buffer drives %.3f pF within the limits" $load]
-}
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set halo [dbu $macro_halo]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-
-# A buffer whose centre falls on a macro or its halo moves to the nearest
-# edge, since legalization alone may carry it far across the macro.
-proc free_point {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
-        [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-    }
-  }
-  set core [[ord::get_db_block] getCoreArea]
-  return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
 }
 
 proc add_buffer {master name loads x y} {
@@ -199,7 +177,7 @@ proc add_buffer {master name loads x y} {
   foreach load $loads {
     $load connect $net
   }
-  lassign [free_point $x $y] x y
+  lassign [keep_off_macros $x $y] x y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
   return $inst
@@ -246,6 +224,68 @@ dict for {net_name prefix} $control_nets {
   }
 }
 
+# Each spare cluster keeps a leaf of every control tree that reaches it with
+# room for two more loads, for metal-only fixes. Where no leaf group near a
+# cluster has at most six sinks, the nearest group within reach is halved, and
+# the half nearer the cluster is reserved. A reserved leaf is sized for two more flip-
+# flop pins at the cluster, within spare_leaf_slew.
+proc reserve_room {groups} {
+  set reserved {}
+  foreach flop [instances_of {^spare_\d+_sdfrbpq_1_0$}] {
+    lassign [$flop getLocation] x y
+    set best -1
+    set best_distance 0
+    set roomy -1
+    set roomy_distance 0
+    set index 0
+    foreach group $groups {
+      lassign [centre $group] group_x group_y
+      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      if {[llength $group] <= $::control_fanout - 2 && ($roomy < 0 || $distance < $roomy_distance)} {
+        set roomy $index
+        set roomy_distance $distance
+      }
+      incr index
+    }
+    if {$roomy >= 0 && $roomy_distance <= [dbu $::spare_reach]} {
+      lappend reserved [list [lindex $groups $roomy] $flop]
+      continue
+    }
+    if {$best < 0 || $best_distance > [dbu $::spare_reach]} {
+      continue
+    }
+    set group [lindex $groups $best]
+    if {[llength $group] <= $::control_fanout - 2} {
+      lappend reserved [list $group $flop]
+      continue
+    }
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set group [lsort -integer -index $axis $group]
+    set half [expr {[llength $group] / 2}]
+    set halves [list [lrange $group 0 $half-1] [lrange $group $half end]]
+    set groups [lreplace $groups $best $best {*}$halves]
+    set near [lindex $halves [expr {abs([lindex [centre [lindex $halves 0]] $axis] - ($axis ? $y : $x)) \
+      <= abs([lindex [centre [lindex $halves 1]] $axis] - ($axis ? $y : $x)) ? 0 : 1}]]
+    lappend reserved [list $near $flop]
+  }
+  return [list $groups $reserved]
+}
+
+# Load of a reserved leaf with two more flip-flop pins at the cluster
+proc reserved_load {inst flop pin_name} {
+  lassign [pin_point [output_of $inst]] x y
+  lassign [$flop getLocation] flop_x flop_y
+  set distance [um [expr {abs($flop_x - $x) + abs($flop_y - $y)}]]
+  set pin [pin_capacitance [$flop findITerm $pin_name]]
+  return [expr {[driver_load $inst] + 2 * ($pin + $::wire_capacitance * $distance)}]
+}
+
 proc is_early {iterm} {
   set inst [$iterm getInst]
   set controller [expr {[regexp $::controller_flop_pattern [plain_name $inst]] && [$inst findITerm SCE] eq "NULL"}]
@@ -278,14 +318,38 @@ dict for {net_name prefix} $control_nets {
   for {set level 1} {[llength $items] > $control_fanout} {incr level} {
     set buffers {}
     set index 0
-    foreach group [bisect $items] {
+    set groups [bisect $items]
+    set reserved {}
+    if {$level == 1} {
+      lassign [reserve_room $groups] groups reserved
+    }
+    set reserved_by [dict create]
+    foreach group $groups {
       set loads [lmap item $group {lindex $item 2}]
-      lappend buffers [add_buffer [lindex $control_buffers 0] ${prefix}_l${level}_$index $loads {*}[centre $group]]
+      set inst [add_buffer [lindex $control_buffers 0] ${prefix}_l${level}_$index $loads {*}[centre $group]]
+      lappend buffers $inst
+      foreach entry $reserved {
+        if {[lindex $entry 0] eq $group} {
+          dict set reserved_by [$inst getName] [lindex $entry 1]
+        }
+      }
       incr index
     }
     set sizes [dict create]
     foreach inst $buffers {
-      set master [buffer_for_load [driver_load $inst]]
+      if {[dict exists $reserved_by [$inst getName]]} {
+        set flop [dict get $reserved_by [$inst getName]]
+        set pin_name SCE
+        foreach iterm [[[output_of $inst] getNet] getITerms] {
+          if {[$iterm isInputSignal] && [$flop findITerm [[$iterm getMTerm] getName]] ne "NULL"} {
+            set pin_name [[$iterm getMTerm] getName]
+            break
+          }
+        }
+        set master [buffer_for_load [reserved_load $inst $flop $pin_name] $spare_leaf_slew]
+      } else {
+        set master [buffer_for_load [driver_load $inst]]
+      }
       $inst swapMaster [$db findMaster $master]
       dict incr sizes $master
     }

@@ -109,31 +109,9 @@ set_dont_touch [lmap net $trunk_nets {get_nets [$net getName]}]
 # or not, sees the same stages: a drive buffer beside the tap, its branch's
 # clock gate (or a buffer in its place), the branch root and three levels of
 # clusters of at most eight, each buffer at the centre of what it drives.
-# Branches that measure early then get buffers ahead of their drive buffer.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set halo [dbu $macro_halo]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-
-# A buffer whose centre falls on a macro or its halo moves to the nearest
-# edge, since legalization alone may carry it far across the macro.
-proc keep_off_macros {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
-        [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-    }
-  }
-  return [list $x $y]
-}
-
+# A register group's own gate inside a branch stands where a level buffer
+# would, and its leaves drive that group alone. Branches that measure early
+# then get buffers ahead of their drive buffer.
 proc sink_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -232,11 +210,21 @@ proc add_driver {master name loads} {
   return $inst
 }
 
-# Three levels of clusters below a branch root, each of at most eight
-proc build_clusters {branch sinks} {
+# Three levels of clusters below a branch root, each of at most eight.
+# Entries are {level item} pairs that join the items clustered at that level
+# (level 4 for the roots), such as a register group's gate.
+proc build_clusters {branch sinks {entries {}}} {
   set items [lmap sink $sinks {sink_point $sink}]
   foreach level {1 2 3} master [list $::clock_leaf_buffer $::clock_tree_level_buffer $::clock_tree_level_buffer] \
     span $::clock_cluster_spans {
+    foreach entry $entries {
+      if {[lindex $entry 0] == $level} {
+        lappend items [lindex $entry 1]
+      }
+    }
+    if {[llength $items] == 0} {
+      continue
+    }
     set drivers {}
     set index 0
     foreach group [curve_groups $items $span] {
@@ -246,40 +234,118 @@ proc build_clusters {branch sinks} {
     }
     set items $drivers
   }
+  foreach entry $entries {
+    if {[lindex $entry 0] == 4} {
+      lappend items [lindex $entry 1]
+    }
+  }
   if {[llength $items] > $::clock_tree_fanout} {
     error "clk_dsp branch $branch needs [llength $items] roots"
   }
   return [lmap item $items {lindex $item 2}]
 }
 
-# Branches: the tap's own sinks, and one for each clock gate
+# Branch name of a clock gate: u_lane[2].u_gate.u_cell gives lane2, and
+# u_corr.u_iq.g_bank.u_bank_gate.u_cell gives corr_iq_bank.
+proc gate_name {gate} {
+  set parts {}
+  foreach part [lrange [split [plain_name $gate] .] 0 end-1] {
+    if {[regexp {^u_(.+?)(_gate)?$} $part -> word] && $word ne "gate"} {
+      lappend parts [string map {[ "" ] ""} $word]
+    }
+  }
+  return [join $parts _]
+}
+
+proc gate_sinks {gate} {
+  set output [$gate findITerm GCLK]
+  return [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+}
+
+# A register group's gate drives one buffer beside it, since the gate cell
+# is weak, and that buffer drives the group's own leaves. Where the leaves
+# are at most eight, the gate and its buffer stand where a second-level
+# buffer would, and the gate's clock input is an entry for the third level.
+# Otherwise the buffer drives second-level buffers of the group, and the gate
+# and its buffer stand where the branch root and a third-level buffer would,
+# on the branch's gate buffer. Returns the level and the clock input.
+proc build_gate_subtree {gate} {
+  set name [gate_name $gate]
+  set items [lmap sink [gate_sinks $gate] {sink_point $sink}]
+  set level 1
+  while {$level == 1 || [llength $items] > $::clock_tree_fanout} {
+    if {$level > 2} {
+      error "clock gate [plain_name $gate] needs more than two levels"
+    }
+    set master [expr {$level == 1 ? $::clock_leaf_buffer : $::clock_tree_level_buffer}]
+    set drivers {}
+    set index 0
+    foreach group [curve_groups $items 0] {
+      set inst [add_driver $master clk_dsp_${name}_l${level}_$index [lmap item $group {lindex $item 2}]]
+      lappend drivers [sink_point [$inst findITerm A]]
+      incr index
+    }
+    set items $drivers
+    incr level
+  }
+  set buffer [add_driver $::clock_tree_level_buffer clk_dsp_${name}_l${level}_0 [lmap item $items {lindex $item 2}]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  puts [format "clk_dsp gate %-20s %4d sinks, gate and buffer at level %d" $name [gate_sinks_of_buffer $buffer] $level]
+  return [list [expr {$level + 1}] [sink_point [$gate findITerm CLK]]]
+}
+
+proc gate_sinks_of_buffer {buffer} {
+  return [llength [lsearch -all -inline -not -exact [[[$buffer findITerm X] getNet] getITerms] [$buffer findITerm X]]]
+}
+
+# Branches: the tap's own sinks, and one for each lane's and the noise
+# estimator's gate. The register groups' gates stand inside the tap's own
+# branch.
 set gates {}
 set ungated {}
+set gate_entries {}
+set group_gates {}
 foreach iterm [$tap_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend gates $inst
+    if {[regexp {^u_(lane\[\d+\]|noise)\.u_gate\.} [plain_name $inst]]} {
+      lappend gates [list [gate_name $inst] $inst]
+    } else {
+      lappend group_gates [list [gate_name $inst] $inst]
+    }
   } elseif {[$iterm getIoType] eq "INPUT"} {
     lappend ungated $iterm
   }
 }
 set branches [list [list regs "" $ungated]]
-foreach gate $gates {
-  regexp {^u_([a-z]+)(?:\[(\d+)\])?\.} [plain_name $gate] -> unit index
-  set output [$gate findITerm GCLK]
-  set sinks [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
-  lappend branches [list $unit$index $gate $sinks]
+foreach item [lsort -index 0 $gates] {
+  lassign $item name gate
+  lappend branches [list $name $gate [gate_sinks $gate]]
+}
+foreach item [lsort -index 0 $group_gates] {
+  lappend gate_entries [build_gate_subtree [lindex $item 1]]
 }
 
 set clock_gates {}
 set drive_buffers [dict create]
 foreach branch $branches {
   lassign $branch name gate sinks
-  set roots [build_clusters $name $sinks]
+  set entries [expr {$name eq "regs" ? [lmap entry $gate_entries {expr {[lindex $entry 0] == 3 ? $entry : [continue]}}] : {}}]
+  set roots [build_clusters $name $sinks $entries]
   set root [add_driver $clock_tree_level_buffer clk_dsp_${name}_root $roots]
   if {$gate eq ""} {
     set gate [add_driver $clock_tree_level_buffer clk_dsp_${name}_gate [list [$root findITerm A]]]
     set gate_input [$gate findITerm A]
+    foreach entry $gate_entries {
+      if {[lindex $entry 0] == 4} {
+        set input [lindex $entry 1 2]
+        $input disconnect
+        $input connect [[$gate findITerm X] getNet]
+      }
+    }
   } else {
     [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
     $gate setLocation {*}[$root getLocation]
@@ -304,6 +370,9 @@ proc branch_arrivals {} {
     if {![regexp {^clk_dsp_(.+)_l1_\d+_net$} [$net getName] -> branch]} {
       continue
     }
+    if {![dict exists $::drive_buffers $branch]} {
+      set branch regs
+    }
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
       dict lappend means $branch [get_property $pin arrival_max_rise]
     }
@@ -323,9 +392,252 @@ proc legalize_tree {} {
   }
 }
 
+# Tree buffers sized to their loads. Each is the smallest that keeps the slew
+# at every pin it drives within the limit at the slow corner on estimated
+# wires: tree_sink_slew where it drives register or SRAM clock pins (the
+# sign-off limit at the typical corner, about 0.22 ns here, less the routing
+# to come) and tree_pin_slew at other tree pins. Leaves go first, so that each
+# level above sees its loads' final input pins, and a second pass takes up
+# the slower input slews that the smaller drivers upstream give.
+proc drives_sinks {inst} {
+  foreach load [[[output_of_tree $inst] getNet] getITerms] {
+    if {[$load getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      if {[$master getName] ne $::clock_gate_cell} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc output_of_tree {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  set net [[output_of_tree $inst] getNet]
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc size_buffer {inst} {
+  set limit [expr {[drives_sinks $inst] ? $::tree_sink_slew : $::tree_pin_slew}]
+  set name [$inst getName]
+  foreach master $::clock_tree_sizes {
+    replace_cell [get_cells $name] $master
+    if {[worst_load_slew $inst] <= $limit} {
+      return $master
+    }
+  }
+  return $master
+}
+
+# Each spare cluster keeps a clk_dsp leaf within reach that takes two more
+# loads at its size and slew, for metal-only fixes. The nearest ungated leaf
+# with at most six loads is taken, or else the nearest gated one, and sized
+# with two more flip-flops at the cluster's spare flip-flop on its net, which
+# come off again afterwards.
+proc reserve_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_dsp_.*_l1_\d+$} [$inst getName]]} {
+      set loads [llength [lsearch -all -inline -not -exact [[[output_of_tree $inst] getNet] getITerms] [output_of_tree $inst]]]
+      if {$loads <= $::clock_tree_fanout - 2} {
+        lappend leaves $inst
+      }
+    }
+  }
+  set reserved [dict create]
+  foreach flop [instances_of {^spare_\d+_sdfrbpq_1_0$}] {
+    lassign [$flop getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > [dbu $::spare_reach]} {
+        continue
+      }
+      set ungated [regexp {^clk_dsp_regs_l1_} [$leaf getName]]
+      if {$best eq "" || ($ungated && !$best_ungated) || ($ungated == $best_ungated && $distance < $best_distance)} {
+        set best $leaf
+        set best_distance $distance
+        set best_ungated $ungated
+      }
+    }
+    if {$best eq "" || $best_distance > [dbu $::spare_reach]} {
+      puts "no free clk_dsp leaf within reach of [$flop getName]"
+      continue
+    }
+    dict lappend reserved [$best getName] $flop
+  }
+  return $reserved
+}
+
+proc size_tree {} {
+  set block [ord::get_db_block]
+
+  # Two more flip-flops at each reserved leaf's spare cluster while sizing
+  set extra {}
+  dict for {name flops} $::reserved_flops {
+    set net [[output_of_tree [$block findInst $name]] getNet]
+    foreach flop $flops {
+      foreach index {0 1} {
+        set twin [odb::dbInst_create $block [$flop getMaster] [$flop getName]_sizing_$index]
+        $twin setLocation {*}[$flop getLocation]
+        $twin setPlacementStatus PLACED
+        [$twin findITerm CLK] connect $net
+        lappend extra $twin
+      }
+    }
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  estimate_parasitics -placement
+  set levels {}
+  foreach pattern {{_l1_\d+$} {_l2_\d+$} {_l3_\d+$} {_root$} {_gate$} {_drive$}} {
+    set level {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^clk_dsp_.*$pattern" [$inst getName]]} {
+        lappend level [list [$inst getName] $inst]
+      }
+    }
+    lappend levels [lmap item [lsort -index 0 $level] {lindex $item 1}]
+  }
+  # A new size drops the estimate of the nets on the cell's pins, the one
+  # that the level above drives among them, so each level starts afresh.
+  foreach pass {1 2} {
+    set counts [dict create]
+    foreach level $levels {
+      estimate_parasitics -placement
+      foreach inst $level {
+        dict incr counts [size_buffer $inst]
+      }
+    }
+    puts "tree sizes, pass $pass: $counts"
+  }
+
+  foreach twin $extra {
+    odb::dbInst_destroy $twin
+  }
+  estimate_parasitics -placement
+}
+
+# A spare cluster with no leaf within reach that has room for two more loads
+# gets one: the nearest leaf within reach whose driver has room for another
+# is split, and the half of its sinks nearer the cluster moves to a new leaf.
+# Where no leaf is within reach at all, an empty one is added.
+proc leaf_loads {leaf} {
+  set output [output_of_tree $leaf]
+  return [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+}
+
+proc make_room {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clk_dsp_.*_l1_)(\d+)$} [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set split 0
+  foreach flop [instances_of {^spare_\d+_sdfrbpq_1_0$}] {
+    lassign [$flop getLocation] x y
+    set candidates {}
+    set roomy 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > [dbu $::spare_reach]} {
+        continue
+      }
+      if {[llength [leaf_loads $leaf]] <= $::clock_tree_fanout - 2} {
+        set roomy 1
+        break
+      }
+      set parent [[$leaf findITerm A] getNet]
+      if {[llength [$parent getITerms]] - 1 < $::clock_tree_fanout} {
+        lappend candidates [list $distance $leaf]
+      }
+    }
+    if {$roomy} {
+      continue
+    }
+
+    # No clk_dsp flip-flop near the cluster: a leaf of the tap's own branch
+    # stands at the cluster with no load yet, on the nearest second-level
+    # buffer of that branch with room.
+    if {[llength $candidates] == 0} {
+      set parents {}
+      foreach inst [$block getInsts] {
+        if {[regexp {^clk_dsp_regs_l2_\d+$} [$inst getName]]
+            && [llength [[[$inst findITerm X] getNet] getITerms]] - 1 < $::clock_tree_fanout} {
+          lassign [$inst getLocation] parent_x parent_y
+          lappend parents [list [expr {abs($parent_x - $x) + abs($parent_y - $y)}] $inst]
+        }
+      }
+      if {[llength $parents] == 0} {
+        puts "no room in the tree for a leaf at [$flop getName]"
+        continue
+      }
+      set parent [lindex [lsort -integer -index 0 $parents] 0 1]
+      set index 0
+      while {[$block findInst clk_dsp_regs_l1_$index] ne "NULL"} {
+        incr index
+      }
+      set leaf [odb::dbInst_create $block [$::db findMaster $::clock_leaf_buffer] clk_dsp_regs_l1_$index]
+      set net [odb::dbNet_create $block clk_dsp_regs_l1_${index}_net]
+      $net setSigType CLOCK
+      [$leaf findITerm X] connect $net
+      [$leaf findITerm A] connect [[$parent findITerm X] getNet]
+      $leaf setLocation {*}[keep_off_macros $x $y]
+      $leaf setPlacementStatus PLACED
+      lappend leaves $leaf
+      incr split
+      continue
+    }
+    set leaf [lindex [lsort -integer -index 0 $candidates] 0 1]
+    set loads [lsort -integer -index 0 [lmap load [leaf_loads $leaf] {
+      lassign [sink_point $load] load_x load_y
+      list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load
+    }]]
+    set moved [lmap item [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {lindex $item 1}]
+    regexp {^(clk_dsp_.*_l1_)\d+$} [$leaf getName] -> prefix
+    set index 0
+    while {[$block findInst $prefix$index] ne "NULL"} {
+      incr index
+    }
+    set new [add_driver [[$leaf getMaster] getName] $prefix$index $moved]
+    [$new findITerm A] connect [[$leaf findITerm A] getNet]
+    lappend leaves $new
+    incr split
+  }
+  puts "leaves split or added for spare clusters: $split"
+}
+
+make_room
+legalize_tree
+set reserved_flops [reserve_leaves]
+puts "reserved leaves for spare clusters: [dict size $reserved_flops]"
+size_tree
+legalize_tree
+
 # Padding ahead of the drive buffers of early branches. Each round adds at
 # most the whole buffers that the deficit holds, so it never overshoots.
-legalize_tree
 set pad_delay 0.12
 for {set round 0} {$round < 4} {incr round} {
   set means [branch_arrivals]
@@ -338,7 +650,7 @@ for {set round 0} {$round < 4} {incr round} {
     for {set index 0} {$index < $count} {incr index} {
       set input [$drive findITerm A]
       set upstream [$input getNet]
-      set pad [odb::dbInst_create $block [$db findMaster $clock_pad_buffer] clk_dsp_${branch}_pad_${round}_$index]
+      set pad [odb::dbInst_create $block [$db findMaster $clock_balance_buffer] clk_dsp_${branch}_pad_${round}_$index]
       set net [odb::dbNet_create $block clk_dsp_${branch}_pad_${round}_${index}_net]
       $net setSigType CLOCK
       $input disconnect

@@ -105,6 +105,9 @@ set control_fanout 8
 set control_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set control_root_buffer sg13g2_buf_16
 set control_slew 0.5
+# A control leaf kept for spares, with two more flip-flop pins, by the same
+# estimate (resistance times load)
+set spare_leaf_slew 0.3
 set control_repeater_pitch 500.0
 
 # Slew and capacitance margin of every repair_design, in percent of the
@@ -153,6 +156,13 @@ set clock_cluster_spans {100 400 0}
 set clock_leaf_buffer sg13g2_buf_8
 set clock_tree_level_buffer sg13g2_buf_16
 set clock_pad_buffer sg13g2_buf_8
+# Delay buffers ahead of the drive buffers of early clk_dsp branches
+set clock_balance_buffer sg13g2_buf_2
+# Sizes for the clk_dsp tree below the tap, and the slews they must keep on
+# estimated wires at the slow corner (floorplan and clocking, Clock tree)
+set clock_tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_sink_slew 0.16
+set tree_pin_slew 0.12
 set clock_entry_buffer sg13g2_buf_16
 set timing_modes {func shift capture}
 set cts_setup_margin 0.1
