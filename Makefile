@@ -170,4 +170,6 @@ clean:
 	rm -rf $(BUILD)
 
 include checks.mk
-include change.mk
+include spares.mk
+include loads.mk
+include tests.mk

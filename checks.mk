@@ -8,12 +8,13 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: checks checks-fault signoff check-scan check-scan-fault check-fourstate check-fourstate-fault \
   check-controller check-controller-fault check-clocks check-clocks-fault check-tm2 check-tm2-fault \
-  check-lef check-lef-fault check-liberty check-liberty-fault check-final-floorplan
+  check-lef check-lef-fault check-liberty check-liberty-fault check-final-floorplan check-gates check-gates-fault
 
-checks: check-scan check-fourstate check-controller check-clocks check-tm2 check-lef check-liberty check-final-floorplan
+checks: check-scan check-fourstate check-controller check-clocks check-gates check-tm2 check-lef check-liberty \
+  check-final-floorplan
 
 checks-fault: check-scan-fault check-fourstate-fault check-controller-fault check-clocks-fault check-tm2-fault \
-  check-lef-fault check-liberty-fault check-floorplan-fault change-checks-fault
+  check-lef-fault check-liberty-fault check-floorplan-fault check-gates-fault
 
 check-scan: signoff_final
 	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST)
@@ -49,6 +50,24 @@ check-clocks: signoff_final
 check-clocks-fault: signoff_final
 	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb -insertion 0.27 -skew_dsp 0.06 -skew_afe 0.08 | grep "^CLOCKS FAIL: [0-9]* misses over the limits"
 	tclsh scripts/clock_tree_check.tcl $(BUILD)/8_final.odb -slew_scale 0.1 | grep "^CLOCKS FAIL: .*transition misses in clk_afe, clk_dsp"
+
+# Register groups' clock gates: enable slack at each gate at the slow corner in
+# functional and capture mode, and hold at the fast corner in every mode on
+# the links between a group's flip-flops and any others
+GATE_RUNS := func/slow capture/slow func/fast capture/fast shift/fast
+
+check-gates: signoff_final
+	mkdir -p $(CHECKS)
+	status=0; for run in $(GATE_RUNS); do \
+	  GATE_DB=$(BUILD)/8_final.odb GATE_MODE=$${run%/*} GATE_CORNER=$${run#*/} \
+	    GATE_REPORT=$(CHECKS)/gates_$${run%/*}_$${run#*/}.txt $(OPENROAD) scripts/gate_report.tcl || status=1; \
+	done; exit $$status
+
+# A hold limit of 5 ns must fail the crossing links.
+check-gates-fault: signoff_final
+	mkdir -p $(CHECKS)
+	GATE_DB=$(BUILD)/8_final.odb GATE_MODE=func GATE_CORNER=fast GATE_HOLD_LIMIT=5 \
+	  GATE_REPORT=$(CHECKS)/gates_fault.txt $(OPENROAD) scripts/gate_report.tcl | grep "^GATES FAIL: [0-9]* gates with"
 
 # The floorplan check on the signed-off layout, where it holds the spare
 # cells as placed, besides macros, pins, layers and chains
@@ -94,10 +113,8 @@ check-liberty-fault: handoff
 	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: func slow late, [0-9]* of [0-9]* items differ"
 
 # Whole sign-off: every stage to GDS, the sign-off command, then our own
-# checks, first for release 1.1 and then for release 1.2's change on it. Each
-# part runs even when an earlier one finds an open item, and make fails if any
-# does. SIGNOFF_FLAGS=--record writes both runs' figures to runs/.
+# checks. The checks run even when the sign-off finds an open item, and make
+# fails if either does. SIGNOFF_FLAGS=--record writes the figures to runs/.
 signoff: all handoff
 	signoff run signoff/sonora.toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) change-signoff CHANGE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; exit $$status
+	$(MAKE) checks || status=1; exit $$status

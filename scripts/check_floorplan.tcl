@@ -2,8 +2,9 @@
 # settings and the port edges of the interface document.
 # usage: openroad -exit scripts/check_floorplan.tcl   (CHECK_ODB selects another database, such as the final one,
 # and CHECK_GATES the gate list of a metal-only change made on it)
-# make check-floorplan-fault plants a wrongly oriented bank and a missing
-# spare cluster in copies and expects this check to fail on each.
+# make check-floorplan-fault plants a wrongly oriented bank, a missing spare
+# cluster and full leaves round a cluster in copies and expects this check
+# to fail on each.
 
 source flow/common.tcl
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_place.odb"}]
@@ -763,6 +764,42 @@ foreach inst $cells {
 verdict spare_spread [expr {[llength $centres] > 0 && $flop_count > 0 && [um $worst] <= $spare_reach}] \
   [format "%d flip-flops, worst %s at %.1f um from the nearest of %d clusters (reach %.0f um)" \
     $flop_count $worst_flop [um $worst] [llength $centres] $spare_reach]
+
+# Leaves with room near every cluster: within reach, a clk_dsp, a reset and
+# a scan enable leaf that take two more loads within the fanout and their
+# slew limit. The clock tree's leaves exist only from the clock tree on.
+source scripts/parasitics.tcl
+source scripts/spare_leaves.tcl
+close [file tempfile spef_file .spef]
+set parasitics [leaf_timing "" $spef_file]
+file delete $spef_file
+set leaves [tree_leaves]
+set judged [expr {$tree_built ? [dict keys $leaf_kinds] : [lsearch -all -inline -not [dict keys $leaf_kinds] clk_dsp]}]
+set leaf_clusters [spare_clusters $spares_left]
+set lacking {}
+set lacking_kinds [dict create]
+dict for {cluster item} $leaf_clusters {
+  set found [leaves_with_room {*}[lrange $item 0 1] $leaves]
+  set missing [lmap kind $judged {expr {[dict exists $found $kind] ? [continue] : $kind}}]
+  foreach kind $missing {
+    dict incr lacking_kinds $kind
+  }
+  if {[llength $missing] > 0} {
+    lappend lacking $cluster
+  }
+}
+set leaf_text [format "%d of %d clusters lack a leaf with room within %.0f um (%s)" [llength $lacking] \
+  [dict size $leaf_clusters] $spare_reach [join [lmap kind $judged {
+    format "%s %d" $kind [expr {[dict exists $lacking_kinds $kind] ? [dict get $lacking_kinds $kind] : 0}]
+  }] ", "]]
+if {!$tree_built} {
+  append leaf_text ", clk_dsp not judged before the clock tree"
+}
+append leaf_text ", $parasitics"
+if {[llength $lacking] > 0} {
+  append leaf_text ": clusters [lsort -integer $lacking]"
+}
+verdict spare_leaves [expr {[dict size $leaf_clusters] > 0 && [llength $lacking] == 0}] $leaf_text
 
 # Supplies: every supply pin of every cell and memory is on VDD or VSS.
 set loose_supplies 0

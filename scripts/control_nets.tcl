@@ -1,4 +1,4 @@
-# Buffer trees of the reset and scan enable nets: structure, latency, slew and reset timing
+# Buffer trees of the reset and scan enable nets: structure, polarity, fanout, latency, slew and reset timing
 # usage: CONTROL_DB=... CONTROL_MODE=func|shift CONTROL_REPORT=... [CONTROL_SPEF=...] [CONTROL_NETS=...] \
 #        openroad -exit scripts/control_nets.tcl
 
@@ -58,42 +58,91 @@ if {$parasitics ne "placement estimate"} {
   close $input
 }
 
-proc is_buffer {cell} {
+proc cell_kind {cell} {
   set name [get_property $cell ref_name]
-  if {![dict exists $::buffer_cells $name]} {
-    dict set ::buffer_cells $name [get_property [get_property $cell liberty_cell] is_buffer]
+  if {![dict exists $::cell_kinds $name]} {
+    set library_cell [get_property $cell liberty_cell]
+    set kind other
+    if {[get_property $library_cell is_buffer]} {
+      set kind buffer
+    } elseif {[get_property $library_cell is_inverter]} {
+      set kind inverter
+    }
+    dict set ::cell_kinds $name $kind
   }
-  return [dict get $::buffer_cells $name]
+  return [dict get $::cell_kinds $name]
 }
-set buffer_cells [dict create]
+set cell_kinds [dict create]
 
-# Tree below a net, through buffers and delay cells: its sinks with their
-# depth in buffers, its buffers by depth, and every pin on it
+proc output_of {cell} {
+  return [get_pins -of_objects $cell -filter "direction==output"]
+}
+
+# Loads of a net that count against the fanout: antenna diodes have no output.
+proc fanout_of {net} {
+  set count 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {[output_of [get_cells -of_objects $pin]] ne ""} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# An inverter is a stage of the tree when it closes a pair, or when it
+# drives another inverter or the reset or scan enable pin of a register.
+# Any other inverter is logic and ends the tree like a gate.
+proc opens_pair {cell} {
+  set below [get_nets -quiet -of_objects [output_of $cell]]
+  if {$below eq ""} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $below -filter "direction==input"] {
+    if {[cell_kind [get_cells -of_objects $pin]] eq "inverter" || [dict exists $::async_pins [get_full_name $pin]]
+        || [get_property $pin lib_pin_name] eq "SCE"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tree below a net, through buffers, delay cells and inverter pairs: its
+# sinks with their depth and the inverters passed, its stages by depth, every
+# pin on it, and every net with its fanout. A pair counts as one level.
 proc walk_tree {net} {
   set sinks {}
-  set buffers {}
+  set stages {}
   set pins {}
-  set queue [list [list $net 0]]
+  set nets {}
+  set queue [list [list $net 0 0]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue item]
-    lassign $item net depth
+    lassign $item net depth inverted
+    lappend nets [list [get_full_name $net] [fanout_of $net]]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       lappend pins $pin
       set cell [get_cells -of_objects $pin]
-      if {![is_buffer $cell]} {
-        lappend sinks [list $pin $depth]
+      set kind [cell_kind $cell]
+      if {$kind eq "inverter" && ($inverted % 2 == 1 || [opens_pair $cell])} {
+        set below_inverted [expr {$inverted + 1}]
+        set below_depth [expr {$depth + $inverted % 2}]
+      } elseif {$kind eq "buffer"} {
+        set below_inverted $inverted
+        set below_depth [expr {$depth + 1}]
+      } else {
+        lappend sinks [list $pin $depth $inverted]
         continue
       }
-      set output [get_pins -of_objects $cell -filter "direction==output"]
-      lappend buffers [list [get_property $cell ref_name] [expr {$depth + 1}]]
+      set output [output_of $cell]
+      lappend stages [list [get_property $cell ref_name] [expr {$depth + 1}] $kind]
       lappend pins $output
       set below [get_nets -quiet -of_objects $output]
       if {$below ne ""} {
-        lappend queue [list $below [expr {$depth + 1}]]
+        lappend queue [list $below $below_depth $below_inverted]
       }
     }
   }
-  return [list $sinks $buffers $pins]
+  return [list $sinks $stages $pins $nets]
 }
 
 # Latest arrival of an edge at a pin over all its path tags. The pin property
@@ -157,7 +206,7 @@ foreach net_name $net_names {
     lappend failures "$net_name: no single driver"
     continue
   }
-  lassign [walk_tree $net] sinks buffers pins
+  lassign [walk_tree $net] sinks stages pins nets
   if {[llength $sinks] == 0} {
     lappend failures "$net_name: no sinks"
     continue
@@ -177,16 +226,32 @@ foreach net_name $net_names {
   set depths [lmap sink $sinks {lindex $sink 1}]
   lappend lines [format "  sinks %d, of them %d register resets" [llength $sinks] \
     [llength [lsearch -all [lmap sink $sinks {dict exists $async_pins [get_full_name [lindex $sink 0]]}] 1]]]
-  lappend lines [format "  levels %d to %d, buffers %d" [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
-    [llength $buffers]]
+  set buffers [lsearch -all -inline -index 2 $stages buffer]
+  set inverters [lsearch -all -inline -index 2 $stages inverter]
+  lappend lines [format "  levels %d to %d, buffers %d%s" [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+    [llength $buffers] [expr {[llength $inverters] ? ", inverters [llength $inverters]" : ""}]]
   set by_level [dict create]
-  foreach buffer $buffers {
-    lassign $buffer cell depth
+  foreach stage $stages {
+    lassign $stage cell depth
     dict set by_level $depth $cell [expr {[dict exists $by_level $depth $cell] ? [dict get $by_level $depth $cell] + 1 : 1}]
   }
   foreach depth [lsort -integer [dict keys $by_level]] {
     set counts [dict get $by_level $depth]
     lappend lines "  level $depth: [join [lmap cell [lsort [dict keys $counts]] {format "%d %s" [dict get $counts $cell] $cell}] {, }]"
+  }
+
+  # Polarity and fanout
+  set odd [lmap sink $sinks {expr {[lindex $sink 2] % 2 ? $sink : [continue]}}]
+  if {[llength $odd] > 0} {
+    lappend failures [format "%s: %d sinks behind an odd number of inverters, first %s" $net_name [llength $odd] \
+      [get_full_name [lindex $odd 0 0]]]
+  }
+  set crowded [lsort -integer -decreasing -index 1 [lmap item $nets {
+    expr {[lindex $item 1] > $::control_fanout ? $item : [continue]}
+  }]]
+  if {[llength $crowded] > 0} {
+    lappend failures [format "%s: %d tree nets over the fanout of %d, worst %s with %d loads" $net_name \
+      [llength $crowded] $::control_fanout {*}[lindex $crowded 0]]
   }
 
   # Latency from the root, the later of the two edges at each sink
