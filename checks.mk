@@ -81,13 +81,18 @@ check-tm2: signoff_gds
 check-tm2-fault: signoff_gds
 	$(PYTHON) scripts/tm2_spacing.py $(BUILD)/8_final.gds --top sonora --plant $(CHECKS)/tm2_planted.gds | grep "^TM2 FAIL: .* edge pairs"
 
+# The abstract against the database and GDS, and against release 1.2's: the
+# same size, pins and pin shapes, with the obstructions of the new layout
 check-lef: handoff
 	$(PYTHON) scripts/lef_check.py $(BUILD)/handoff/sonora.lef $(BUILD)/8_final.gds $(BUILD)/8_final.odb
+	$(PYTHON) scripts/lef_compare.py --new-layout doc/sonora_release12.lef $(BUILD)/handoff/sonora.lef
 
 # A signal pin moved by 2 um in a copy of the abstract must fail.
 check-lef-fault: handoff
 	$(PYTHON) scripts/lef_check.py $(BUILD)/handoff/sonora.lef $(BUILD)/8_final.gds $(BUILD)/8_final.odb \
 	  --plant $(CHECKS) | grep "^LEF FAIL: [0-9]* items differ"
+	$(PYTHON) scripts/lef_compare.py --new-layout doc/sonora_release12.lef $(CHECKS)/sonora_planted.lef \
+	  | grep "^LEF FAIL: 1 items differ from .*: pin "
 
 # The late and early models of each mode and corner, one session each
 LIBERTY_MODELS := func/slow func/typ func/fast shift/slow shift/fast

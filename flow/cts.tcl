@@ -531,6 +531,28 @@ proc size_tree {} {
     puts "tree sizes, pass $pass: $counts"
   }
 
+  # Buffers of one level of a subtree take the largest size that any of them
+  # needs, so that their delays differ by their loads alone and the skew
+  # between neighbouring leaves stays small. Leaves keep their own sizes.
+  set largest [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clk_dsp_.*_l[23]_)\d+$} [$inst getName] -> group]} {
+      set rank [lsearch $::clock_tree_sizes [[$inst getMaster] getName]]
+      if {![dict exists $largest $group] || $rank > [dict get $largest $group]} {
+        dict set largest $group $rank
+      }
+    }
+  }
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clk_dsp_.*_l[23]_)\d+$} [$inst getName] -> group]} {
+      set master [lindex $::clock_tree_sizes [dict get $largest $group]]
+      replace_cell [get_cells [$inst getName]] $master
+      dict incr counts $master
+    }
+  }
+  puts "levels 2 and 3 evened: $counts"
+
   foreach twin $extra {
     odb::dbInst_destroy $twin
   }

@@ -30,6 +30,10 @@ set given [expr {[info exists ::env(GATE_SPEF)] ? $::env(GATE_SPEF) : ""}]
 set parasitics [load_parasitics $corner $given [file rootname $::env(GATE_REPORT)].spef]
 set block [ord::get_db_block]
 
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
 # The gate, if any, above each clock net of the clk_dsp tree: the walk goes
 # up through buffers to the first clock gate or to the tap.
 set gate_of_net [dict create]
