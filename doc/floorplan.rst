@@ -233,43 +233,96 @@ south to the logic band under the north row, east along it and down the
 centre column.
 
 Below the tap we build the tree ourselves (``flow/cts.tcl``), so that every
-sink sees the same stages whether it is gated or not:
+sink sees alike stages whether it is gated or not:
 
-==========  ==========================================  ===========================================
-Stage       Cell                                        Place
-==========  ==========================================  ===========================================
-Drive       ``sg13g2_buf_16``, one for each branch      beside the tap
-Gate        ``sg13g2_slgcp_1`` of a lane or the noise   centre of the branch
-            estimator, ``sg13g2_buf_16`` for the
-            ungated branch
-Root        ``sg13g2_buf_16``                           beside the gate
-Level 3     ``sg13g2_buf_16``, at most 8 a root         centre of its level-2 buffers
-Level 2     ``sg13g2_buf_16``, at most 8 each           centre of its leaf buffers, within 400 um
-Leaf        ``sg13g2_buf_8``, at most 8 sinks each      centre of its sinks, within 100 um
-==========  ==========================================  ===========================================
+==========  ==============================================  ===========================================
+Stage       Cell                                            Place
+==========  ==============================================  ===========================================
+Drive       one buffer for each branch                      beside the tap
+Gate        ``sg13g2_slgcp_1`` of a lane or the noise       centre of the branch
+            estimator, a buffer for the ungated branch
+Root        buffer                                          beside the gate
+Level 3     buffer, at most 8 a root                        centre of its level-2 buffers
+Level 2     buffer, at most 8 each                          centre of its leaf buffers, within 400 um
+Leaf        buffer, at most 8 sinks each                    centre of its sinks, within 100 um
+==========  ==============================================  ===========================================
 
 There are six branches: the four lanes and the noise estimator below their
-clock gates, and one for all ungated sinks. SRAM clock pins are sinks like any
-flip-flop and are clustered at their pin, so the banks are no longer clocked
-early. Clusters are runs of sinks along a Hilbert curve over the die, cut at
-eight or where the next sink would stretch the cluster past its span. The
-fanout limit of 8 then holds everywhere and wires at each level are alike.
+clock gates, and the tap's own branch for everything else. From release 1.3
+the tap's own branch also holds the sixteen register groups' gates (see the
+specification, section RTL freeze, and Clock gating below). SRAM clock pins
+are sinks like any flip-flop and are clustered at their pin. Clusters are
+runs of sinks along a Hilbert curve over the die, cut at eight or where the
+next sink would stretch the cluster past its span. The fanout limit of 8 then
+holds everywhere, the tap included, and wires at each level are alike.
+
+Every buffer below the tap is the smallest of ``sg13g2_buf_2``, ``_4``, ``_8``
+and ``_16`` that keeps the slew at the pins it drives within a target at the
+slow corner on the placement's wire estimate: 0.16 ns at register and SRAM
+clock pins, whose limit is 150 ps at the typical corner (about 0.22 ns at the
+slow corner), and 0.12 ns at the tree's own pins, whose limit is 0.4 ns. The
+second target is far inside its limit because it sets the insertion delay:
+at 0.3 ns the tree reached 3.21 ns at placement, against 2.7 ns allowed (trial ``cts-2`` in the run record Release 1.3 steps).
+Leaves are sized first, so that each level above sees its loads' final
+inputs, and a second pass takes up the slower input slews. The level-2 and
+level-3 buffers of each subtree then all take the largest size that any of
+them needs, so that neighbouring leaves differ only by their loads. This
+halved the spread of arrivals within a lane at placement. Release 1.2 used
+``sg13g2_buf_16`` at every level but the leaf, and ``sg13g2_buf_8`` leaves.
+
 A branch whose mean arrival at placement is early by a whole buffer or more
-gets that many ``sg13g2_buf_8`` ahead of its drive buffer. The other clocks are
-built by the tree builder below ``u_occ_afe`` and ``ring_clk_mux``.
+gets that many ``sg13g2_buf_2`` ahead of its drive buffer (``sg13g2_buf_8``
+in release 1.2, which burned more power for the same delay). The other clocks
+are built by the tree builder below ``u_occ_afe`` and ``ring_clk_mux``.
 
-Estimate at the slow corner, from the cells' Liberty delays at their loads:
+Clock gating
+~~~~~~~~~~~~
 
-=============================================================  ==========
-Part of a ``clk_dsp`` path, slow corner                         Delay (ns)
-=============================================================  ==========
-Controller (pulse gate, ``u_switch``)                           0.34
-Trunk, four ``sg13g2_buf_16`` over 1,531 um                     0.60-0.80
-Drive, gate or its buffer, root                                 0.40-0.65
-Levels 3 and 2, long wires (up to 1 mm and 400 um)              0.50-0.60
-Leaf                                                            0.15
-Total                                                           2.0-2.5
-=============================================================  ==========
+A register group that loads on few edges gets the project's ``clock_gate``
+in place of its hold multiplexer. We derive the limits from the cells'
+power on the workload (release 1.2's sign-off, slow corner):
+
+==============================================================  =========
+Item                                                            Power
+==============================================================  =========
+``clk_dsp`` flip-flop, clocked at every edge                    4.5 uW
+Flip-flop behind a gate open on a fraction f of the edges       0.4 + 3.8 f uW
+Its share of a ``sg13g2_buf_8`` leaf (14 uW for 8 sinks)        1.75 uW
+Hold multiplexer (``sg13g2_mux2_1``), data rarely changing      0.07 uW
+Gate, closed (its latch still sees every edge)                  2.0 uW
+Gate, each open edge, with the buffer beside it                 1.5 + 6 f uW
+==============================================================  =========
+
+A group of W flip-flops saves about 5.5 W (1 - f) uW and costs about
+2 + 7.5 f uW. Power alone would gate any group of two or more flip-flops
+below f = 0.5, and a group of 16 below f = 0.9. Two other costs set the
+line lower. Each gate and its buffer take a place in the tree, and the tap's
+own branch has room for about twenty of them without another level. And the
+gate's enable must meet its setup at the gate's own clock, which arrives
+0.5 to 1 ns before the registers'. We gate groups of at least 16 bits that
+load on at most a quarter of the edges, whose enable is a register or a few
+gates behind one, and not from a port. Sixteen groups qualify, with 1,334
+flip-flops, and they load on 0.0001 to 0.164 of the edges. The report
+interface's registers load on ``rpt_ready``, a port budgeted at 3.1 ns, and
+keep their multiplexers.
+
+A gate drives one buffer beside it, since ``sg13g2_slgcp_1`` is weak, and
+that buffer drives the group's own leaves, so that a leaf never serves two
+gates. A group with up to eight leaves has its gate and buffer where a
+level-2 buffer would stand, on a level-3 buffer of the tap's branch. A larger
+group (the correlator's bank and queue, the set for the lanes, the reference
+histories and the peak search) has them where the root and a level-3 buffer
+would stand, on the branch's gate buffer, with level-2 buffers of its own
+below. The first kind sees one stage more than an ungated sink, which costs
+0.1 to 0.3 ns of skew, and the second the same stages.
+
+Each gate's test enable is ``scan_en``, so every chained flip-flop shifts,
+and capture pulses pass through a gate as through the lanes' gates. Every
+gate is also open while its unit's reset is asserted. The gate report
+(``scripts/gate_report.tcl``, ``make check-gates``) gives each gate's enable
+slack at its own clock arrival at the slow corner in functional and capture
+mode, and hold at the fast corner in every mode on the links between a
+group's flip-flops and all others, scan links included.
 
 The lane and noise gates are slower than the buffer that takes their place on
 the ungated branch, and the ungated branch has the longer level-3 wires, so
@@ -722,9 +775,16 @@ routing is spliced into the patched DEF, which is read back as the final
 database.
 
 A spare flip-flop takes its clock from a leaf with room near its cluster.
-Almost every leaf of the reset and scan enable trees drives eight loads, so
-the change splits one with the cluster's buffer or inverter pair and moves
-a few of the leaf's loads behind it. The flip-flop joins the chain whose link
+From release 1.3 every cluster has, within its reach, a ``clk_dsp`` leaf, a
+``rst_dsp_sync_n`` leaf and a ``scan_en`` leaf with at most six loads, each
+sized for two more flip-flop pins at the cluster. The clock tree builder
+prefers an ungated leaf, splits the nearest full leaf where none has room,
+and adds an empty leaf of the tap's branch at a cluster with no ``clk_dsp``
+flip-flop in reach (the south edge, which serves ``clk_afe`` and ring
+logic). The control trees halve the nearest full leaf group. In release 1.2
+almost every reset and scan enable leaf drove eight loads, so that change
+split one with the cluster's buffer or inverter pair and moved a few of the
+leaf's loads behind it. The flip-flop joins the chain whose link
 passes nearest, between two flip-flops that it rewires in metal.
 
 A held wire can lie over a spare's pin or hem in a moved pin, and the
@@ -750,6 +810,9 @@ Item                Rule
 ``spare_spread``    every flip-flop within 195 um of a cluster centre
 ``spare_used``      with a gate list (``CHECK_GATES``), every used spare connected
                     as the list says and its other inputs still tied
+``spare_leaves``    a ``clk_dsp``, a reset and a scan enable leaf within reach of
+                    every cluster with room for two more loads at its size and
+                    slew (at placement the reset and scan enable leaves only)
 ==================  ==============================================================
 
 With a gate list the used spares are counted apart: the tie rules apply to

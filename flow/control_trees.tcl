@@ -224,12 +224,18 @@ dict for {net_name prefix} $control_nets {
   }
 }
 
-# Each spare cluster keeps a leaf of every control tree that reaches it with
-# room for two more loads, for metal-only fixes. Where no leaf group near a
-# cluster has at most six sinks, the nearest group within reach is halved, and
-# the half nearer the cluster is reserved. A reserved leaf is sized for two more flip-
-# flop pins at the cluster, within spare_leaf_slew.
-proc reserve_room {groups} {
+# Each spare cluster keeps a leaf of the control trees within reach with room
+# for two more loads, for metal-only fixes. Where no leaf group near a cluster
+# has at most six sinks, the nearest group within reach is halved, and the
+# half nearer the cluster is reserved. A leaf with room counts only within
+# half the reach, so that the wire to the cluster stays short. A reserved leaf
+# is sized for two more flip-flop pins at its farthest cluster, within
+# spare_leaf_slew. The reach is taken
+# less its margin, as the floorplan check measures from the cluster's middle.
+# A cluster with no group in reach gets an empty leaf of its own, a pseudo
+# sink {x y ""} at the cluster, but only on the nets that span the die
+# (spare_leaf_nets), since the other resets serve one region each.
+proc reserve_room {groups allow_empty} {
   set reserved {}
   foreach flop [instances_of {^spare_\d+_sdfrbpq_1_0$}] {
     lassign [$flop getLocation] x y
@@ -251,11 +257,18 @@ proc reserve_room {groups} {
       }
       incr index
     }
-    if {$roomy >= 0 && $roomy_distance <= [dbu $::spare_reach]} {
+    set reach [dbu [expr {$::spare_reach - $::spare_reach_margin}]]
+    if {$roomy >= 0 && $roomy_distance <= $reach / 2} {
       lappend reserved [list [lindex $groups $roomy] $flop]
       continue
     }
-    if {$best < 0 || $best_distance > [dbu $::spare_reach]} {
+    if {$best < 0 || $best_distance > $reach} {
+      if {!$allow_empty} {
+        continue
+      }
+      set group [list [list $x $y ""]]
+      lappend groups $group
+      lappend reserved [list $group $flop]
       continue
     }
     set group [lindex $groups $best]
@@ -321,16 +334,16 @@ dict for {net_name prefix} $control_nets {
     set groups [bisect $items]
     set reserved {}
     if {$level == 1} {
-      lassign [reserve_room $groups] groups reserved
+      lassign [reserve_room $groups [expr {$net_name in $spare_leaf_nets}]] groups reserved
     }
     set reserved_by [dict create]
     foreach group $groups {
-      set loads [lmap item $group {lindex $item 2}]
+      set loads [lsearch -all -inline -not -exact [lmap item $group {lindex $item 2}] ""]
       set inst [add_buffer [lindex $control_buffers 0] ${prefix}_l${level}_$index $loads {*}[centre $group]]
       lappend buffers $inst
       foreach entry $reserved {
         if {[lindex $entry 0] eq $group} {
-          dict set reserved_by [$inst getName] [lindex $entry 1]
+          dict lappend reserved_by [$inst getName] [lindex $entry 1]
         }
       }
       incr index
@@ -338,15 +351,18 @@ dict for {net_name prefix} $control_nets {
     set sizes [dict create]
     foreach inst $buffers {
       if {[dict exists $reserved_by [$inst getName]]} {
-        set flop [dict get $reserved_by [$inst getName]]
-        set pin_name SCE
-        foreach iterm [[[output_of $inst] getNet] getITerms] {
-          if {[$iterm isInputSignal] && [$flop findITerm [[$iterm getMTerm] getName]] ne "NULL"} {
-            set pin_name [[$iterm getMTerm] getName]
-            break
+        set load 0.0
+        foreach flop [dict get $reserved_by [$inst getName]] {
+          set pin_name SCE
+          foreach iterm [[[output_of $inst] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [$flop findITerm [[$iterm getMTerm] getName]] ne "NULL"} {
+              set pin_name [[$iterm getMTerm] getName]
+              break
+            }
           }
+          set load [expr {max($load, [reserved_load $inst $flop $pin_name])}]
         }
-        set master [buffer_for_load [reserved_load $inst $flop $pin_name] $spare_leaf_slew]
+        set master [buffer_for_load $load $spare_leaf_slew]
       } else {
         set master [buffer_for_load [driver_load $inst]]
       }

@@ -468,7 +468,7 @@ proc reserve_leaves {} {
     foreach leaf $leaves {
       lassign [$leaf getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance > [dbu $::spare_reach]} {
+      if {$distance > [dbu [expr {$::spare_reach - $::spare_reach_margin}]]} {
         continue
       }
       set ungated [regexp {^clk_dsp_regs_l1_} [$leaf getName]]
@@ -478,7 +478,7 @@ proc reserve_leaves {} {
         set best_ungated $ungated
       }
     }
-    if {$best eq "" || $best_distance > [dbu $::spare_reach]} {
+    if {$best eq "" || $best_distance > [dbu [expr {$::spare_reach - $::spare_reach_margin}]]} {
       puts "no free clk_dsp leaf within reach of [$flop getName]"
       continue
     }
@@ -584,7 +584,7 @@ proc make_room {} {
     foreach leaf $leaves {
       lassign [$leaf getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance > [dbu $::spare_reach]} {
+      if {$distance > [dbu [expr {$::spare_reach - $::spare_reach_margin}]]} {
         continue
       }
       if {[llength [leaf_loads $leaf]] <= $::clock_tree_fanout - 2} {
@@ -655,7 +655,9 @@ make_room
 legalize_tree
 set reserved_flops [reserve_leaves]
 puts "reserved leaves for spare clusters: [dict size $reserved_flops]"
-size_tree
+if {$clock_tree_sizing} {
+  size_tree
+}
 legalize_tree
 
 # Padding ahead of the drive buffers of early branches. Each round adds at

@@ -108,6 +108,7 @@ set control_slew 0.5
 # A control leaf kept for spares, with two more flip-flop pins, by the same
 # estimate (resistance times load)
 set spare_leaf_slew 0.3
+set spare_leaf_nets {scan_en rst_dsp_sync_n}
 set control_repeater_pitch 500.0
 
 # Slew and capacitance margin of every repair_design, in percent of the
@@ -163,6 +164,9 @@ set clock_balance_buffer sg13g2_buf_2
 set clock_tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_sink_slew 0.16
 set tree_pin_slew 0.12
+# CLOCK_TREE_SIZING=0 leaves every buffer at the leaf and level sizes above,
+# as release 1.2 built them, to measure the sizing step on its own
+set clock_tree_sizing [expr {[info exists ::env(CLOCK_TREE_SIZING)] ? $::env(CLOCK_TREE_SIZING) : 1}]
 set clock_entry_buffer sg13g2_buf_16
 set timing_modes {func shift capture}
 set cts_setup_margin 0.1

@@ -6,8 +6,8 @@
 # slow one.
 set leaf_kinds {
   clk_dsp {{^clk_dsp_.+_l1_\d+$} CLK 0.22}
-  reset   {{^rst_dsp_tree_l1_\d+$} RESET_B 0.4}
-  scan_en {{^scan_en_tree_l1_\d+$} SCE 0.4}
+  reset   {{^rst_(dsp|afe|ring)_tree_(l1|early)_\d+$} RESET_B 0.4}
+  scan_en {{^scan_en_tree_(l1|early)_\d+$} SCE 0.4}
 }
 set leaf_new_loads 2
 
