@@ -173,3 +173,5 @@ include checks.mk
 include spares.mk
 include loads.mk
 include tests.mk
+include power.mk
+include gating.mk

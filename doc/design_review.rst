@@ -547,3 +547,172 @@ with its outcome and what covers it.
      - minor
      - Reworded.
      - None (style)
+
+Change review: release 1.3
+--------------------------
+
+Release 1.3 puts sixteen ``clk_dsp`` register groups behind clock gates
+(specification, section RTL freeze) and sizes the clock tree to its loads, on
+a new layout of release 1.2's function. The change request was reviewed
+against the requirements before it was filed (P1 to P5). The RTL change
+(``9db1438``) was then reviewed at its limits before the layout work (G1 to
+G8): in lock step with release 1.2's sources (``cc28927``) under Verilator,
+through resets and one scan shift, by static timing of every gate's enable on
+the placed database after the clock tree (``4_cts.odb``, placement estimate)
+and with the sign-off's mutant draw. The tests are ``make gating-test`` and
+``make gating-checks``, and each is seen to fail on a broken copy
+(``make gating-test-fault``, ``make gating-checks-fault``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - P1
+     - A leaf buffer cut to the smallest cell that keeps 0.4 ns at the slow
+       corner gives about 0.27 ns at typical, over the sign-off's 150 ps at
+       register clock pins.
+     - serious
+     - Fixed in the request. Every tree pin keeps 0.4 ns at the slow corner
+       and every register and SRAM clock pin 150 ps at the typical corner.
+     - ``clocks`` of the sign-off, own clock check
+   * - P2
+     - A gate sees the edge about 0.9 ns before its registers, so a load
+       condition that meets its multiplexer can miss the gate's setup, and
+       ``rpt_ready`` is budgeted at 3.1 ns.
+     - serious
+     - Fixed in the request. A group is gated only where its condition meets
+       the gate's setup at the gate's own clock arrival. Groups fed by a port
+       keep their multiplexer.
+     - ``slack`` in func and capture, the gating table of the specification,
+       G3
+   * - P3
+     - A gate inside a lane or the noise estimator adds a second gate stage
+       that the other sinks lack.
+     - serious
+     - Fixed in the request. No new gate goes inside a lane or the noise
+       estimator, and hold is checked on links from gated to ungated leaves.
+     - Own clock check, ``slack`` in every mode, G5
+   * - P4
+     - The no-pen mutants can't reach the overrun without
+       ``!register_free``, and gating the report registers would move the
+       lines that the mutant patches edit.
+     - serious
+     - Fixed in the request. An own report test judges that mutant, and the
+       report interface keeps its multiplexers.
+     - ``make nopen-mutants``
+   * - P5
+     - Only release 1.2's pin order is committed, so the new abstract could
+       not be compared with its LEF.
+     - serious
+     - Fixed in the request. Release 1.2's LEF is committed and compared.
+     - ``check-lef``
+   * - G1
+     - The gated sources must give release 1.2's outputs cycle for cycle,
+       with resets of every domain at any time.
+     - serious
+     - Holds. Both copies ran in lock step on random legal traffic (samples,
+       settings, table reads, ``rpt_ready`` and resets of each domain at
+       random times and phases, 4 to 40 of its cycles), and every output port
+       was compared on every falling edge of every clock. Four runs of 3 ms
+       (two from zero, two from random start values) gave no difference in
+       about 637,000 comparisons each, with about 9,000 sets, 70 reports and
+       11 to 17 resets per domain. Every one of the 16 gates opened and
+       closed, enabled on 0.0002 (table data) to 0.13 (integrator bank) of
+       the cycles.
+     - ``make gating-test`` (equivalence runs); fault: the sample queue
+       shifted at every step differs at ``rpt_data`` and ``cfg_out_data``
+   * - G2
+     - A reset asserted while a gate is closed must still bring its group to
+       the reset value, also from random start values with the reset low at
+       time zero.
+     - serious
+     - Holds. With random start values and six seeds, every group with a
+       reset is at its reset value after six cycles of a reset held from
+       time zero, and after each of 24 ``rst_dsp_n`` pulses of the minimum
+       four cycles at random times. Each group was loaded and its gate closed
+       as the reset came in 9 to 24 of the 24 pulses. Verilator still takes
+       a reset net that starts low as an edge (a lane-controller gate without
+       ``!rst_n`` passed), so the time-zero case proves the reset term only
+       for the two groups with a synchronous reset. The lock step can't see
+       a missing reset term on ``base_wdata``, because ``base_write`` is also
+       reset and the next ``channel_ready`` reloads it, so only the register
+       check covers it.
+     - ``make gating-test`` (reset runs); fault: the correlator's write-data
+       gate without ``!rst_n`` fails every seed
+   * - G3
+     - A late enable or a glitch on it would cut or add a clock pulse.
+     - minor
+     - Holds. The gate's latch follows the enable only while the clock is
+       low, so the output can't glitch, and every enable ends a library setup
+       and hold check of the gate against its own clock pin (OpenSTA marks the
+       pin a clock gating-check end-point). In func mode the latest input of
+       15 gates is the reset release from ``u_rst_dsp`` through the reset
+       tree, not the load condition: worst setup 1.022 ns at the integrator
+       bank (slow), worst hold 0.276 ns at the position gate (fast). In
+       capture ``rst_dsp_n`` reaches every gate directly under its 27.776 ns
+       maximum delay (worst setup 3.408 ns). A reset asserted close to an
+       edge can shorten one pulse, but only while the group is being reset,
+       and the two groups with a synchronous reset take zero at the next
+       edge.
+     - ``make gating-checks`` (func and capture, slow and fast); fault: one
+       enable under a false path fails
+   * - G4
+     - Shift must clock every chained flip-flop behind the new gates, and
+       capture must pass pulses as the lanes' gates do.
+     - minor
+     - Holds. With ``tst_mode`` and ``scan_en`` at 1 every gate passed 8 of 8
+       ``scan_clk`` edges, 15 of them with the functional enable low (the
+       centroid's write-data gate was open for the memory clear). In capture
+       the enable is the load condition or the reset, and the tester holds
+       ``rst_dsp_n`` high, so a capture pulse passes exactly when the load
+       condition is on, as in a lane. The specification's Clock controllers
+       section still names only the lanes' and noise estimator's gates.
+     - ``make gating-test`` (shift phase); capture argued, not simulated
+   * - G5
+     - Hold on links from gated to ungated leaves.
+     - minor
+     - The gate report's hold columns cover every link between a group's
+       flip-flops and flip-flops under another gate or none, scan links in
+       shift mode. They leave out the links into SRAM pins
+       (``base_wdata`` to the baseline SRAM, ``buffer_wdata`` to the
+       amplitude SRAM), because the report finds sinks by a pin named
+       ``CLK``, and the gates' own enable pins. The sign-off's ``slack``
+       covers both, and the enable pins are in G3.
+     - Gate report in shift, func and capture; ``slack`` at the fast corner
+   * - G6
+     - The mutant draw on the gated sources must not leave a new enable
+       alive.
+     - minor
+     - Met: 29 of 30 caught (96.7%) and 18 of 20 in control logic (90%).
+       Three mutants touched a new enable: ``busy`` stuck at 0 in the
+       divider's gate (caught, ``test=scan``), ``!sum_step[0]`` stuck at 0 in
+       the held sum's gate (caught, ``test=reset_ring``) and ``!rst_n`` stuck
+       at 1 in the measured sum's gate, which the draw set aside. One more,
+       ``scan_en`` stuck at 0 at the lane controller's set gate, was set
+       aside as a scan-mode change. The three survivors (``u_rx`` reset and
+       the noise estimator's square) touch no gate.
+     - Sign-off ``mutants``; the gate held open is killed by
+       ``make gating-test`` (G7), the ``scan_en`` mutant by its shift phase
+       (argued, not run)
+   * - G7
+     - A gate held open changes no output, so no functional test can find a
+       lost enable term.
+     - minor
+     - The measured sum's gate held open gave no difference in the four lock
+       step runs. The equivalence run now fails a gate that never closes or
+       is open on more than half the cycles.
+     - ``make gating-test``; fault: the measured-sum gate held open
+   * - G8
+     - Every gate was to open during its unit's reset.
+     - minor
+     - The table data gate has no reset term, because its register has no
+       reset, and the centroid's write-data gate needs none, because the
+       memory clear (``clear_active`` resets to 1) holds it open through
+       every dsp reset. The RTL-freeze text says every gate opens during
+       reset.
+     - ``make gating-test`` (reset runs)

@@ -317,8 +317,8 @@ below. The first kind sees one stage more than an ungated sink, which costs
 0.1 to 0.3 ns of skew, and the second the same stages.
 
 Each gate's test enable is ``scan_en``, so every chained flip-flop shifts,
-and capture pulses pass through a gate as through the lanes' gates. Every
-gate is also open while its unit's reset is asserted. The gate report
+and capture pulses pass through a gate as through the lanes' gates. A gate
+whose registers have a reset is also open while that reset is asserted. The gate report
 (``scripts/gate_report.tcl``, ``make check-gates``) gives each gate's enable
 slack at its own clock arrival at the slow corner in functional and capture
 mode, and hold at the fast corner in every mode on the links between a
