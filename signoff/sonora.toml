@@ -21,6 +21,30 @@ figure = "die_height_um"
 min = 1266.30
 max = 1266.30
 
+# Release 1.3, power recovery: 15% below release 1.2's 43.95 mW on the
+# workload, and the clock network at most 11.0 mW (12.94 in release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 37.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 11.0
+
+# Recorded beside release 1.2's: sequential 20.20, combinational 3.72,
+# macro 7.10, leakage 0.05 mW
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
+
+[[goal]]
+figure = "leakage_power_mw"
+
 # Pin order, committed for chip integration
 [[rebuilt]]
 committed = "doc/sonora_pins.txt"
