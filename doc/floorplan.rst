@@ -258,7 +258,7 @@ holds everywhere, the tap included, and wires at each level are alike.
 
 Every buffer below the tap is the smallest of ``sg13g2_buf_2``, ``_4``, ``_8``
 and ``_16`` that keeps the slew at the pins it drives within a target at the
-slow corner on the placement's wire estimate: 0.16 ns at register and SRAM
+slow corner on the placement's wire estimate: 0.13 ns at register and SRAM
 clock pins, whose limit is 150 ps at the typical corner (about 0.22 ns at the
 slow corner), and 0.12 ns at the tree's own pins, whose limit is 0.4 ns. The
 second target is far inside its limit because it sets the insertion delay:

@@ -204,11 +204,9 @@ set north_height [um [[$base getMaster] getHeight]]
 set noise_width [um [[$noise getMaster] getWidth]]
 set noise_height [um [[$noise getMaster] getHeight]]
 
-# Core size. The die is 3:2 and the core keeps a margin on every side,
-# snapped to the site width (mx) and the row height (my). For a core height
-# h the core width is then 1.5 h + 3 my - 2 mx, and h follows from the area.
-# The middle row (two banks, their inner clearances and the centre column)
-# sets a lower bound on the width.
+# Core size. The die is the frozen outline, and the core keeps a margin on
+# every side, snapped to the site width and the row height. The middle row
+# (two banks, their inner clearances and the centre column) must fit.
 foreach library [$db getLibs] {
   if {[$library findSite CoreSite] ne "NULL"} {
     set site [$library findSite CoreSite]
@@ -218,20 +216,15 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set margin_x [snap_up $core_margin $site_width 0]
 set margin_y [snap_up $core_margin $row_height 0]
-set offset [expr {3.0 * $margin_y - 2.0 * $margin_x}]
-set core_height [expr {(-$offset + sqrt($offset * $offset + 6.0 * $needed_area)) / 3.0}]
-set core_width [expr {1.5 * $core_height + $offset}]
+lassign $die_size die_width die_height
+set rows [expr {int(floor(($die_height - 2.0 * $margin_y) / $row_height + 1e-6))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(floor(($die_width - 2.0 * $margin_x) / $site_width + 1e-6))}]
+set core_width [expr {$sites * $site_width}]
 set middle_row_width [expr {2.0 * $bank_width + 2.0 * $bank_inner_clear + $centre_column_min}]
 if {$core_width < $middle_row_width} {
-  set core_width $middle_row_width
-  set core_height [expr {($core_width - $offset) / 1.5}]
+  error [format "the core is %.2f um wide, and the middle row needs %.2f um" $core_width $middle_row_width]
 }
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [format %.3f [expr {$core_height + 2.0 * $margin_y}]]
-set die_width [format %.3f [expr {1.5 * $die_height}]]
-set sites [expr {int(floor(($die_width - 2.0 * $margin_x) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -43,6 +43,10 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
+# The outline is frozen with the RTL (specification, section RTL freeze). The
+# utilization target sized it for release 1.0, and from release 1.3 the
+# floorplan only reports the utilization that the fixed core gives.
+set die_size {1899.45 1266.30}
 set utilization 0.53
 # Placement adds repair buffers and ties to the area the core was sized for.
 set utilization_tolerance 0.02
@@ -162,7 +166,7 @@ set clock_balance_buffer sg13g2_buf_2
 # Sizes for the clk_dsp tree below the tap, and the slews they must keep on
 # estimated wires at the slow corner (floorplan and clocking, Clock tree)
 set clock_tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tree_sink_slew 0.16
+set tree_sink_slew 0.13
 set tree_pin_slew 0.12
 # CLOCK_TREE_SIZING=0 leaves every buffer at the leaf and level sizes above,
 # as release 1.2 built them, to measure the sizing step on its own

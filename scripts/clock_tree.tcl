@@ -63,13 +63,18 @@ proc clock_sinks {root clock} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue item]
     lassign $item pin gate
-    # The tree builder's dummy loads leave their outputs unconnected.
+    # The tree builder's dummy loads leave their outputs unconnected, and a
+    # leaf kept empty for spare cells drives no pin.
     set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
       continue
     }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
     check_annotated $pin
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    foreach load $loads {
       check_annotated $load
       set load_clocks [lmap item [get_property $load clocks] {get_name $item}]
       set cell [get_cells -of_objects $load]
@@ -221,8 +226,13 @@ proc clock_network {clock} {
     if {$net in {"" NULL}} {
       continue
     }
-    check_annotated $driver
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    # A leaf kept empty for spare cells drives no pin, and its net has no
+    # wire to annotate.
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] > 0} {
+      check_annotated $driver
+    }
+    foreach load $loads {
       set load_name [get_full_name $load]
       if {[dict exists $seen $load_name] || $name ni [lmap item [get_property $load clocks] {get_name $item}]} {
         continue
