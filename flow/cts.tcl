@@ -308,6 +308,12 @@ set gates {}
 set ungated {}
 set gate_entries {}
 set group_gates {}
+
+# The gates at the second level put one stage more on their sinks' path
+# than the ungated sinks see. Their buffers are sized to tighter slews to
+# take most of it back, which costs little, since they run only while their
+# gate is open.
+set fast_subtrees {}
 foreach iterm [$tap_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
@@ -326,7 +332,11 @@ foreach item [lsort -index 0 $gates] {
   lappend branches [list $name $gate [gate_sinks $gate]]
 }
 foreach item [lsort -index 0 $group_gates] {
-  lappend gate_entries [build_gate_subtree [lindex $item 1]]
+  set entry [build_gate_subtree [lindex $item 1]]
+  lappend gate_entries $entry
+  if {[lindex $entry 0] == 3} {
+    lappend fast_subtrees [lindex $item 0]
+  }
 }
 
 set clock_gates {}
@@ -433,8 +443,13 @@ proc worst_load_slew {inst} {
 }
 
 proc size_buffer {inst} {
-  set limit [expr {[drives_sinks $inst] ? $::tree_sink_slew : $::tree_pin_slew}]
   set name [$inst getName]
+  set limit [expr {[drives_sinks $inst] ? $::tree_sink_slew : $::tree_pin_slew}]
+  foreach subtree $::fast_subtrees {
+    if {[string match clk_dsp_${subtree}_l* $name]} {
+      set limit [expr {[drives_sinks $inst] ? $::gated_sink_slew : $::gated_pin_slew}]
+    }
+  }
   foreach master $::clock_tree_sizes {
     replace_cell [get_cells $name] $master
     if {[worst_load_slew $inst] <= $limit} {
