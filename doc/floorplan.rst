@@ -262,7 +262,7 @@ slow corner on the placement's wire estimate: 0.13 ns at register and SRAM
 clock pins, whose limit is 150 ps at the typical corner (about 0.22 ns at the
 slow corner), and 0.12 ns at the tree's own pins, whose limit is 0.4 ns. The
 second target is far inside its limit because it sets the insertion delay:
-at 0.3 ns the tree reached 3.21 ns at placement, against 2.7 ns allowed (trial ``cts-2`` in the run record Release 1.3 steps).
+at 0.3 ns the tree reached 3.21 ns at placement, against 2.7 ns allowed (trial ``r13-cts-2`` in the run record Release 1.3 steps).
 Leaves are sized first, so that each level above sees its loads' final
 inputs, and a second pass takes up the slower input slews. The level-2 and
 level-3 buffers of each subtree then all take the largest size that any of

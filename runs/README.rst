@@ -5,8 +5,10 @@ Each row is a run of the flow or the sign-off that decided something. Slack
 is in ns at the slow corner for setup and at the fast corner for hold, on
 ``clk_dsp`` in functional mode unless the note says otherwise. Area is the
 standard-cell area without fill. For the metal-only change of release 1.2
-(``chg-*``) the DRC column gives the router's markers. The records beside
-this file give the cause and the fix.
+(``chg-*``) the DRC column gives the router's markers. The ``r13-*`` trials
+of release 1.3 at the clock tree read their slack before the repair after
+the tree, on the placement estimate. The records beside this file give the
+cause and the fix.
 
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
 Run               Stage        WNS       TNS         Hold      Overflow   DRC    Area (um2)   Record
@@ -59,4 +61,9 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``release-1.2``   sign-off     +0.078    0           +0.051    n/a        0      767,894      Release 1.2
 ``mutants-1``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
 ``mutants-2``     sign-off     n/a       n/a         n/a       n/a        n/a    n/a          ``mutants.rst``
+``r13-step-1``    clock tree   -0.380    not kept    -0.567    n/a        n/a    729,300      Release 1.3 steps
+``r13-cts-1..4``  clock tree   not kept  not kept    not kept  n/a        n/a    not kept     Release 1.3 steps
+``r13-cts-5``     clock tree   -0.547    not kept    -0.567    n/a        n/a    718,198      Release 1.3 steps
+``r13-cts-6``     clock tree   not kept  not kept    not kept  n/a        n/a    not kept     Release 1.3 steps
+``r13-trial-1``   sign-off     +0.068    0           +0.051    0          0      742,853      Release 1.3 steps
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

@@ -72,8 +72,8 @@ Hold, fast (ns)          -0.536       -0.567       -0.567
 
 Release 1.2 is its own build (``/flow/4_1_cts.odb`` of run ``release-1.2``,
 release 1.1's base). Step 1 is the gated RTL with every tree buffer at
-release 1.2's sizes (``CLOCK_TREE_SIZING=0``, trial ``step-1``), step 2 the
-same placement with the tree sized (trial ``cts-5``). The estimate reads
+release 1.2's sizes (``CLOCK_TREE_SIZING=0``, trial ``r13-step-1``), step 2 the
+same placement with the tree sized (trial ``r13-cts-5``). The estimate reads
 release 1.2's final layout 0.4% low (43.79 against 43.95 mW), almost all of
 it in the clock wires.
 
@@ -88,34 +88,65 @@ Clock tree trials
 -----------------
 
 Each trial built the tree on the same placement of the gated RTL. Insertion
-and skew are at the slow corner on the placement estimate, which reads about
-0.3 ns above the extracted figure (release 1.2: 2.48 ns here, 2.16 ns
+and skew are at the slow corner on the placement estimate, which reads 0.1
+to 0.3 ns above the extracted figure (release 1.2: 2.48 ns here, 2.16 ns
 signed off).
 
-========  ==========================================================  =========  =====
-Trial     Tree                                                        Insertion  Skew
-========  ==========================================================  =========  =====
-cts-1     every buffer sized on its slew, each gate a branch of its   4.22       0.86
-          own; the wire estimate lost after a load's new size
-cts-2     estimate renewed at each level; tree pins to 0.30 ns        3.21       0.72
-cts-3     tree pins to 0.15 ns, balance buffers ``sg13g2_buf_2``      2.97       0.68
-cts-4     group gates inside the tap's branch with a buffer each,     2.71       0.49
-          tree pins to 0.12 ns; tap fanout 13 down to 6
-cts-5     levels 2 and 3 of each subtree evened                       2.74       0.51
-========  ==========================================================  =========  =====
+============  =======================================================  =========  =====
+Trial         Tree                                                     Insertion  Skew
+============  =======================================================  =========  =====
+r13-cts-1     every buffer sized on its slew, each large gate a        4.22       0.86
+              branch of its own; the wire estimate lost after a
+              load's new size
+r13-cts-2     estimate renewed at each level; tree pins to 0.30 ns     3.21       0.72
+r13-cts-3     tree pins to 0.15 ns, balance buffers ``sg13g2_buf_2``   2.97       0.68
+r13-cts-4     group gates inside the tap's branch with a buffer        2.71       0.49
+              each, tree pins to 0.12 ns; tap fanout 13 down to 6
+r13-cts-5     levels 2 and 3 of each subtree evened                    2.74       0.51
+r13-cts-6     leaves to 0.13 ns, second-level gates' subtrees to       2.72       0.50
+              0.06 and 0.08 ns
+============  =======================================================  =========  =====
 
-In cts-1 each resize dropped the estimate of the nets on the cell's pins, so
-every buffer above the leaves was sized on a net without wires and came out
-as ``sg13g2_buf_2``. Trials cts-1 to cts-3 gave each large group its own
-branch at the tap, which would have driven 13 loads against the fanout limit
-of 8, and the weak gate cell drove up to eight leaves, 0.4 ns a stage. In
-cts-4 each gate drives one buffer beside it, and the groups stay inside the
-tap's branch. Evening the upper levels in cts-5 cut the spread of arrivals
-inside a lane from 0.17 to 0.12 ns.
+In r13-cts-1 each resize dropped the estimate of the nets on the cell's
+pins, so every buffer above the leaves was sized on a net without wires and
+came out as ``sg13g2_buf_2``. Trials r13-cts-1 to r13-cts-3 gave each large
+group its own branch at the tap, which would have driven 13 loads against
+the fanout limit of 8, and the weak gate cell drove up to eight leaves, 0.4
+ns a stage. In r13-cts-4 each gate drives one buffer beside it, and the
+groups stay inside the tap's branch. Evening the upper levels in r13-cts-5
+cut the spread of arrivals inside a lane from 0.17 to 0.12 ns.
 
-At global route the worst setup slack was -0.475 ns with cts-4 and -0.370 ns
-with cts-5 (release 1.2: -0.041 ns), on the lanes' multiplier and the
-centroid's pen bits, with no overflow. The lanes' multiplier path itself came
-out 0.34 ns longer than in release 1.2 on the new placement. After routing
-and extraction the same layout read +0.052 ns at the slow corner before the
-ECO (trial ``trial-1``, ``make handoff`` on the trial build of cts-5).
+At global route the worst setup slack was -0.475 ns with r13-cts-4 and
+-0.370 ns with r13-cts-5 (release 1.2: -0.041 ns), on the lanes' multiplier
+and the centroid's pen bits, with no overflow. The lanes' multiplier path
+itself came out 0.34 ns longer than in release 1.2 on the new placement.
+
+Trial r13-trial-1
+-----------------
+
+The r13-cts-5 tree went on through routing, the ECO and the hand-off views
+(``make handoff``), and the sign-off ran on it. Extracted, the slow corner
+read +0.052 ns before the ECO, and the ECO left +0.068 ns setup and +0.051
+ns hold. The sign-off measured 33.01 mW (clock 7.35, sequential 14.97,
+combinational 3.59, macro 7.10, leakage 0.05), DRC, LVS, equivalence, gate
+simulation and mutants passed, and ``clk_dsp`` reached 2.56 ns with 0.54 ns
+of skew at the slow corner. It failed on three things, each fixed before the
+release run:
+
+- The outline. The floorplan still sized the core from the utilization
+  target, so the gated netlist shrank the die to 1,882.44 x 1,254.96 um. The
+  outline goals, the pin order and the power feed points failed with it.
+  The floorplan now takes the frozen outline and reports the utilization,
+  52.0% at the start against 52.9% in release 1.2.
+- Clock-pin slew at the typical corner: 164 ps on three flip-flops of the
+  lane controller's set, whose leaf was sized to 0.16 ns on the placement
+  estimate. Leaves are now sized to 0.13 ns.
+- The own clock check stopped on the empty leaves kept for spare cells,
+  whose nets have no wire to extract. It now passes over a net without
+  loads.
+
+The latest sinks were those of the second-level gates (the lane
+controller's counters at 2.56 ns, the table data at 2.53 ns), one stage
+longer than the ungated ones. Their subtrees are now sized to tighter slews
+(r13-cts-6), which costs little power because they run only while the gate
+is open.

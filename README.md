@@ -8,61 +8,95 @@ each coil, and at the end of every scan reports the pen position on both axes
 to the MCU, sending a report that no pen is present once rather than at every
 scan (from release 1.2). A byte-wide configuration ring sets it up and reads
 its tables.
-The block has seven SRAMs, about 31,000 cells, full scan in eight chains and a
-clock controller on each fast clock for at-speed capture.
+The block has seven SRAMs, about 29,000 cells, full scan in eight chains, a
+clock controller on each fast clock for at-speed capture, and from release
+1.3 clock gates on every large register group that seldom loads.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of release 1.2 (run `release-1.2`,
+The picture shows the routed layout of release 1.3 (run `release-1.3`,
 Metal1 to Metal5 and the TopMetal1 straps): the two-port tap banks of the
 four lanes at the west and east edges with each lane between its pair, the
 baseline and amplitude SRAMs on the north edge and the noise table at the
-south-east. At this scale it can't be told from release 1.1; the change
-picture (`runs/release12_change.png`) shows its new wires in black and the
-removed ones in red, between the report header and the report interface
-below the amplitude SRAM.
+south-east.
 
 ## Releases
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 1.3 | `@REL13@` | `release-1.3` | power recovery: release 1.2's function on a new layout, with sixteen register groups clock-gated and the clock tree sized to its loads (every mask new) |
 | 1.2 | `8ee998a` | `release-1.2` | release 1.1 with repeated no-pen reports dropped, a metal-only change on Metal1 to Metal3 with spare cells |
 | 1.1 | `56e42b3` | `release-1.1` | the base for metal-only fixes: spare cells, designed reset and scan-enable trees, a clock-path transition limit, early and shift-mode timing models |
 | 1.0 | `5e7bc80` | `release-1` | the first signed-off layout |
 
-Each builds from its own commit with `make signoff`, and release 1.2's
-`make signoff` builds release 1.1 first. Release 1.1 keeps the RTL, the
-outline, the pins and every target of 1.0, and changes this:
+`make signoff` on the current commit builds release 1.3. Each earlier
+release builds from its own commit: `git checkout 8ee998a && make signoff`
+builds release 1.1 and then release 1.2's change on it, and `56e42b3` and
+`5e7bc80` build releases 1.1 and 1.0. Their sign-off compares today's lock,
+which from release 1.3 holds release 1.2's reference model and testbench.
+Releases 1.0 and 1.1, and the base of release 1.2, ran release 1.1's bench,
+so their `lock` item now fails, and nothing else should. Release 1.2's gate
+list, patches and mutants stay under `eco/release12/` as its record, and its
+abstract is committed as `doc/sonora_release12.lef`, from the hand-off views
+of run `release-1.2`.
 
-- Spare cells. 58 clusters of 20 cells (1,160 cells, 13,891 um2, 1.8% of
-  the standard-cell area) are placed after global placement, so that every
-  flip-flop lies within 186 um of one, against a reach of 195 um derived
-  from an eighth of the `clk_dsp` period at the slow corner. Inputs are tied
-  low, outputs open, and the spare flip-flops are on no chain and no clock
-  tree (run record Spare cells; Floorplan and clocking, section Spare
-  cells).
-- Control nets. `scan_en` and the three synchronized resets are built by
-  script as balanced trees of at most eight loads a buffer, in place of the
-  repair step's strings of `sg13g2_buf_1`. On the routed layout the worst
-  slew of each net fell from between 0.62 and 1.03 ns to between 0.45 and
-  0.49 ns, and the worst `clk_dsp` reset recovery rose from +1.84 to
-  +2.56 ns
-  (run record Control-net trees).
-- Clock-path slew. The constraints hold every clock pin to 0.4 ns
-  (`set_max_transition -clock_path`), and the clock check measures it at
-  every pin of every tree in each mode and corner. The ring mux and the
-  `scan_clk` entry, at 0.87 ns in release 1.0, now reach 0.15 and 0.23 ns
-  (run record Clock-path transition on the release-1 layout).
-- Timing models. Early models a corner, and `shift` models at the slow and
-  fast corners, beside the late functional ones, and a model check that
-  covers early arrivals and output slews (run record Timing models: early
-  arrivals and shift mode; integration notes).
-- ECO. The routed rounds size cells only and leave the control trees to
-  their own sizing (run record Release 1.1).
+## Release 1.3
 
+Release 1.3 is commit `@REL13@`, release 1.2's function, interface,
+outline, pins and targets on a new layout with less power on the same
+workload. It is a full mask set. Release 1.2 drew 43.95 mW on the workload,
+12.94 mW of it in the clock network, and every `clk_dsp` register outside
+the lanes and the noise estimator was clocked at every edge whether it
+loaded or not. Our power report (`make power-report`) and the register load
+report (`make load-report`) measured where it went (run record Release 1.3
+steps), and two changes followed, in this order:
+
+1. Clock gates in the RTL. Sixteen register groups of 16 bits and more,
+   1,334 flip-flops in the correlator and its integrator, the lane
+   controller, the reference histories, the centroid and its divider and
+   the table port, load on 0.0001 to 0.164 of the edges. Each now has the
+   project's `clock_gate` (`sg13g2_slgcp_1`, test enable `scan_en`) in
+   place of its hold multiplexer, with its load condition, and its reset
+   where it has one, as the enable (specification, section RTL freeze;
+   Floorplan and clocking, section Clock gating). The report interface
+   keeps its multiplexers, since its condition holds the port `rpt_ready`.
+   No gate went inside a lane or the noise estimator. At the clock tree,
+   before routing, this took the estimate from 43.33 to 35.51 mW.
+2. The clock tree sized to its loads. Every buffer below the tap is the
+   smallest that keeps the slews (0.13 ns at the sinks and 0.12 ns at the
+   tree's own pins on the placement estimate at the slow corner), where
+   release 1.2 had `sg13g2_buf_16` at every level but the leaf. Each gate
+   drives one buffer beside it and stands where a level buffer would, so
+   gated and ungated sinks see alike stages. This took the estimate on to
+   32.43 mW.
+
+Also in this release:
+
+- The sources take release 1.2's change (`rtl/rpt_if.sv` with the quiet
+  bit), and the model and testbench are the locked copies that release
+  1.2's change was signed off with. The 15 no-pen mutants and a 16th, the
+  overrun without `!register_free`, run on the main sources in CI (`make
+  nopen-mutants`); the 16th is killed by the own report tests
+  (`tests/report/`), which the locked bench can't reach.
+- Spare readiness. Every spare cluster keeps, within its reach, a `clk_dsp`
+  leaf, a reset leaf and a scan enable leaf with room for two more loads at
+  their size and slew, and the floorplan check counts them. The reach
+  table comes from `make spare-reach`.
+- The control-net report follows the scan enable and reset trees through
+  inverter pairs. The macro keep-off is one procedure for both tree
+  builders. The outline is the frozen one, no longer sized from the
+  utilization target.
+- The change was reviewed at its limits before the layout work (design
+  review, Change review: release 1.3), with its tests (`make gating-test`:
+  lock step against release 1.2's sources, resets while gated, a shift
+  through every gate).
+
+@RELEASE13_RUN@
 ## Release 1.2
 
-Release 1.2 is commit `8ee998a`, a metal-only change on release 1.1. A
+Release 1.2 is commit `8ee998a`, a metal-only change on release 1.1. The
+make targets, scripts and configurations named in this section are those of
+that commit. A
 valid report with neither pen bit is now sent once and then dropped until a
 pen report, an overrun or a `clk_dsp` reset, so the MCU is no longer woken at
 every scan by a report that only says that no pen is present (specification,
@@ -294,49 +328,44 @@ The test command, which CI runs on every landing, is
 
     signoff run signoff/sonora.toml --only lock,design,bench
 
-and `bash .ci/run` adds coverage and mutants, the same three checks and
-coverage and mutants on release 1.2's changed copy
-(`signoff/sonora_change.toml`), the 15 mutants of the new logic
-(`make change-mutants`, each of which some bench run must fail), the flow
-through placement with the floorplan check (macros, pins, layers, chains
-and the spare cells), and the early sign-off on the placed database.
+and `bash .ci/run` adds coverage and mutants, the own report tests (`make
+report-test`), the 16 no-pen mutants (`make nopen-mutants`, each killed by
+a bench run or an own report test), the flow through placement with the
+floorplan check (macros, pins, layers, chains, the spare cells and their
+leaves), and the early sign-off on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout. It builds release
-1.1 to GDS, runs its whole sign-off and the project's own checks (`make
-checks`: scan shift through every chain, four-state reset, clock
-controllers, clock insertion, skew and clock-path transition of every tree,
-TopMetal2 spacing, the floorplan check on the signed-off layout, and the
-hand-off LEF and Liberty models against the layout), and then builds
-release 1.2's change on it, runs the change's whole sign-off and the same
-own checks on the changed layout (`make change-signoff`, with `make
-change-checks`: the scan and floorplan checks read the gate list, the LEF
-and pin order must equal release 1.1's, and the new logic's mutants run
-too). `make checks-fault` shows each own check failing on a planted fault,
-the change's included (a moved Metal2 shape against the fingerprint, a
-spare flip-flop on a chain without the gate list, a gate list that names
-another net, a moved LEF pin). `make control-nets` and `make
-change-control-nets` report the reset and scan-enable trees, and `make
-change-report` and `make change-paths` the changed nets and the timing at
-the pins that the change touched.
+`make signoff` rebuilds everything from a clean checkout: release 1.3 to
+GDS, ECO included, the hand-off views, the whole sign-off and the project's
+own checks (`make checks`): scan shift through every chain, four-state
+reset, clock controllers, clock insertion, skew and clock-path transition of
+every tree, the register groups' gates (enable slack and hold across gated
+links, `make check-gates`), TopMetal2 spacing, the floorplan check on the
+signed-off layout, the hand-off LEF against the layout and against release
+1.2's abstract, the Liberty models, the report tests and the gating tests.
+`make checks-fault` shows each own check failing on a planted fault.
+`make power-report` breaks the sign-off's power down by group, unit and
+part of the clock network, and `make power-estimate STAGE_DB=...` estimates
+it on a stage before routing. `make load-report` counts how often each
+register group loads on the workload, `make control-nets` reports the reset
+and scan enable trees, and `make spare-reach` the spare clusters' reach and
+leaves.
 
 ## Rebuilding and the hand-off views
 
-`make signoff` from a clean checkout repeats release 1.1 and then release
-1.2. The flow runs at `THREADS=8` and gives the same results on every run:
-`release-1.2` rebuilt release 1.1's GDS with every layer equal to the
-signed-off one, and two routing runs of the change gave the same DEF.
-`make handoff` writes the hand-off views of release 1.1 to
-`build/flow/handoff`, and `make change-handoff` those of release 1.2 to
-`build/change/handoff`: GDS (`sonora.gds`), LEF abstract, late Liberty
-models at the slow, typical and fast corners and early ones beside them,
-`shift` models (late and early) at the slow and fast corners, the Verilog
-netlist, SPEF a corner, the SDC of `func`, `shift` and `capture`, the scan
-chain list and the pin order, which is also committed as
-`doc/sonora_pins.txt`. Release 1.2's abstract and pin order equal release
-1.1's. The integration notes in `doc/` describe the views and how they were
-made, and Clock controller programming is the test team's note. `make
-picture-routed` draws the routed layout from the GDS, and `make
-change-picture` the change against release 1.1.
+`make signoff` from a clean checkout repeats release 1.3. The flow runs at
+`THREADS=8` and gives the same results on every run (the stage stamps hold
+the thread count, so another count rebuilds from synthesis). `make
+handoff` writes the hand-off views to `build/flow/handoff`: GDS
+(`sonora.gds`), LEF abstract, late Liberty models at the slow, typical and
+fast corners and early ones beside them, `shift` models (late and early) at
+the slow and fast corners, the Verilog netlist, SPEF a corner, the SDC of
+`func`, `shift` and `capture`, the scan chain list and the pin order, which
+is also committed as `doc/sonora_pins.txt`. The abstract's size, pins and
+pin shapes equal release 1.2's (`scripts/lef_compare.py`), and only its
+obstructions, which follow the new layout, differ. The integration notes in
+`doc/` describe the views and how they were made, and Clock controller
+programming is the test team's note. `make picture-routed` draws the routed
+layout from the GDS.
 
 ## Tools
 
@@ -354,9 +383,9 @@ Yosys and OpenROAD Tcl in `flow/`, one script a stage, driven by the
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking top-level testbench |
 | `sdc/` | constraints for `func`, `shift` and `capture` |
-| `flow/`, `scripts/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, GDS, views, the metal-only change's stages and own checks |
-| `eco/` | release 1.2's RTL, model and bench patches, its gate list and the mutants of its new logic |
+| `flow/`, `scripts/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, GDS, views, power estimate and own checks |
+| `eco/` | release 1.2's record: its RTL, model and bench patches, its gate list and the mutants of its new logic |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan and clocking, review, integration notes |
 | `runs/` | run table, run records and the layout picture |
-| `tests/` | inputs and benches of the project's own checks |
+| `tests/` | benches and inputs of the project's own checks and tests, the no-pen mutants |
