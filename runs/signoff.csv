@@ -1,18 +1,18 @@
 name,figure,value
 sonora,bench_set_cycles,48
-sonora,cell_area_um2,767894
+sonora,cell_area_um2,744220
 sonora,core_area_um2,2.33701e+06
 sonora,die_area_um2,2.40527e+06
-sonora,excepted_endpoints,23234
+sonora,excepted_endpoints,23316
 sonora,exceptions,61
-sonora,hold_slack_ns,0.0505
+sonora,hold_slack_ns,0.050689
 sonora,max_delays_ns,398.662
 sonora,period_ns,6.944
-sonora,power_mw,43.9421
-sonora,setup_slack_ns,0.077667
-sonora,synth_cells,30611
-sonora,timed_endpoints,59500
-sonora,wire_length_um,1.98178e+06
+sonora,power_mw,33.3108
+sonora,setup_slack_ns,0.221106
+sonora,synth_cells,28878
+sonora,timed_endpoints,59581
+sonora,wire_length_um,1.95682e+06
 sonora_change,bench_set_cycles,48
 sonora_change,cell_area_um2,767894
 sonora_change,core_area_um2,2.33701e+06

@@ -211,9 +211,16 @@ foreach net_name $net_names {
     lappend failures "$net_name: no sinks"
     continue
   }
+  # A leaf kept empty for spare cells drives no pin, and its net has no wire
+  # to annotate.
   set missing {}
   foreach pin [concat [list $root] $pins] {
     if {[dict exists $unannotated [string map {\\ ""} [get_full_name $pin]]]} {
+      set net_of_pin [get_nets -quiet -of_objects $pin]
+      if {[get_property $pin direction] eq "output" && ($net_of_pin eq ""
+          || [llength [get_pins -quiet -of_objects $net_of_pin -filter "direction==input"]] == 0)} {
+        continue
+      }
       lappend missing [get_full_name $pin]
     }
   }
