@@ -316,6 +316,41 @@ would stand, on the branch's gate buffer, with level-2 buffers of its own
 below. The first kind sees one stage more than an ungated sink, which costs
 0.1 to 0.3 ns of skew, and the second the same stages.
 
+The table gives each gate on the release 1.3 layout (run ``release-1.3``):
+its flip-flops, the fraction of the workload's edges on which its group
+loads (register load report), the power that its flip-flops and their
+share of a leaf drew clocked at every edge (6.2 uW a flip-flop, release
+1.2's figures), the power that the gate, its subtree and its flip-flops draw
+now (power report of the sign-off), and the setup slack of its enable at its
+own clock arrival in functional mode at the slow corner (gate report). In
+capture mode every enable has over 4 ns.
+
+======================================  =====  =======  ========  ========  ======
+Gate                                    Flops  Enabled  1.2 (mW)  1.3 (mW)  Slack
+======================================  =====  =======  ========  ========  ======
+``u_corr.u_iq.g_bank.u_bank_gate``      452    0.164    2.802     0.756     +1.41
+``u_corr.u_iq.g_queue.u_queue_gate``    105    0.092    0.651     0.100     +1.78
+``u_corr.u_held_gate``                  16     0.082    0.099     0.020     +1.70
+``u_corr.u_wdata_gate``                 32     0.010    0.198     0.016     +1.81
+``u_corr.u_measured_gate``              32     0.010    0.198     0.007     +1.93
+``u_corr.u_magnitude_gate``             32     0.010    0.198     0.006     +2.08
+``u_corr.u_amplitude_gate``             23     0.010    0.143     0.005     +2.32
+``u_lctl.u_set_gate``                   133    0.021    0.825     0.048     +1.46
+``u_lctl.u_count_gate``                 48     0.021    0.298     0.010     +2.32
+``u_refs.u_history_gate``               192    0.021    1.190     0.040     +1.47
+``u_cent.u_wdata_gate``                 17     0.009    0.105     0.003     +2.56
+``u_cent.u_search_gate``                75     0.010    0.465     0.007     +1.99
+``u_cent.u_axis_gate``                  34     0.0002   0.211     0.002     +1.95
+``u_cent.u_position_gate``              30     0.0001   0.186     0.002     +2.35
+``u_cent.u_divider.u_divide_gate``      49     0.0014   0.304     0.003     +2.11
+``u_tbl.u_data_gate``                   64     0.0000   0.397     0.003     +4.22
+All sixteen                             1334            8.27      1.03
+======================================  =====  =======  ========  ========  ======
+
+Together the sixteen groups drop from about 8.3 to 1.0 mW. The rest of the
+saving of step 1 is in the leaves and level-2 buffers that now sit behind a
+closed gate.
+
 Each gate's test enable is ``scan_en``, so every chained flip-flop shifts,
 and capture pulses pass through a gate as through the lanes' gates. A gate
 whose registers have a reset is also open while that reset is asserted. The gate report
@@ -324,19 +359,15 @@ slack at its own clock arrival at the slow corner in functional and capture
 mode, and hold at the fast corner in every mode on the links between a
 group's flip-flops and all others, scan links included.
 
-The lane and noise gates are slower than the buffer that takes their place on
-the ungated branch, and the ungated branch has the longer level-3 wires, so
-the two differ by under 0.1 ns and need no padding.
-
-As built and routed (run ``signoff-5``, extracted, capacitance scaled as the
-sign-off scales it), the tap is reached 0.93 ns after the pin and the clock
-gates' inputs 1.09 to 1.12 ns after it. In the release 1.1 build
-(``release-1.1``) every register and SRAM clock pin of ``clk_dsp`` sees its
-edge 1.94 to 2.16 ns after the pin at the slow corner, in functional and
-capture mode alike, so insertion is 2.16 ns and skew 0.22 ns. At the fast
-corner they are 0.95 ns and 0.12 ns. The estimate above holds, at its lower
-end. The run records give the latency of each branch of ``signoff-5``, and
-the integration notes every tree of ``release-1.1`` in each mode and corner.
+As built and routed in release 1.3 (run ``release-1.3``, extracted,
+capacitance scaled as the sign-off scales it), every register and SRAM clock
+pin of ``clk_dsp`` sees its edge 2.00 to 2.43 ns after the pin at the slow
+corner, mean 2.15 ns, in functional and capture mode alike, so insertion is
+2.43 ns and skew 0.44 ns (release 1.2: 2.16 and 0.22 ns). At the fast corner
+they are 1.08 and 0.23 ns. The skew comes mostly from the second-level gates,
+whose sinks see one stage more (the lane controller's counters and the table
+data, up to 2.43 ns), and the earliest ungated leaves of the correlator and the noise estimator (2.00 ns).
+The integration notes give every tree in each mode and corner.
 
 The bank clocks are not early by design. The SRAM read path keeps the margin
 of the Budgets table below, since a bank and its read registers share their

@@ -59,3 +59,49 @@ third, the overrun term without ``!register_free``, would need a report in
 the cycle where the report register is taken with both places full, which
 the bench does not make with no-pen or invalid reports, so it is not in the
 set either.
+
+Release 1.3
+-----------
+
+On the gated sources (run ``release-1.3``) the sign-off's draw catches 29 of
+30 and 18 of 20 in control logic. The survivors are
+``u_rx.u_read_request_sync.q`` and ``u_rx.read_bin`` without their reset
+and ``!square_q`` stuck at 1 in the noise estimator, all named before. The
+change review's draw on the gated RTL (Change review: release 1.3, G6) took
+three mutants in the new enables: two were caught, and one, ``!rst_n``
+stuck at 1 in the measured-sum gate's enable, was set aside by the draw as
+it touches only scan or reset behaviour. The gating test's reset checks
+fail that kind of mutant on the correlator's write-data gate (its fault).
+
+The no-pen mutants now run on the main sources (``make nopen-mutants``,
+``tests/mutants/nopen``): the 15 of release 1.2, copied unchanged since
+``rtl/rpt_if.sv`` kept its multiplexers, and a 16th, the overrun term
+without ``!register_free``. Each runs the twelve bench runs and the own
+report tests (``tests/report``). All 16 are caught (run ``ci-9``, 469 s at
+eight jobs). The 16th is caught only by the own ``rpt_if`` test, in the case
+of an invalid report arriving while quiet is set in the cycle the report
+register is taken with both places full; the locked bench passes it.
+
+========  ==============================  ==================================================
+Mutant    Change                          Caught by
+========  ==============================  ==================================================
+01        quiet resets set                ``reset_dsp``, ``edges``, both own tests
+02        quiet kept through reset        ``reset_dsp``, own ``rpt_if`` test
+03        update without the overrun      ``report``, own ``rpt_if`` test
+04        update without valid            ``reset_dsp``, ``edges``, ``report``, both own tests
+05        update on every report          ``edges``, own ``rpt_if`` test
+06        no-pen overrun clears quiet     ``report``, own ``rpt_if`` test
+07        value without ``pen_x``         ``edges``, both own tests
+08        value without ``pen_y``         ``edges``, ``report``, own ``rpt_if`` test
+09        value stuck at 1                ``reset_dsp``, ``edges``, ``report``, both own tests
+10        drop without ``pen_x``          ``reset_dsp``, ``edges``, ``report``, own ``rpt_if`` test
+11        drop without ``pen_y``          ``edges``, ``report``, own ``rpt_if`` test
+12        drop ignores quiet clear        ``reset_dsp``, ``edges``, ``report``, both own tests
+13        drop ignores quiet set          ``reset_dsp``, ``edges``, ``report``, both own tests
+14        register takes a dropped one    ``reset_dsp``, ``edges``, ``report``, both own tests
+15        waiting takes a dropped one     ``report``, own ``rpt_if`` test
+16        overrun without register free   own ``rpt_if`` test only
+========  ==============================  ==================================================
+
+The killing runs were listed by the mutant script in a run at three jobs
+before ``ci-9``; ``ci-9`` gave the same 16 of 16.

@@ -72,3 +72,32 @@ Not checked
   record Release 1.2). That is one cluster, not a check of the reach.
 - The delay table behind the reach was computed in a scratch OpenSTA
   session that is not part of the repository.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout, so its spares were placed anew: 57 clusters of
+20 (1,140 cells), as many as the reach of 195 um needs, with every
+flip-flop within 189.0 um of one (``u_noise.table_wdata[38]_reg``, cluster
+27). The reach table now comes from ``make spare-reach``
+(``scripts/spare_reach.tcl``), which also names for each cluster the nearest
+``clk_dsp``, reset and scan enable leaf with room for two more loads. On the
+signed-off layout of run ``release-1.3`` (extracted, slow corner) every
+cluster has all three:
+
+::
+
+  leaves: clk_dsp 644, reset 718, scan_en 828
+  57 clusters, worst flip-flop u_noise.table_wdata[38]_reg at 189.0 um from its nearest, cluster 27 (reach 195 um)
+  clusters without a leaf with room within reach: clk_dsp 0, reset 0, scan_en 0, any of them 0
+  SPARE REACH PASS: every cluster has a clk_dsp, reset and scan_en leaf with room within reach
+
+A leaf has room when it drives at most six loads and its slew, with two more
+flip-flop pins at the end of a wire as long as its distance, stays within
+0.22 ns for ``clk_dsp`` (the typical corner's 150 ps at the slow corner) and
+0.4 ns for the reset and scan enable trees. The tree builders keep such a
+leaf near every cluster (Floorplan and clocking, section Using a spare). In
+release 1.2 seven clusters on the south edge had no ``clk_dsp`` leaf with
+room and almost no reset or scan enable leaf had room anywhere; those
+clusters now get an empty ``clk_dsp`` leaf of the tap's branch, which
+toggles with nothing on it.

@@ -91,7 +91,144 @@ Also in this release:
   lock step against release 1.2's sources, resets while gated, a shift
   through every gate).
 
-@RELEASE13_RUN@
+In a fresh clone of `78017a1` inside the work folder, with an empty build
+folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built release 1.3
+from RTL to the signed-off GDS, ECO included, wrote the hand-off views, ran
+the whole sign-off and then the project's own checks, in 68 minutes. The
+sign-off gave SIGNOFF PASS with 30 checks passed and none failing, the lock
+compared, the power goals met, and every own check passed. `signoff run
+signoff/sonora.toml --release` on the same build @RELEASE_VERDICT@. `make
+checks-fault` @FAULT_VERDICT@. The control-net report (`make
+control-nets`, not part of `make checks`) stopped on the empty leaves kept
+for spare cells, whose nets have no wire to extract; commit `bb83bec`
+changes only that report, and it then passed on the same build. The flow,
+RTL and constraints of the commits after `78017a1` are unchanged, so their
+build is the one described here. The figures that `--record` wrote are
+committed in `runs/signoff.csv`, and the steps and trials are described in
+the run record Release 1.3 steps. CI (`.ci/run` with an empty home folder
+and an empty build folder) passed on `78017a1` in 24 minutes (`ci-9`),
+beside the release run.
+
+The design is **signed off** in release 1.3, and the pending list is empty.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Power, workload (goal of this release) | 37.5 mW at most | 33.31 mW (release 1.2: 43.95 mW), 24% less | `release-1.3` |
+| Clock network power (goal of this release) | 11.0 mW at most | 7.54 mW (12.94 mW) | `release-1.3` |
+| Throughput | one set per 48 `clk_dsp` cycles | 48 cycles a set | `release-1.3`, bench `test=workload` |
+| Cells | about 31,000 | 28,878 at synthesis, 38,117 placed and routed, 1,140 of them spares | `release-1.3` |
+| Utilization at the start | 53% | 52.0% at the floorplan with the frozen outline; at placement 53.8% without spares and 54.4% with them (floorplan check); 56.5% routed | `release-1.3`, `ci-9` |
+| Setup slack, all modes, all corners | 0 or better | +0.221 ns (func and capture, slow) | `release-1.3` |
+| Hold slack, all modes, all corners | 0 or better | +0.051 ns (func, capture and shift, fast) | `release-1.3` |
+| Insertion delay `clk_dsp`, func and capture | 2.7 ns at most | 2.43 ns slow, 1.08 ns fast | `release-1.3`, own check |
+| Insertion delay `clk_afe`, func and capture | 2.7 ns at most | 1.35 ns slow, 0.58 ns fast | `release-1.3`, own check |
+| Skew `clk_dsp` / `clk_afe`, func and capture | 0.6 ns / 0.8 ns | 0.44 / 0.17 ns slow, 0.23 / 0.08 ns fast | `release-1.3`, own check |
+| Clock-path transition, every tree, mode and corner | 0.4 ns (constraints) | 0.279 ns worst (slow); clock pins 94 ps at typical (150 ps) | `release-1.3`, own check, sign-off `clocks` |
+| Gate enables and gated links | setup and hold met | enable slack +1.41 ns worst (slow), hold across gated links +0.052 ns worst (fast, every mode) | `release-1.3`, `make check-gates` |
+| Static IR drop | 3% per rail | 0.09% (1.02 mV) | `release-1.3` |
+| DRC, LVS | clean | clean, 12 of 12 LVS items | `release-1.3` |
+| Equivalence, gate simulation, mutants | pass | pass; mutants 29 of 30 and 18 of 20 in control logic | `release-1.3` |
+| Controller check | exact pulses, no partial pulse | pass, both domains, both counts | `release-1.3`, own check |
+| Scan chains | eight, every flop but the controllers' and the unused spares | 8 chains, 6,136 flops, shift passes | `release-1.3`, own check |
+| Spare cells | every flip-flop within reach, and a leaf of each tree with room | 57 clusters, worst flip-flop 189.0 um of 195 um, every cluster with a `clk_dsp`, reset and scan enable leaf with room | `release-1.3`, own check |
+| No-pen mutants | each killed | 16 of 16 | `ci-9`, `make nopen-mutants` |
+| Die and abstract | 1,899.45 x 1,266.30 um, pins and pin order of release 1.2 | 1,899.45 x 1,266.30 um (goal holds); pin order equal (`rebuilt`); LEF size, pins and shapes equal to release 1.2's | `release-1.3` |
+| Hand-off views | match the block | LEF check and Liberty check of ten models pass | `release-1.3`, own checks |
+
+Power by group, from the sign-off (release 1.2 from its run, `release-1.2`,
+release 1.3 from `release-1.3`), in mW:
+
+| Group | 1.2 | 1.3 | Change |
+|---|---|---|---|
+| Total | 43.95 | 33.31 | -10.64 |
+| Clock network | 12.94 | 7.54 | -5.40 |
+| Sequential | 20.20 | 15.03 | -5.17 |
+| Combinational | 3.72 | 3.65 | -0.07 |
+| Macro (SRAMs) | 7.10 | 7.10 | 0 |
+| Leakage (in the groups above) | 0.050 | 0.048 | -0.002 |
+
+The clock network by part (`make power-report`), in mW:
+
+| Part | 1.2 | 1.3 |
+|---|---|---|
+| Controllers | 0.03 | 0.03 |
+| Trunk | 0.13 | 0.11 |
+| Drive buffers | 0.17 | 0.20 |
+| Gates and the ungated branch's gate buffer | 0.05 | 0.11 |
+| Roots | 0.18 | 0.09 |
+| Level 3 | 0.65 | 0.48 |
+| Level 2 | 2.49 | 1.24 |
+| Leaves | 7.08 | 3.10 |
+| Trees of `clk_afe`, `clk_ring`, `scan_clk` | 2.16 | 2.19 |
+| Clock wires (in the parts above) | 2.58 | 2.03 |
+| Register clock pins (in sequential) | 16.60 | 11.39 |
+| SRAM clock pins (in macro) | 6.84 | 6.84 |
+
+By step, estimated after the clock tree on the placement's wires (run
+record Release 1.3 steps): release 1.2 43.33 mW, clock gates 35.51 mW
+(-7.8), tree sizing 32.43 mW (-3.1). The sign-off's figure on the routed
+layout is 33.31 mW.
+
+Against release 1.2 (`release-1.2`):
+
+| Figure | `release-1.2` | `release-1.3` |
+|---|---|---|
+| Cells at synthesis | 30,623 | 28,878 |
+| Cells placed and routed | 39,524 | 38,117 |
+| Standard-cell area | 767,894 um2 | 744,220 um2 |
+| Utilization, routed | 57.6% | 56.5% |
+| Wire length | 1,982,546 um | 1,956,816 um |
+| Setup / hold, worst | +0.078 / +0.051 ns | +0.221 / +0.051 ns |
+| `clk_dsp` insertion / skew, slow | 2.16 / 0.22 ns | 2.43 / 0.44 ns |
+| `clk_dsp` insertion / skew, fast | 0.95 / 0.12 ns | 1.08 / 0.23 ns |
+| Static IR drop | 0.13% | 0.09% |
+
+Closed in release 1.3: the report interface's cases that the locked bench
+can't reach have own tests, and the overrun mutant without
+`!register_free` is killed by them; the control-net report follows
+inverter pairs; the spares' reach table comes from a committed script and
+every cluster keeps leaves with room; `flow/control_trees.tcl` and
+`flow/cts.tcl` share one macro keep-off.
+
+These are open:
+
+- The second-level gates put one stage more on their sinks' path than the
+  ungated sinks see, which is most of the `clk_dsp` skew (0.44 ns of the
+  0.6 ns allowed, 0.22 ns in release 1.2). Every branch keeps a root and
+  three levels below its gate, so small branches carry chains of single
+  buffers; the levels are not cut to what the fanout and spans need. The
+  trunk keeps its four `sg13g2_buf_16` repeaters (0.11 mW).
+- Inside the lanes and the noise estimator, 24 of each lane's 426
+  flip-flops and 225 of the noise estimator's 963 hold on more than three
+  quarters of their own clock's edges. A nested gate would save at most
+  about 0.1 mW a lane and 0.2 mW in the noise estimator, against a second
+  gate stage on those branches; it is not done.
+- A gate held open changes no output, so no functional test finds it; the
+  gating test fails a gate that never closes or is open on more than half
+  the cycles (design review, Change review: release 1.3, G7). The gate
+  report's hold columns leave out the links into SRAM data pins and the
+  gates' own enables, which the sign-off's slack covers (G5).
+- The own clock check holds the clock path to the constraints' 0.4 ns but
+  not the register clock pins to 150 ps at the typical corner; the
+  sign-off's `clocks` check does (94 ps).
+- The power estimate at placement, before the tree, can't judge gating
+  (ideal clocks); steps were judged after the tree. The load report counts
+  the whole workload run, bring-up and calibration included.
+- The gating test takes release 1.2's sources from git (`cc28927`), so it
+  runs in `make checks` on a full clone and not in CI.
+- A no-pen report needs all amplitudes of both axes at zero (specification,
+  section Centroid), so with noise on any coil a pen-free scan still reports
+  a pen (design review, Change review: release 1.2, F1).
+- Early models are derived by our own script from the layout's earliest
+  arrivals, neither model holds the 5% derate, and at the fast corner the
+  check can't tell early from late. There is no capture model and no
+  typical `shift` model.
+- The control trees' leaf groups are cut by position and can straddle a
+  bank, and a leaf net with antenna diodes can drive more than eight pins,
+  which the sign-off leaves aside.
+- The hand-off SPEF uses the kit's nominal extraction rules scaled in
+  capacitance, and SRAM paths rest on the kit's macro models.
+- The bank clock antenna of `elec-1` was not fixed at its cause.
 ## Release 1.2
 
 Release 1.2 is commit `8ee998a`, a metal-only change on release 1.1. The
