@@ -58,21 +58,23 @@ and both ends and ``scan_en`` are timed at 16 ns against ``scan_clk``.
 Chain    Domain    Flip-flops     Pulse-count flip-flop
 =======  ========  =============  ===========================================
 0 to 3   dsp       745 each       none (one lane each)
-4        dsp       744            ``u_occ_dsp.u_count_flop`` at position 718
+4        dsp       745            ``u_occ_dsp.u_count_flop`` at position 725
 5        dsp       745            none
-6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 126
+6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 112
 7        ring      403            none
 =======  ========  =============  ===========================================
 
 Positions count from 0 at the flip-flop that ``scan_in`` feeds. In a shift of
 ``N`` edges, the bit at position ``p`` is the one applied at edge
 ``N - 1 - p``, counting edges from 0. In a full shift of 1,263 edges, for
-example, the dsp count is the bit on ``scan_in[4]`` at edge 544 and the afe
-count the bit on ``scan_in[6]`` at edge 1,136. The count flip-flop is loaded
+example, the dsp count is the bit on ``scan_in[4]`` at edge 537 and the afe
+count the bit on ``scan_in[6]`` at edge 1,150. The count flip-flop is loaded
 like any other: 0 gives one pulse and 1 gives two. The positions come from
-the stitched netlist of release 1.1 (run ``release-1.1``, the chain list
+the stitched netlist of release 1.3 (run ``release-1.3``, the chain list
 among the hand-off views), and the controller check and the scan shift
-simulation used them.
+simulation used them. The chains were stitched again on release 1.3's new
+layout, so a test program written for release 1.2 (dsp count at position
+718 of chain 4, afe count at 126 of chain 6) must take the new positions.
 
 Capture in a fast domain
 ------------------------
@@ -102,8 +104,8 @@ Trigger to ``scan_en``  7 (sampling 1, synchronizer 2,        49 ns    146 ns   
                         gate closing 1)
 ======================  ====================================  =======  =======  ============
 
-In the controller check on the netlist of ``release-1.1`` the first pulse
-came 22.0 to 24.3 ns after the trigger on ``clk_dsp`` and 79.5 to 81.7 ns
+In the controller check on the netlist of ``release-1.3`` the first pulse
+came 22.6 to 26.1 ns after the trigger on ``clk_dsp`` and 65.4 to 81.7 ns
 after it on ``clk_afe``. The check simulates the netlist with the kit's
 functional cell models, whose only delay is a fixed clock-to-output time of
 the flip-flops and SRAMs, so these times leave out the clock insertion delay

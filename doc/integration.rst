@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Sonora-EMR is delivered as one hard block in IHP SG13G2, 39,524 cells
-(1,160 of them spare cells in 58 clusters) and seven SRAMs, placed and routed
+Sonora-EMR is delivered as one hard block in IHP SG13G2, 38,117 cells
+(1,140 of them spare cells in 57 clusters) and seven SRAMs, placed and routed
 flat. Its signals use Metal1 to Metal5 and its supply grid Metal5 and
 TopMetal1. TopMetal2 over the block belongs to the chip. The block sits
 between the coil front end on its south edge, the MCU on its north edge and
@@ -10,14 +10,31 @@ the configuration ring, which enters on the west edge and leaves on the east
 edge. Clocks, resets and test controls come in at the northwest corner,
 next to the chip's clock generator and test controller.
 
-Release 1.2 is release 1.1's layout with a change made in metal (run record
-Release 1.2). Its cells, places, pins, abstract and pin order are release
-1.1's, and its hand-off views come from the changed layout
-(``make change-handoff``, in ``build/change/handoff``). Every figure in these
-notes comes from the release 1.1 build (run ``release-1.1`` in ``runs/``)
-unless another run is named. The release 1.2 build (run ``release-1.2``)
-gave the same figures for the clock trees, the timing models' checks and
-the port timing, and the figures that it changed are given as its own.
+Release 1.3 is a new layout of release 1.2's function, and every mask is
+new. Sixteen register groups of the ``clk_dsp`` domain that seldom load are
+clock-gated in the RTL, and the ``clk_dsp`` tree is sized to its loads. The
+outline, the pins, the pin order and the abstract stay release 1.2's, so the
+chip places and routes the block as before. ``make signoff`` compares the
+abstract with release 1.2's (``doc/sonora_release12.lef``) and would list a
+difference in the obstructions as a note, since a new layout may change
+them. In run ``release-1.3`` the size, every pin and its shapes, the supply
+straps and the obstructions (Metal1 to Metal5 over the whole block) came
+out equal. On the same workload the block draws 33.31 mW, 7.54 mW of it in
+the clock network (the sign-off's ``power_mw`` and ``clock_power_mw`` of run
+``release-1.3``), against 43.95 mW and 12.94 mW in run ``release-1.2``.
+
+The clock arrivals are new. A chip balanced to release 1.2's insertion
+delays must check the balance of every clock again against the table in
+Clock insertion delay. The mean ``clk_dsp`` arrival is 0.10 ns later at the
+slow corner and the latest 0.27 ns later, while ``clk_afe`` moved by
+0.01 ns at most.
+
+Every figure in these notes comes from the release 1.3 build (run
+``release-1.3`` in ``runs/``) unless another run is named. Release 1.2 was
+release 1.1's layout with a change made in metal (run record Release 1.2),
+with release 1.1's cells, places, pins, abstract and pin order, and it gave
+release 1.1's figures for the clock trees, the timing models' checks and
+the port timing.
 
 Placement
 ---------
@@ -167,33 +184,42 @@ and 0.8 ns of skew, in functional and capture mode.
 ====================  ========  ========================  ========================  ========================
 Tree                  Mode      Slow: min / mean / max    Typical                   Fast
 ====================  ========  ========================  ========================  ========================
-``clk_dsp``           func      1.94 / 2.05 / 2.16        1.23 / 1.31 / 1.38        0.83 / 0.89 / 0.95
-``clk_dsp``           capture   1.94 / 2.05 / 2.16        1.23 / 1.31 / 1.38        0.83 / 0.89 / 0.95
-``clk_afe``           func      1.19 / 1.31 / 1.35        0.75 / 0.83 / 0.85        0.50 / 0.56 / 0.57
-``clk_afe``           capture   1.19 / 1.31 / 1.35        0.75 / 0.83 / 0.85        0.50 / 0.56 / 0.57
-``clk_ring``          func      1.28 / 1.30 / 1.32        0.84 / 0.85 / 0.86        0.58 / 0.59 / 0.60
-``scan_clk``, dsp     shift     2.11 / 2.22 / 2.33        1.33 / 1.41 / 1.48        0.89 / 0.96 / 1.01
-``scan_clk``, afe     shift     1.77 / 1.89 / 1.93        1.13 / 1.21 / 1.23        0.76 / 0.82 / 0.83
-``scan_clk``, ring    shift     1.48 / 1.49 / 1.51        0.96 / 0.97 / 0.98        0.67 / 0.67 / 0.68
+``clk_dsp``           func      2.00 / 2.15 / 2.43        1.26 / 1.36 / 1.55        0.85 / 0.92 / 1.08
+``clk_dsp``           capture   2.00 / 2.15 / 2.43        1.26 / 1.36 / 1.55        0.85 / 0.92 / 1.08
+``clk_afe``           func      1.18 / 1.32 / 1.35        0.75 / 0.84 / 0.86        0.50 / 0.56 / 0.58
+``clk_afe``           capture   1.18 / 1.32 / 1.35        0.75 / 0.84 / 0.86        0.50 / 0.56 / 0.58
+``clk_ring``          func      1.16 / 1.32 / 1.36        0.76 / 0.86 / 0.89        0.53 / 0.60 / 0.62
+``scan_clk``, dsp     shift     2.17 / 2.33 / 2.61        1.36 / 1.46 / 1.66        0.91 / 0.98 / 1.14
+``scan_clk``, afe     shift     1.74 / 1.88 / 1.91        1.12 / 1.21 / 1.23        0.75 / 0.82 / 0.83
+``scan_clk``, ring    shift     1.36 / 1.52 / 1.56        0.88 / 0.99 / 1.01        0.62 / 0.69 / 0.71
 ====================  ========  ========================  ========================  ========================
 
 Times are in ns. The ring domain captures on ``scan_clk`` in capture mode,
-with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.22 ns at the
-slow corner and that of ``clk_afe`` 0.16 ns (0.12 ns and 0.07 ns at the fast
-corner).
+with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.44 ns at the
+slow corner and that of ``clk_afe`` 0.17 ns (0.23 ns and 0.08 ns at the fast
+corner). The latest ``clk_dsp`` sinks are behind the gates of the smaller
+groups, which see one stage more than an ungated sink (the lane
+controller's counters and the table port's data, 2.38 to 2.43 ns at the
+slow corner).
 
-The mean arrivals of ``clk_dsp`` and ``clk_afe`` are those of release 1.0.
-Those of ``clk_ring`` and ``scan_clk`` are 0.3 to 1.1 ns earlier at the slow
-corner, because the ring mux and the ``scan_clk`` port now drive buffers
-sized for their nets. A chip balanced to release 1.0 must balance its ring
-and scan clocks again to the table above.
+Against release 1.2 (run ``release-1.2``) the ``clk_dsp`` arrivals are later,
+because the tree below the tap now has smaller buffers and the smaller gated
+groups one stage more. At the slow corner the mean is 0.10 ns later (2.05 to
+2.15 ns) and the latest sink 0.27 ns later (2.16 to 2.43 ns), and at the fast
+corner 0.03 ns and 0.13 ns. The ``scan_clk`` arrivals of the dsp domain follow
+them (mean 0.11 ns later at the slow corner). The ``clk_afe`` tree is
+unchanged within 0.01 ns. The ``clk_ring`` and ring ``scan_clk`` means moved
+by 0.02 to 0.03 ns, but their spread grew from 0.03 to 0.20 ns at the slow
+corner. Release 1.1 had already moved the ``clk_ring`` and ``scan_clk``
+arrivals 0.3 to 1.1 ns earlier than release 1.0's, where the ring mux and the
+``scan_clk`` port were given buffers sized for their nets.
 
 Each controller's own flip-flops sit on a buffer right at the clock pin,
 ahead of the tree. The Liberty models therefore give a minimum clock tree
-path of 0.20 ns for ``clk_dsp`` and 0.19 ns for ``clk_afe`` at the slow
-corner (0.08 ns at the fast one), which belongs to those flip-flops and not
-to any port path. The models' maximum clock tree paths (``clk_dsp`` 2.06 ns,
-``clk_afe`` 1.28 ns and ``clk_ring`` 1.25 ns at the slow corner) are the
+path of 0.20 ns for ``clk_dsp`` and ``clk_afe`` at the slow corner (0.08 ns
+at the fast one), which belongs to those flip-flops and not to any port
+path. The models' maximum clock tree paths (``clk_dsp`` 2.32 ns,
+``clk_afe`` 1.29 ns and ``clk_ring`` 1.29 ns at the slow corner) are the
 timer's clock latency without the 5% derate that the table above includes.
 
 Port timing
@@ -222,9 +248,9 @@ that edge. The front end's interface is source-synchronous and needs no
 knowledge of the block's clock tree.
 
 The MCU, ring and scan budgets count from the mean register clock arrival in
-the table above, for example 2.05 ns after the ``clk_dsp`` pin at the slow
-corner for ``rpt_*``. The chip's clock to the MCU's registers must be
-balanced to that arrival.
+the table above, for example 2.15 ns after the ``clk_dsp`` pin at the slow
+corner for ``rpt_*`` (2.05 ns in release 1.2). The chip's clock to the MCU's
+registers must be balanced to that arrival.
 
 Resets
 ------
@@ -278,13 +304,14 @@ y = 90 + 180j um). With fewer connections the figures below no longer hold.
 =========================  ========================  =======================
 Figure                     Value                     Limit
 =========================  ========================  =======================
-Power on the workload      43.9 mW (12.9 mW clock)   none
-Static IR drop, per rail   0.13% (1.38 mV)           3% (32.4 mV at 1.08 V)
+Power on the workload      33.3 mW (7.5 mW clock)    none
+Static IR drop, per rail   0.09% (1.02 mV)           3% (32.4 mV at 1.08 V)
 =========================  ========================  =======================
 
-Both figures are at the slow corner, from the sign-off of ``release-1.1``.
-The drops of the block and the chip add, so the chip's TopMetal2, bumps and
-pads may take the remaining 2.87% of the 3% (31.0 mV).
+Both figures are at the slow corner, from the sign-off of ``release-1.3``
+(release 1.2: 43.9 mW, 12.9 mW clock, 0.13% drop). The drops of the block
+and the chip add, so the chip's TopMetal2, bumps and pads may take the
+remaining 2.91% of the 3% (31.4 mV).
 
 Test
 ----
@@ -307,15 +334,18 @@ Pins                                   Dir     Use
 =====================================  ======  ==============================================
 
 The scan ports, ``scan_en`` and the two triggers come from the chip's test
-controller. There are eight chains with 6,136 flip-flops in release 1.2
-(6,135 in release 1.1), each chain within one clock domain: chains 0 to 3
-(745 flip-flops each) hold the lanes, 4 (744) and 5 (746, with the report
-interface's new flip-flop) the rest of the dsp domain, 6 (1,263) the afe
-domain and 7 (403) the ring domain. The longest chain, and so the shift
-length, is unchanged. The chain list among the hand-off views gives each chain in
-shift order. The controllers' own flip-flops are the only ones outside the
-chains. How to shift and how to run an at-speed capture is described in
-Clock controller programming.
+controller. There are eight chains with 6,136 flip-flops (release 1.1 had
+6,135), each chain within one clock domain: chains 0 to 3 (745 flip-flops
+each) hold the lanes, 4 and 5 (745 each, where release 1.2 had 744 and 746)
+the rest of the dsp domain, 6 (1,263) the afe domain and 7 (403) the ring
+domain. The longest chain, and so the shift length, is release 1.2's. The
+chains were stitched again on the new layout, so the order of every chain is
+new. Both controllers' count flip-flops have moved, the dsp one from position
+718 to 725 of chain 4 and the afe one from 126 to 112 of chain 6 (Clock
+controller programming). The chain list among the hand-off views gives each
+chain in shift order. The controllers' own flip-flops are the only ones
+outside the chains. How to shift and how to run an at-speed capture is
+described in Clock controller programming.
 
 Hand-off views
 --------------
@@ -404,25 +434,25 @@ line of the file says that it is generated.
 Neither model holds a derate. Without it, the early and late arrivals at an
 output differ very little, because every output has one register and a port
 buffer behind it. This is the gap that the late model alone would leave in a
-chip's hold check, as the hand-off step of ``release-1.1`` printed it:
+chip's hold check, as the hand-off step of ``release-1.3`` printed it:
 
 ==========  ===============  ====================================
 Models      Late - early     Worst arc
 ==========  ===============  ====================================
-func slow   6.8 ps           ``cfg_out_frame`` from ``clk_ring``
-func typ    2.9 ps           ``cfg_out_data[1]`` from ``clk_ring``
-func fast   1.1 ps           ``cfg_out_data[2]`` from ``clk_ring``
-shift slow  7.2 ps           ``scan_out[7]`` from ``scan_clk``
-shift fast  1.4 ps           ``scan_out[0]`` from ``scan_clk``
+func slow   6.4 ps           ``cfg_out_frame`` from ``clk_ring``
+func typ    2.8 ps           ``cfg_out_data[0]`` from ``clk_ring``
+func fast   1.3 ps           ``cfg_out_data[1]`` from ``clk_ring``
+shift slow  6.8 ps           ``scan_out[7]`` from ``scan_clk``
+shift fast  1.5 ps           ``cfg_out_data[1]`` from ``scan_clk``
 ==========  ===============  ====================================
 
 The block's real early and late spread is the 5% derate on cells and nets
 that its sign-off applies. The chip must apply its own early and late
 derates to the block's arcs as to any cell, and it then sees the block's own
 early and late arrivals. A chip that does not derate the block reads hold
-against these outputs optimistic by 5% of the arc, which is 50 to 65 ps at
-the fast corner in functional mode and 56 to 80 ps in shift mode (fast
-models of ``release-1.1`` at 25 fF), and no model covers that.
+against these outputs optimistic by 5% of the arc, which is 38 to 66 ps at
+the fast corner in functional mode and 50 to 83 ps in shift mode (fast
+models of ``release-1.3`` at 25 fF), and no model covers that.
 
 In OpenSTA the two models of a corner are read as its maximum and minimum
 library, for example ``read_liberty -corner fast -max sonora_fast.lib`` and
@@ -445,35 +475,36 @@ held to the latest arrival and slew at the port, the early model to the
 earliest. The tolerances are 2 ps for delays and checks, 5% or 0.1 fF for
 capacitance, and 10% or 10 ps for slews, because the model gives the
 driver's slew and the layout the slew at the port after the wire. 2 ps is
-about twice the check's worst interpolation error (1.1 ps) and below the
-widest gap between the early and the late models (7.2 ps, shift slow). The check
+above the check's worst interpolation error (1.3 ps) and well below the
+widest gap between the early and the late models (6.8 ps, shift slow). The check
 prints a PASS or FAIL line for each model and a table of the item of each
 kind that comes nearest its tolerance.
 
-All ten models pass (run ``release-1.1``). Setup, hold and the clock tree
-paths agree to the models' five decimals, and the rest comes nearest as
-follows (model minus layout):
+All ten models pass (run ``release-1.3``). Setup, hold and the clock tree
+paths agree to within one unit of the models' fifth decimal (0.01 ps), and
+the rest comes nearest as follows (model minus layout):
 
 ==========  ===================  =================  ============  ===========
 Models      Clock to output      Input to output    Output slew   Capacitance
             (late / early)       (late / early)
 ==========  ===================  =================  ============  ===========
-func slow   -1.1 / -1.1 ps       none               +3.8 ps       +0.08 fF
-func typ    -1.0 / -1.0 ps       none               +2.9 ps       +0.08 fF
-func fast   -1.0 / -1.0 ps       none               +1.8 ps       +0.07 fF
-shift slow  -1.1 / -1.1 ps       -0.4 / -0.4 ps     +4.6 ps       +0.08 fF
-shift fast  -1.0 / -1.0 ps       -0.4 / -0.4 ps     +2.2 ps       +0.07 fF
+func slow   -1.3 / -1.3 ps       none               +3.8 ps       +0.08 fF
+func typ    -1.3 / -1.3 ps       none               +2.8 ps       +0.09 fF
+func fast   -1.3 / -1.3 ps       none               +1.9 ps       +0.07 fF
+shift slow  -1.3 / -1.3 ps       -0.4 / -0.4 ps     +4.8 ps       +0.08 fF
+shift fast  -1.3 / -1.3 ps       -0.5 / -0.5 ps     +2.3 ps       +0.07 fF
 ==========  ===================  =================  ============  ===========
 
 Both checks were seen to fail on a planted fault (run record Own checks on planted faults).
 ``make check-liberty-fault`` checks the slow model at the fast corner, and a
 fast early model with the 5% early derate counted in, which the chip would
-derate a second time. On the ``release-1.1`` layout they failed with 1,460
+derate a second time. On the ``release-1.3`` layout they failed with 1,459
 and 308 of 1,783 items outside the tolerances.
 At the slow corner, the late model handed over as the early one and the
 early one as the late one both fail, each with 18 of 1,783 items outside
-the tolerance (the ``clk_ring`` outputs, 6.3 to 7.1 ps apart). Release 1.2's
-ten models pass the same check on the changed layout (run ``release-1.2``).
+the tolerance (the ``clk_ring`` outputs, whose early tables lie 6.3 to
+6.4 ps below the late ones). Release 1.2's ten models passed the same check
+on its changed layout (run ``release-1.2``).
 
 What was not checked
 --------------------
@@ -483,7 +514,7 @@ What was not checked
   must be closed with the block's netlist and SPEF.
 - The models hold no derate, so they are right only for a chip that derates
   the block's arcs as its own cells (Timing models).
-- At the fast corner the early and the late models lie at most 1.4 ps
+- At the fast corner the early and the late models lie at most 1.5 ps
   apart, within the check's 2 ps, so there the check can't tell them apart.
 - No flat timing of the block inside a chip was run. The chip's own timing
   of the block rests on the Liberty models.

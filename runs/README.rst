@@ -66,4 +66,5 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``r13-cts-5``     clock tree   -0.547    not kept    -0.567    n/a        n/a    718,198      Release 1.3 steps
 ``r13-cts-6``     clock tree   not kept  not kept    not kept  n/a        n/a    not kept     Release 1.3 steps
 ``r13-trial-1``   sign-off     +0.068    0           +0.051    0          0      742,853      Release 1.3 steps
+``release-1.3``   sign-off     +0.221    0           +0.051    0          0      744,220      Release 1.3 steps
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================

@@ -69,3 +69,56 @@ The insertion fault counts 22 misses: insertion and skew of ``clk_dsp`` and
 0.08 ns. In release 1.0 it counted 24. In the transition fault only
 ``clk_dsp`` and ``clk_afe`` in shift mode at the fast corner stay under
 0.04 ns.
+
+Release 1.3
+-----------
+
+``make checks-fault THREADS=8`` ran on the build of ``release-1.3`` (commit
+``78017a1``) after its ``make signoff``, beside its release run. Every fault
+up to the control-net report's failed as required, with the outputs below,
+and then the target stopped: the control-net report itself (``make
+control-nets``, which its faults need) failed on the empty leaves kept for
+spare cells, whose nets have no wire to extract. Commit ``bb83bec`` makes
+the report pass over a net without loads, and on the same build (every flow
+stage up to date at the new commit) ``make control-nets control-nets-fault
+spare-reach-fault`` then passed, each fault failing as required.
+
+=====================  ============================================  ==========================================================================
+Check                  Fault                                         Output
+=====================  ============================================  ==========================================================================
+Scan shift             chain 3 cut at its middle flop                SCAN FAIL: 331 of 5000 bits wrong
+Scan shift             two neighbours of chain 5 swapped             SCAN FAIL: 3 links differ from the chain list
+Four-state             ``rst_afe_n`` left undriven                   FOURSTATE FAIL: unknown outputs in 9000 of 9000 clk_dsp cycles
+Controller             dsp pulse gate joined to its clock            CONTROLLER FAIL: 14 count errors, 17443 clk_dsp and 0 clk_afe phase faults
+Controller             afe count flop not read                       CONTROLLER FAIL: 2 count errors, 0 clk_dsp and 0 clk_afe phase faults
+Clock tree             a tenth of the specification's limits         CLOCKS FAIL: 22 misses over the limits
+Clock tree             a tenth of the clock-path transition limit    CLOCKS FAIL: 25 transition misses in clk_afe, clk_dsp, clk_ring, scan_clk
+TopMetal2              two 6 um lines 2 um apart                     TM2 FAIL: 2 edge pairs of TopMetal2 lines closer than 5.0 um (TM2.bR)
+LEF abstract           one signal pin moved by 2 um                  LEF FAIL: 1 items differ in build/checks/sonora_planted.lef
+LEF against 1.2        the same moved pin                            LEF FAIL: 1 items differ from doc/sonora_release12.lef: pin afe_drv_amp[0]
+Liberty models         slow model at the fast corner                 LIBERTY FAIL: func fast late, 1459 of 1783 items differ
+Liberty models         fast early model with the early derate        LIBERTY FAIL: func fast early, 308 of 1783 items differ
+Liberty models         late model as the early one, slow             LIBERTY FAIL: func slow early, 18 of 1783 items differ
+Liberty models         early model as the late one, slow             LIBERTY FAIL: func slow late, 18 of 1783 items differ
+Floorplan              lane 1's bank turned                          FAIL memory_orientation u_lane[1].u_bank.u_macro (R0, flush 1)
+Floorplan              the busiest spare cluster dropped             FAIL spare_spread ... 270.7 um from the nearest of 56 clusters
+Floorplan (new)        leaves near cluster 7 filled to eight loads   FAIL spare_leaves 3 of 57 clusters lack a leaf with room
+Gate report (new)      a hold limit of 5 ns                          GATES FAIL: 32 gates with a negative enable slack, no enable path or hold
+                                                                     under 5 ns on a crossing link
+Report tests (new)     overrun bit without ``!register_free``        rpt_if: REPORT FAIL: same cycle, invalid, quiet set: report 2 taken as
+                                                                     6300000000000000, 2300000000000000 expected (and four more cases)
+Report tests (new)     ``u_rpt`` joined to the afe reset             sonora: REPORT FAIL: rst_afe_n: 1 valid reports sent while quiet was set
+Gating tests (new)     a changed enable term                         GATING FAIL: ... rpt_data differs
+Gating tests (new)     ``!rst_n`` left out of a gate's enable        GATING FAIL: mid-run resets: u_corr.u_wdata_gate holds a value other than
+                                                                     its reset value
+Gating tests (new)     a gate held open                              GATING FAIL: gate u_corr.u_measured_gate never opened or never closed
+Load report (new)      a probe left unconnected                      LOADS FAIL: probe load_enable_610 is not driven in the netlist
+Load report (new)      a report register that never loads            LOADS FAIL: the bench run +test=workload on the probed netlist did not pass
+Power report (new)     a leaf buffer renamed                         POWER FAIL: 1 clock cells match no part: clk_dsp_regs_leaf_0
+No-pen mutants (new)   an equivalent mutant                          MUTANTS FAIL: 0 of 1 killed, survived: overrun_without_to_waiting
+Control nets (new)     an inverter pair hiding a leaf of nine loads  FAIL scan_en: 1 tree nets over the fanout of 8, worst fault_pair_1_net with
+                                                                     9 loads
+Control nets (new)     a single inverter                             FAIL scan_en: 3 sinks behind an odd number of inverters
+Spare reach (new)      a reach of 1 um                               SPARE REACH FAIL: 57 of 57 clusters lack a leaf with room, and a flip-flop
+                                                                     is out of reach
+=====================  ============================================  ==========================================================================

@@ -24,7 +24,7 @@ south-east.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
-| 1.3 | `@REL13@` | `release-1.3` | power recovery: release 1.2's function on a new layout, with sixteen register groups clock-gated and the clock tree sized to its loads (every mask new) |
+| 1.3 | `78017a1` | `release-1.3` | power recovery: release 1.2's function on a new layout, with sixteen register groups clock-gated and the clock tree sized to its loads (every mask new) |
 | 1.2 | `8ee998a` | `release-1.2` | release 1.1 with repeated no-pen reports dropped, a metal-only change on Metal1 to Metal3 with spare cells |
 | 1.1 | `56e42b3` | `release-1.1` | the base for metal-only fixes: spare cells, designed reset and scan-enable trees, a clock-path transition limit, early and shift-mode timing models |
 | 1.0 | `5e7bc80` | `release-1` | the first signed-off layout |
@@ -42,7 +42,7 @@ of run `release-1.2`.
 
 ## Release 1.3
 
-Release 1.3 is commit `@REL13@`, release 1.2's function, interface,
+Release 1.3 is commit `78017a1`, release 1.2's function, interface,
 outline, pins and targets on a new layout with less power on the same
 workload. It is a full mask set. Release 1.2 drew 43.95 mW on the workload,
 12.94 mW of it in the clock network, and every `clk_dsp` register outside
@@ -97,11 +97,15 @@ from RTL to the signed-off GDS, ECO included, wrote the hand-off views, ran
 the whole sign-off and then the project's own checks, in 68 minutes. The
 sign-off gave SIGNOFF PASS with 30 checks passed and none failing, the lock
 compared, the power goals met, and every own check passed. `signoff run
-signoff/sonora.toml --release` on the same build @RELEASE_VERDICT@. `make
-checks-fault` @FAULT_VERDICT@. The control-net report (`make
+signoff/sonora.toml --release` on the same build then gave SIGNOFF PASS with 31 checks passed, the record of figures included (16 of 16), and the release bars met; release mode skipped the kit's extra DRC rules (over 10,000 cells), which the run before had checked, and density is not checked. `make
+checks-fault` showed every own check failing on its planted fault, the new ones included (run record Own checks on planted faults). The control-net report (`make
 control-nets`, not part of `make checks`) stopped on the empty leaves kept
-for spare cells, whose nets have no wire to extract; commit `bb83bec`
-changes only that report, and it then passed on the same build. The flow,
+for spare cells, whose nets have no wire to extract, and so did `make
+checks-fault` when it reached the report's faults, after every fault before
+them had failed as required. Commit `bb83bec` changes only that report; on
+the same build the report then passed, and its two faults and the reach
+table's fault, the part of `make checks-fault` that had not run, failed as
+required (every flow stage up to date at the new commit). The flow,
 RTL and constraints of the commits after `78017a1` are unchanged, so their
 build is the one described here. The figures that `--record` wrote are
 committed in `runs/signoff.csv`, and the steps and trials are described in
