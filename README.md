@@ -501,9 +501,9 @@ handoff` writes the hand-off views to `build/flow/handoff`: GDS
 fast corners and early ones beside them, `shift` models (late and early) at
 the slow and fast corners, the Verilog netlist, SPEF a corner, the SDC of
 `func`, `shift` and `capture`, the scan chain list and the pin order, which
-is also committed as `doc/sonora_pins.txt`. The abstract's size, pins and
-pin shapes equal release 1.2's (`scripts/lef_compare.py`), and only its
-obstructions, which follow the new layout, differ. The integration notes in
+is also committed as `doc/sonora_pins.txt`. The abstract equals release 1.2's in size,
+pins, pin shapes and obstructions, which cover the whole block on Metal1 to
+Metal5 (`scripts/lef_compare.py`). The integration notes in
 `doc/` describe the views and how they were made, and Clock controller
 programming is the test team's note. `make picture-routed` draws the routed
 layout from the GDS.
