@@ -296,8 +296,9 @@ Gate, each open edge, with the buffer beside it                 1.5 + 6 f uW
 A group of W flip-flops saves about 5.5 W (1 - f) uW and costs about
 2 + 7.5 f uW. Power alone would gate any group of two or more flip-flops
 below f = 0.5, and a group of 16 below f = 0.9. Two other costs set the
-line lower. Each gate and its buffer take a place in the tree, and the tap's
-own branch has room for about twenty of them without another level. And the
+line lower. Each gate and its buffer take a place in the tree: beside the
+branch root there is room for seven large groups within the fanout of 8, and
+every small group takes a level-3 buffer's input, with a stage more. And the
 gate's enable must meet its setup at the gate's own clock, which arrives
 0.5 to 1 ns before the registers'. We gate groups of at least 16 bits that
 load on at most a quarter of the edges, whose enable is a register or a few
