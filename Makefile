@@ -5,7 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 RTL_FILES ?= $(shell tclsh flow/rtl_files.tcl)
 SDC_FUNC ?= sdc/sonora_func.sdc
-export THREADS FLOW_HOME PDK_ROOT RTL_FILES SDC_FUNC
+# Speed grade that the layout is built and closed at (clk_dsp in MHz); both
+# grades are signed off on it
+GRADE_MHZ ?= 160
+SONORA_MHZ := $(GRADE_MHZ)
+export THREADS FLOW_HOME PDK_ROOT RTL_FILES SDC_FUNC SONORA_MHZ
 
 # ABC hangs with a long temporary folder
 export TMPDIR := /tmp
@@ -16,11 +20,11 @@ BUILD := $(FLOW_BUILD)
 export FLOW_BUILD
 STAGE := scripts/run_stage.sh
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
-SETTINGS := flow/settings.tcl flow/common.tcl
+SETTINGS := flow/settings.tcl flow/common.tcl sdc/sonora_grade.tcl
 
 all: signoff_gds
 
-BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc))
+BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc) sdc/sonora_grade.tcl)
 
 .PHONY: all synth floorplan scan pdn place_global spares place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report control-nets picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
 

@@ -118,9 +118,11 @@ check-liberty-fault: handoff
 	LIBERTY_CORNER=slow LIBERTY_FAULT=early_as_late LIBERTY_WORK=$(CHECKS) \
 	  $(OPENROAD) scripts/liberty_check.tcl | grep "^LIBERTY FAIL: func slow late, [0-9]* of [0-9]* items differ"
 
-# Whole sign-off: every stage to GDS, the sign-off command, then our own
-# checks. The checks run even when the sign-off finds an open item, and make
+# Whole sign-off: every stage to GDS, the sign-off command for each grade
+# (160 MHz, then 144 MHz, on the one layout), then our own checks. The checks run even when the sign-off finds an open item, and make
 # fails if either does. SIGNOFF_FLAGS=--record writes the figures to runs/.
 signoff: all handoff
-	signoff run signoff/sonora.toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	status=0; for config in sonora_160 sonora; do \
+	  signoff run signoff/$$config.toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) checks || status=1; exit $$status

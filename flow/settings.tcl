@@ -33,8 +33,12 @@ proc sram_lib {master corner} {
   return $::sram_dir/lib/${master}_$::sram_corner($corner).lib
 }
 
+# Speed grade: the flow builds and closes the layout at SONORA_MHZ (Makefile,
+# GRADE_MHZ), and the periods below follow from it
+source [file join [file dirname [info script]] .. sdc sonora_grade.tcl]
+
 # Synthesis
-set clock_period_ps 6944
+set clock_period_ps [expr {round($clk_dsp_period * 1000)}]
 set kept_units {lms_lane correlator noise_est centroid rpt_if ref_hist lane_ctl afe_rx exc_seq ring_if tbl_port occ}
 set kit_cells_in_rtl {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_or2_2 sg13g2_mux2_2 sg13g2_sdfrbpq_1}
 # Pads, clock gates, delay cells and latches stay out of mapping.
@@ -129,7 +133,23 @@ set driver_load_limit 0.3
 # Every flip-flop lies within the reach of a cluster centre, so that a spare
 # costs a fix at most an eighth of the clk_dsp period at the slow corner
 # (floorplan and clocking, section Spare cells).
-set spare_reach 195.0
+# The reach follows from the period: the o21ai_1, which binds, costs a fix
+# the delays below (ns) at these lengths of wire there and back (um), and the
+# reach is the length at which it costs an eighth of the period, interpolated
+# and cut to whole um (144 MHz: 0.868 ns, 197 um; 160 MHz: 0.781 ns, 172 um).
+set spare_binding_delays {100 0.534 150 0.706 195 0.859 250 1.045}
+proc spare_reach_for {budget} {
+  set points $::spare_binding_delays
+  foreach {length delay} $points {
+    if {[info exists last_length] && $delay >= $budget} {
+      return [expr {floor($last_length + ($budget - $last_delay) / ($delay - $last_delay) * ($length - $last_length))}]
+    }
+    set last_length $length
+    set last_delay $delay
+  }
+  error "spare reach: a budget of $budget ns lies beyond the table"
+}
+set spare_reach [spare_reach_for [expr {$clk_dsp_period / 8.0}]]
 set spare_reach_margin 10.0
 set spare_cells {
   sg13g2_sdfrbpq_1 1

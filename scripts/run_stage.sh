@@ -16,7 +16,7 @@ shift
 # The stamp beside the output lists every input's hash and the settings
 # that change results. Dates play no part, so a restored cache is reused.
 stamp=$output.inputs
-current=$(sha256sum "${inputs[@]}"; echo "THREADS=${THREADS:-8}")
+current=$(sha256sum "${inputs[@]}"; echo "THREADS=${THREADS:-8}"; echo "SONORA_MHZ=${SONORA_MHZ:-}")
 if [[ -f $output && -f $stamp && $current == "$(cat "$stamp")" ]]; then
   echo "$name: up to date"
   exit 0

@@ -3,19 +3,19 @@
 source [file join [file dirname [info script]] sonora_common.sdc]
 
 # clk_dsp
-create_clock -name clk_dsp -period 6.944 [get_ports clk_dsp]
-set_clock_uncertainty -setup 0.21 [get_clocks clk_dsp]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]
+create_clock -name clk_dsp -period $clk_dsp_period [get_ports clk_dsp]
+set_clock_uncertainty -setup [setup_uncertainty $clk_dsp_period] [get_clocks clk_dsp]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_dsp]
 
 # clk_afe
-create_clock -name clk_afe -period 20.833 [get_ports clk_afe]
-set_clock_uncertainty -setup 0.625 [get_clocks clk_afe]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_afe]
+create_clock -name clk_afe -period $clk_afe_period [get_ports clk_afe]
+set_clock_uncertainty -setup [setup_uncertainty $clk_afe_period] [get_clocks clk_afe]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_afe]
 
 # scan_clk, ring domain
-create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
-set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+create_clock -name scan_clk -period $scan_clk_period [get_ports scan_clk]
+set_clock_uncertainty -setup [setup_uncertainty $scan_clk_period] [get_clocks scan_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks scan_clk]
 
 # Clock paths
 set_max_transition -clock_path $clock_path_transition [all_clocks]
@@ -73,11 +73,11 @@ set_false_path -from $scan_inputs
 # clk_dsp cycles with the clocks stopped, so that is its bound. Each trigger
 # enters its controller's synchronizer and is bounded by one period of that
 # clock. Hold has no meaning for a signal that has no clock.
-set_max_delay 27.776 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay [expr {$reset_cycles * $clk_dsp_period}] -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
-set_max_delay 6.944 -ignore_clock_latency -from [get_ports tst_trig_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_ports tst_trig_dsp]
 set_false_path -hold -from [get_ports tst_trig_dsp]
-set_max_delay 20.833 -ignore_clock_latency -from [get_ports tst_trig_afe]
+set_max_delay $clk_afe_period -ignore_clock_latency -from [get_ports tst_trig_afe]
 set_false_path -hold -from [get_ports tst_trig_afe]
 
 # Crossings
@@ -85,12 +85,12 @@ set_false_path -hold -from [get_ports tst_trig_afe]
 # stable by a synchronized handshake or Gray pointer. We bound each by one
 # period of the faster clock so that the held data settles before its
 # qualifier is seen, and skip hold between the unrelated clocks.
-set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks clk_dsp]
-set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_afe]
-set_max_delay 6.944 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_dsp]
-set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks scan_clk]
-set_max_delay 20.833 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_afe]
-set_max_delay 20.833 -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks scan_clk]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_afe]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks scan_clk]
+set_max_delay $clk_afe_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_afe]
+set_max_delay $clk_afe_period -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_afe] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_afe]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_dsp]

@@ -1,7 +1,10 @@
 # Sonora-EMR constraints shared by every mode
 
-# Clock-path transition, set in each mode once its clocks exist
-# 0.4 ns keeps half the bank read margin at the slow corner (Floorplan and clocking, section Clocks).
+# Speed grade: the periods and every figure that follows from them
+source [file join [file dirname [info script]] sonora_grade.tcl]
+
+# Clock-path transition, set in each mode once its clocks exist: 0.4 ns in
+# both grades (derived in Floorplan and clocking, section Clocks).
 set clock_path_transition 0.4
 
 # Controller clock-path pins

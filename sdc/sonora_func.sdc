@@ -3,19 +3,19 @@
 source [file join [file dirname [info script]] sonora_common.sdc]
 
 # clk_dsp
-create_clock -name clk_dsp -period 6.944 [get_ports clk_dsp]
-set_clock_uncertainty -setup 0.21 [get_clocks clk_dsp]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]
+create_clock -name clk_dsp -period $clk_dsp_period [get_ports clk_dsp]
+set_clock_uncertainty -setup [setup_uncertainty $clk_dsp_period] [get_clocks clk_dsp]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_dsp]
 
 # clk_afe
-create_clock -name clk_afe -period 20.833 [get_ports clk_afe]
-set_clock_uncertainty -setup 0.625 [get_clocks clk_afe]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_afe]
+create_clock -name clk_afe -period $clk_afe_period [get_ports clk_afe]
+set_clock_uncertainty -setup [setup_uncertainty $clk_afe_period] [get_clocks clk_afe]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_afe]
 
 # clk_ring
-create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
-set_clock_uncertainty -setup 1.5 [get_clocks clk_ring]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
+create_clock -name clk_ring -period $clk_ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup [setup_uncertainty $clk_ring_period] [get_clocks clk_ring]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_ring]
 
 # Clock paths
 set_max_transition -clock_path $clock_path_transition [all_clocks]
@@ -76,17 +76,17 @@ set_false_path -from $scan_inputs
 # reset's minimum length of four cycles of its own clock. The release is timed
 # by recovery and removal from the synchronizer's last stage. Hold has no
 # meaning for a signal that has no clock.
-set_max_delay 27.776 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay [expr {$reset_cycles * $clk_dsp_period}] -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
-set_max_delay 83.332 -ignore_clock_latency -from [get_ports rst_afe_n]
+set_max_delay [expr {$reset_cycles * $clk_afe_period}] -ignore_clock_latency -from [get_ports rst_afe_n]
 set_false_path -hold -from [get_ports rst_afe_n]
-set_max_delay 200.0 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_max_delay [expr {$reset_cycles * $clk_ring_period}] -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 # Each trigger enters its controller's synchronizer, bounded by one period of
 # that clock.
-set_max_delay 6.944 -ignore_clock_latency -from [get_ports tst_trig_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_ports tst_trig_dsp]
 set_false_path -hold -from [get_ports tst_trig_dsp]
-set_max_delay 20.833 -ignore_clock_latency -from [get_ports tst_trig_afe]
+set_max_delay $clk_afe_period -ignore_clock_latency -from [get_ports tst_trig_afe]
 set_false_path -hold -from [get_ports tst_trig_afe]
 
 # Crossings
@@ -94,12 +94,12 @@ set_false_path -hold -from [get_ports tst_trig_afe]
 # stable by a synchronized handshake or Gray pointer. We bound each by one
 # period of the faster clock so that the held data settles before its
 # qualifier is seen, and skip hold between the unrelated clocks.
-set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks clk_dsp]
-set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_afe]
-set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
-set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
-set_max_delay 20.833 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_afe]
-set_max_delay 20.833 -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks clk_ring]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_afe]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
+set_max_delay $clk_afe_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_afe]
+set_max_delay $clk_afe_period -ignore_clock_latency -from [get_clocks clk_afe] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_afe] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_afe]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dsp]

@@ -5,6 +5,22 @@ patience = 4
 [vars]
 flow = "build/flow"
 
+# The 144 MHz grade: the modes read the grade from SONORA_MHZ
+[[mode]]
+name = "func"
+sdc = ["sdc/sonora_func.sdc"]
+vars = { SONORA_MHZ = "144" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/sonora_shift.sdc"]
+vars = { SONORA_MHZ = "144" }
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/sonora_capture.sdc"]
+vars = { SONORA_MHZ = "144" }
+
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/8_final.odb"
@@ -21,18 +37,17 @@ figure = "die_height_um"
 min = 1266.30
 max = 1266.30
 
-# Release 1.3, power recovery: 15% below release 1.2's 43.95 mW on the
-# workload, and the clock network at most 11.0 mW (12.94 in release 1.2)
+# Release 1.4 keeps most of release 1.3's power saving at the 144 MHz grade:
+# at most 36.0 mW on the workload (release 1.3: 33.31 mW). The clock network
+# and the groups are recorded beside release 1.3's (clock 7.54, sequential
+# 15.03, combinational 3.65, macro 7.10, leakage 0.048 mW).
 [[goal]]
 figure = "power_mw"
-max = 37.5
+max = 36.0
 
 [[goal]]
 figure = "clock_power_mw"
-max = 11.0
 
-# Recorded beside release 1.2's: sequential 20.20, combinational 3.72,
-# macro 7.10, leakage 0.05 mW
 [[goal]]
 figure = "sequential_power_mw"
 

@@ -1,4 +1,5 @@
-# Memories, modes, scan and crossings, the same for every release
+# Memories, scan and crossings, the same for every release and grade. The
+# modes are in each grade's configuration, with the grade's setting.
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -8,18 +9,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["sdc/sonora_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/sonora_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["sdc/sonora_capture.sdc"]
 
 # Scan
 [[inserted]]
