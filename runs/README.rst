@@ -66,5 +66,48 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``r13-cts-5``     clock tree   -0.547    not kept    -0.567    n/a        n/a    718,198      Release 1.3 steps
 ``r13-cts-6``     clock tree   not kept  not kept    not kept  n/a        n/a    not kept     Release 1.3 steps
 ``r13-trial-1``   sign-off     +0.068    0           +0.051    0          0      742,853      Release 1.3 steps
-``release-1.3``   sign-off     +0.221    0           +0.051    0          0      744,220      Release 1.3 steps
+``release-1.3``   sign-off     +0.221    0           +0.051    0          0      744,220      Release 1.3
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
+
+Records
+-------
+
+Every record beside this file, by title, in the order of the work, with the
+runs that it describes:
+
+=========================================================  ============================================
+Record                                                     Runs
+=========================================================  ============================================
+Lane count at the first synthesis                          ``synth-1``
+Placement timing: reset tree and repair                    ``place-1`` to ``place-3``
+Clock tree of clk_dsp                                      ``cts-1``, ``cts-10``, ``run-a``, ``run-b``
+Timing repair after the clock tree, one mode a session     ``cts-10``
+Global route                                               ``grt-2``
+Detailed route and the routed clocks                       ``route-1``
+First whole sign-off                                       ``signoff-1``
+Second whole sign-off, after the ECO                       ``place-4``, ``eco-2``, ``signoff-2``,
+                                                           ``eco-3``, ``route-3``
+Clock controller                                           ``signoff-2``, the revised controller
+Latency of the clk_dsp branches                            ``signoff-2`` against ``signoff-5``
+Electrical margins, antenna rounds and scan port buffers   ``run-b``, ``elec-1..6``, ``run-c`` to
+                                                           ``run-e``
+Whole sign-offs after the clock and electrical work        ``signoff-3`` to ``signoff-5``
+Worst paths of signoff-3                                   ``signoff-3``
+Worst paths of signoff-5                                   ``signoff-5``
+Hand-off views and their checks                            ``signoff-5``
+Release 1.0                                                ``rel-a``, ``eco-4``, ``eco-5``,
+                                                           ``release-1``, ``rep-2``
+Worst paths of release-1                                   ``release-1``
+Clock-path transition on the release-1 layout              ``slew-0``
+Timing models: early arrivals and shift mode               ``models-1``
+Control-net trees                                          ``place-5``, ``trees-0``, ``trees-1``
+Spare cells                                                ``release-1.1``, ``release-1.3``
+Release 1.1                                                ``int-1`` to ``int-5``, ``release-1.1``
+Own checks on planted faults                               ``release-1.1`` to ``release-1.3``
+Release 1.2                                                ``chg-1`` to ``chg-6``, ``release-1.2``
+Mutants                                                    ``mutants-1``, ``mutants-2``,
+                                                           ``release-1.2``, ``ci-9``
+Release 1.3 steps                                          ``r13-step-1``, ``r13-cts-1`` to
+                                                           ``r13-cts-6``, ``r13-trial-1``
+Release 1.3                                                ``release-1.3``, ``ci-9``
+=========================================================  ============================================

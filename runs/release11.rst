@@ -97,8 +97,8 @@ built in another folder from the same sources (``int-1``'s flow and
 ``int-5``'s ECO), so the integration figures of ``int-5`` are those of the
 release. Bench, coverage (99.3% lines, 98.8% branches), mutants (96.7%,
 control 90%), equivalence, gate simulation, crossings, LVS (12 of 12),
-DRC, routing, antennas, the grid, IR drop and power passed, and the
-outline goals held.
+DRC, routing, antennas, the grid, IR drop and power passed, the lock
+compared, and the outline goals held.
 
 ``signoff run signoff/sonora.toml --release`` on the same build folder then
 passed the release bars, nothing open, with the figures of ``make
@@ -111,8 +111,97 @@ after the run)::
 In release mode the sign-off left out the kit's extra DRC rules ("this is
 a release of over 10,000 cells"). ``make signoff``'s whole run had checked
 them on the same GDS, and both runs noted that density was not checked.
-``make checks-fault`` then ran on the same build (run record Own checks on
+``make checks-fault`` then ran on the same build, and every own check failed
+on its planted fault, the new ones included (run record Own checks on
 planted faults).
+
+The two commits between ``56e42b3`` and release 1.2's ``8ee998a`` add the
+run's records and figures to ``runs/``, ``doc/`` and the README, and change
+no RTL, flow, constraint or check. CI (``.ci/run`` with an empty home
+folder and an empty build folder) passed on ``56e42b3`` in 7 minutes
+(``ci-5``).
+
+The design is signed off in release 1.1, and the pending list is empty.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Throughput
+     - one set per 48 ``clk_dsp`` cycles
+     - 48 cycles a set
+     - ``release-1.1``, bench ``test=workload``
+   * - Cells
+     - about 31,000
+     - 30,611 at synthesis, 39,524 placed and routed, 1,160 of them spares
+     - ``release-1.1``
+   * - Utilization at the start
+     - 53%
+     - 52.9% at the floorplan, 57.6% routed
+     - ``synth-1``, ``release-1.1``
+   * - Setup slack, all modes, all corners
+     - 0 or better
+     - +0.078 ns (func and capture, slow)
+     - ``release-1.1``
+   * - Hold slack, all modes, all corners
+     - 0 or better
+     - +0.051 ns (func and shift, fast)
+     - ``release-1.1``
+   * - Insertion delay ``clk_dsp``, func and capture
+     - 2.7 ns at most
+     - 2.16 ns slow, 0.95 ns fast
+     - ``release-1.1``, own check
+   * - Insertion delay ``clk_afe``, func and capture
+     - 2.7 ns at most
+     - 1.35 ns slow, 0.57 ns fast
+     - ``release-1.1``, own check
+   * - Skew ``clk_dsp`` / ``clk_afe``, func and capture
+     - 0.6 ns / 0.8 ns
+     - 0.22 / 0.16 ns slow, 0.12 / 0.07 ns fast
+     - ``release-1.1``, own check
+   * - Clock-path transition, every tree, mode and corner
+     - 0.4 ns (constraints)
+     - 0.233 ns worst (slow)
+     - ``release-1.1``, own check
+   * - Static IR drop
+     - 3% per rail
+     - 0.13% (1.38 mV)
+     - ``release-1.1``
+   * - Power, workload
+     - none
+     - 43.9 mW, 12.9 mW of it clock
+     - ``release-1.1``
+   * - DRC, LVS
+     - clean
+     - clean, 12 of 12 LVS items
+     - ``release-1.1``
+   * - Controller check
+     - exact pulses, no partial pulse
+     - pass, both domains, both counts
+     - ``release-1.1``, own check
+   * - Scan chains
+     - eight, every flop but the controllers' and the spares
+     - 8 chains, 6,135 flops, shift passes
+     - ``release-1.1``, own check
+   * - Spare cells
+     - every flip-flop within the reach
+     - 58 clusters, worst flip-flop 186.0 um of 195 um
+     - ``release-1.1``, own check
+   * - Die
+     - 1,899.45 x 1,266.30 um, fixed at RTL freeze
+     - 1,899.45 x 1,266.30 um (goal holds)
+     - ``release-1.1``
+   * - Hand-off views
+     - match the block
+     - LEF check, and Liberty check of ten models (late and early, func and
+       shift) pass
+     - ``release-1.1``, own checks
 
 Timing
 ------
@@ -170,6 +259,34 @@ and scaled parasitics, in ``func`` and ``capture`` alike. The spares add
 13,891 um2, and the control trees have fewer buffers than the repair
 strings they replace (1,634 against 2,008), so the area grew by 10,652 um2
 in all.
+
+Weak points
+-----------
+
+These are weak points rather than misses:
+
+- The hand-off SPEF uses the kit's nominal extraction rules, scaled in
+  capacitance only, and SRAM paths rest on the kit's macro models, so those
+  timing figures are estimates (integration notes).
+- OpenSTA writes only late arrivals, so the early models are derived from
+  the late ones and the layout's earliest arrivals by our own script. The
+  model check's tolerance (3% or 10 ps) is wider than the early-late gap
+  without derates (at most 7.2 ps), so it cannot tell an early model from a
+  late one, and neither model holds the 5% derate. There is no
+  capture-mode model and no ``shift`` model at the typical corner.
+- The control trees' leaf groups are cut by position alone, and a group can
+  straddle a bank. The ECO sizes such a leaf up on its routed wires. A leaf
+  net with an antenna diode drives nine pins, which the sign-off counts as
+  eight, and the builder leaves no room for the diode.
+- The spares' reach rests on lumped wire estimates, and no metal-only fix
+  has been made with them yet. The floorplan check's utilization figure
+  leaves the spares out (it prints both).
+- The bank clock antenna seen in ``elec-1`` was not fixed at its cause. It
+  went away with the rebuilt clock tree.
+- Two helpers are written twice: ``flow/control_trees.tcl`` repeats the
+  macro keep-off of ``flow/cts.tcl``, and ``scripts/control_nets.tcl`` the
+  scaled extraction of ``scripts/clock_tree.tcl``. They are left so for this
+  release, whose commit is the one that was built.
 
 Not run or not checked
 ----------------------

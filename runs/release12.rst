@@ -10,6 +10,50 @@ release 1.1's database. The figures below are from run ``release-1.2``
 (commit ``8ee998a``, a fresh clone with an empty build folder) against
 ``release-1.1``.
 
+A valid report with neither pen bit is now sent once and then dropped until
+a pen report, an overrun or a ``clk_dsp`` reset, so the MCU is no longer
+woken at every scan by a report that only says that no pen is present
+(specification, section Reports; interface document, section Reports). The
+change can't be turned off.
+
+Only Metal1, Via1, Metal2, Via2 and Metal3 change, so release 1.2 needs
+those five new masks and keeps every other mask of release 1.1. Every cell,
+its place and orientation, the fill, the pins, the outline, and every wire
+on Via3 and above are release 1.1's, which the change's sign-off holds
+against release 1.1's signed-off database (``[frozen]``).
+
+How the change is built
+-----------------------
+
+The make targets, scripts and configurations named in this record are
+those of commit ``8ee998a``.
+
+- Release 1.1's RTL, testbench and flow scripts are unchanged, and ``make``
+  rebuilds release 1.1 first. Its GDS must then match, layer by layer, the
+  committed fingerprint of the GDS that was signed off
+  (``runs/release11_gds.txt``, taken from the ``release-1.1`` build), or the
+  change stops (``make change-base``).
+- The RTL, model and bench changes are patches under ``eco/release12/``,
+  which make applies to a copy in the build folder. The copy is synthesized
+  only to find what changed (one register, ``u_rpt.quiet_reg``) and as the
+  reference for equivalence.
+- The gate list ``eco/release12/gates.txt`` maps the change onto eleven
+  spare cells of cluster 7, between the report header and the report
+  interface, and moves ten pins of placed cells. The new flip-flop is
+  ``spare_7_sdfrbpq_1_0``. Its clock comes from a ``clk_dsp`` leaf that had
+  room, its reset and scan enable from leaves split with the cluster's
+  buffer and inverter pair, and it sits on chain 5, so 6,136 flip-flops are
+  on chains.
+- The 26 changed nets are routed on Metal1 to Metal3 with every other wire
+  held, and spliced back into the patched layout (Floorplan and clocking,
+  section Using a spare; section Routing below).
+- ``signoff/sonora_change.toml`` signs the change off with the same locked
+  limits, the resynthesized copy as ``files.synth``, the changed copy as the
+  design and bench, the frozen section, and ``cells_added``,
+  ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 as goals.
+  The frozen section lists under ``layers`` the layers that must stay as
+  they were (Via3 to TopMetal2), since the sign-off compares what it names.
+
 Base
 ----
 
@@ -198,9 +242,12 @@ Sign-off
 --------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
-``8ee998a`` ran for 2 hours 6 minutes. Release 1.1's part gave SIGNOFF PASS
-with 30 checks passed and figures equal to its record, and its GDS matched
-the fingerprint. The change's part::
+``8ee998a`` with an empty build folder ran for 2 hours 6 minutes. It rebuilt
+release 1.1 from RTL and signed it off as before: SIGNOFF PASS with 30
+checks passed and figures equal to its record, its GDS equal to the
+signed-off one on every layer, and every own check passing. Then it built
+the change on it. The change's sign-off gave SIGNOFF PASS with 31 checks
+passed and none failing, the lock compared::
 
     PASS  frozen       13 of 13 items passed, 115 s
     PASS  drc          3 of 3 items passed, 1633 s
@@ -213,7 +260,18 @@ gave SIGNOFF PASS with 32 checks passed, ``record`` 16 of 16 included. In
 release mode the kit's extra DRC rules are not run (over 10,000 cells),
 and density is not checked; the run of ``make signoff`` ran the extra
 rules. ``make checks-fault`` exited 0 with every planted fault failing as
-required (run record Own checks on planted faults).
+required, the change's new ones included (run record Own checks on planted
+faults).
+
+The figures that ``--record`` wrote are committed in ``runs/signoff.csv``
+(the rows of ``sonora_change``; release 1.1's rows did not move). The
+two commits between ``8ee998a`` and ``cc28927``, where release 1.3's work
+begins, add the run's records and figures to ``runs/``, ``doc/`` and the
+README, and change no RTL, flow, constraint or check. CI
+(``.ci/run`` with an empty home folder and an empty build folder) passed on
+``8ee998a`` in 20 minutes (``ci-7``), beside the release run.
+
+The design is signed off in release 1.2, and the pending list is empty.
 
 =================================  ===============  ===============
 Figure (ns unless given)           ``release-1.1``  ``release-1.2``
@@ -240,6 +298,7 @@ Static IR drop                     0.128%           0.128%
 Wire length (um)                   1,981,780        1,982,546
 Vias                               291,582          291,672
 Registers                          6,151            6,152
+Cells placed and routed            39,524           39,524
 =================================  ===============  ===============
 
 Recovery and removal, worst of every reset, by mode and corner (ns; the
@@ -255,6 +314,146 @@ shift     +2.474 / +4.047 / +4.940  +1.120 / +0.711 / +0.492
 
 The workload's power rises by 0.01 mW, since the new flip-flop is clocked
 in every cycle, while dropped reports spare a few register loads.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Throughput
+     - one set per 48 ``clk_dsp`` cycles
+     - 48 cycles a set
+     - ``release-1.2``, bench ``test=workload``
+   * - Cells
+     - about 31,000
+     - 30,623 at synthesis of the changed copy, 39,524 placed and routed (as
+       release 1.1), 11 of the 1,160 spares used
+     - ``release-1.2``
+   * - Change
+     - metal only, no cell added, removed, resized or moved
+     - ``cells_added``, ``cells_removed``, ``cells_resized``,
+       ``cells_moved`` 0, 26 nets rerouted, layers Metal1 to Metal3 and Via1
+       to Via2
+     - ``release-1.2``, frozen check
+   * - Setup slack, all modes, all corners
+     - 0 or better
+     - +0.078 ns (func and capture, slow)
+     - ``release-1.2``
+   * - Hold slack, all modes, all corners
+     - 0 or better
+     - +0.051 ns (func and shift, fast)
+     - ``release-1.2``
+   * - Insertion delay ``clk_dsp``, func and capture
+     - 2.7 ns at most
+     - 2.16 ns slow, 0.95 ns fast
+     - ``release-1.2``, own check
+   * - Insertion delay ``clk_afe``, func and capture
+     - 2.7 ns at most
+     - 1.35 ns slow, 0.57 ns fast
+     - ``release-1.2``, own check
+   * - Skew ``clk_dsp`` / ``clk_afe``, func and capture
+     - 0.6 ns / 0.8 ns
+     - 0.22 / 0.16 ns slow, 0.12 / 0.07 ns fast
+     - ``release-1.2``, own check
+   * - Clock-path transition, every tree, mode and corner
+     - 0.4 ns (constraints)
+     - 0.233 ns worst (slow)
+     - ``release-1.2``, own check
+   * - Static IR drop
+     - 3% per rail
+     - 0.13% (1.39 mV)
+     - ``release-1.2``
+   * - Power, workload
+     - none
+     - 43.95 mW, 12.94 mW of it clock
+     - ``release-1.2``
+   * - DRC, LVS
+     - clean
+     - clean, 12 of 12 LVS items
+     - ``release-1.2``
+   * - Controller check
+     - exact pulses, no partial pulse
+     - pass, both domains, both counts
+     - ``release-1.2``, own check
+   * - Scan chains
+     - eight, every flop but the controllers' and the unused spares
+     - 8 chains, 6,136 flops, shift passes
+     - ``release-1.2``, own check
+   * - Spare cells
+     - every flip-flop within the reach of the spares left
+     - 57 clusters untouched and 9 spares left in cluster 7, worst flip-flop
+       186.0 um of 195 um
+     - ``release-1.2``, own check
+   * - Mutants of the new logic
+     - each killed
+     - 15 of 15
+     - ``release-1.2``, ``make change-mutants``
+   * - Die
+     - 1,899.45 x 1,266.30 um, fixed at RTL freeze
+     - 1,899.45 x 1,266.30 um (goal holds)
+     - ``release-1.2``
+   * - Hand-off views
+     - match the block
+     - LEF and pin order equal to release 1.1's; Liberty check of ten models
+       passes
+     - ``release-1.2``, own checks
+
+Closed and open
+---------------
+
+Closed in release 1.2: the model check now holds early and late times to
+2 ps and fails on the late model handed over as the early one (it could not
+tell them apart at 3% or 10 ps), and the clock and control-net reports share
+one scaled extraction (``scripts/parasitics.tcl``). The spares have now been
+used for a metal-only change.
+
+These were open at release 1.2:
+
+- A no-pen report needs all amplitudes of both axes at zero (specification,
+  section Centroid), so with noise on any coil a pen-free scan still reports
+  a pen and is sent at every scan. The change therefore saves wake-ups only
+  while the front end delivers no signal above the baseline. The request
+  defines a no-pen report by the pen bits, so this was not changed (design
+  review, Change review: release 1.2, F1).
+- The bench does not take a report in the cycle where the report register
+  is taken with both places full, with no-pen or invalid reports, nor reset
+  ``clk_afe`` or ``clk_ring`` with quiet set (findings F4 and F5).
+- The new logic sits on cluster 7, next to the pins that it connects
+  (``report_valid``, the report header and the report interface's gates 80
+  to 100 um away), not on cluster 8 in the middle of the report interface's
+  flip-flops, 145 to 190 um from those pins. For the same reason its clock
+  comes from leaf ``clk_dsp_regs_l1_189``, 40 um away, which clocks the
+  centroid's flip-flops and the chain neighbour ``u_cent.peak[6]_reg``. The
+  nearest leaf of the report interface with room (``clk_dsp_regs_l1_207``)
+  is 115 um away. Its setup and hold against the report interface keep
+  +0.97 and +0.28 ns.
+- The global router does not count the held wires against its capacity, so
+  its congestion map of the change says nothing. Five routing runs found
+  the router's markers at held neighbours one at a time (section Routing).
+- The final database of the change is read back from the spliced DEF, not
+  edited in place. The cell, pin and layer figures match release 1.1's, and
+  the hand-off models differ from release 1.1's by 0.1 ps at most.
+- Early models are derived by our own script from the layout's earliest
+  arrivals, neither model holds the 5% derate, and at the fast corner the
+  check can't tell early from late (the gap is within its 2 ps). There is
+  no capture model and no typical ``shift`` model.
+- The control trees' leaf groups are cut by position and can straddle a
+  bank, a leaf with an antenna diode drives nine pins, and the control-net
+  report follows the scan enable tree only through buffers.
+- The hand-off SPEF uses the kit's nominal extraction rules scaled in
+  capacitance, and SRAM paths rest on the kit's macro models.
+- The bank clock antenna of ``elec-1`` was not fixed at its cause.
+- ``flow/control_trees.tcl`` repeats the macro keep-off of ``flow/cts.tcl``,
+  left so because release 1.1's flow scripts stay as they were built.
+
+Release 1.3 closed the second item with its own report tests, and the
+control-net report's tracing through buffers only and the repeated keep-off
+(run record Release 1.3).
 
 Not checked
 -----------

@@ -24,22 +24,22 @@ workload run, 137,146 ``clk_dsp`` edges) found 439 ``clk_dsp`` register
 groups. Outside the lanes and the noise estimator, the ones of 16 bits and
 more with a load enable load on 0.0000 to 0.164 of the edges:
 
-===============================  =====  ========  ==============================
-Group                            Flops  Enabled   Load condition
-===============================  =====  ========  ==============================
-``u_corr.u_iq`` bank             452    0.164     ``term_valid``
-``u_refs.history``               192    0.021     ``ref_shift``
-``u_lctl`` set for the lanes     133    0.021     ``rd_pop``
-``u_rpt`` report registers       128    0.0001    ``rpt_ready`` (port), kept
-``u_corr.u_iq`` sample queue     96     0.092     start or every second step
-``u_tbl.tbl_data``               64     0.0000    table read or status
-``u_lctl`` counters              48     0.021     ``lane_start``
-``u_cent`` peak search           75     0.010     sample in
-``u_corr`` five pipeline groups  135    0.010 to  one stage valid each
+===============================  =====  =========  ==============================
+Group                            Flops  Enabled    Load condition
+===============================  =====  =========  ==============================
+``u_corr.u_iq`` bank             452    0.164      ``term_valid``
+``u_refs.history``               192    0.021      ``ref_shift``
+``u_lctl`` set for the lanes     133    0.021      ``rd_pop``
+``u_rpt`` report registers       128    0.0001     ``rpt_ready`` (port), kept
+``u_corr.u_iq`` sample queue     96     0.092      start or every second step
+``u_tbl.tbl_data``               64     0.0000     table read or status
+``u_lctl`` counters              48     0.021      ``lane_start``
+``u_cent`` peak search           75     0.010      sample in
+``u_corr`` five pipeline groups  135    0.010 to   one stage valid each
                                         0.082
-``u_cent`` four more groups      130    0.0001 to their valid
+``u_cent`` four more groups      130    0.0001 to  their valid
                                         0.009
-===============================  =====  ========  ==============================
+===============================  =====  =========  ==============================
 
 Inside the lanes only 24 of each lane's 426 flip-flops hold for more than
 three quarters of the lane's own clock edges, and in the noise estimator 225
@@ -154,61 +154,6 @@ is open.
 Release run
 -----------
 
-Run ``release-1.3`` built commit ``78017a1`` in a fresh clone inside the
-work folder with an empty build folder: ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` exited 0 in 68 minutes with SIGNOFF PASS (30
-checks passed) and every own check passing, and ``signoff run
-signoff/sonora.toml --release`` gave SIGNOFF PASS with 31 passed, the
-record 16 of 16 included. ``make checks-fault`` is described in the run
-record Own checks on planted faults.
-
-::
-
-  figures: bench_set_cycles=48 synth_cells=28878 die_area_um2=2.4053e+06 core_area_um2=2.337e+06
-    cell_area_um2=7.4422e+05 wire_length_um=1.9568e+06 power_mw=33.311 period_ns=6.944
-    setup_slack_ns=0.22111 hold_slack_ns=0.050689
-  SIGNOFF PASS sonora: 30 passed; not applicable: frozen, levels, faults, record
-
-On the routed layout the figures of the steps become (sign-off, slow
-corner, workload; release 1.2 from ``release-1.2``):
-
-=======================  ===========  ===========
-Figure                   Release 1.2  Release 1.3
-=======================  ===========  ===========
-Power (mW)               43.95        33.31
-Clock                    12.94        7.54
-Sequential               20.20        15.03
-Combinational            3.72         3.65
-Macro                    7.10         7.10
-Leakage                  0.050        0.048
-Cells placed and routed  39,524       38,117
-Cell area (um2)          767,894      744,220
-Setup, slow (ns)         +0.078       +0.221
-Hold, fast (ns)          +0.051       +0.051
-``clk_dsp`` insertion    2.16 / 0.95  2.43 / 1.08
-slow / fast (ns)
-``clk_dsp`` skew         0.22 / 0.12  0.44 / 0.23
-slow / fast (ns)
-=======================  ===========  ===========
-
-The clock tree check of ``release-1.3``:
-
-::
-
-  mode     corner tree  clock      sinks  min (ns) mean (ns)  max (ns)    skew  limit
-  func     slow  dsp   clk_dsp     4481     1.998     2.152     2.433   0.435    0.6
-  func     slow  afe   clk_afe     1263     1.184     1.323     1.353   0.168    0.8
-  func     fast  dsp   clk_dsp     4481     0.846     0.915     1.077   0.232    0.6
-  func     fast  afe   clk_afe     1263     0.498     0.560     0.577   0.079    0.8
-
-The gate report (``make check-gates``) gives every enable at least +1.41 ns
-at the slow corner in functional mode (the integrator bank) and over 4 ns in
-capture mode, and hold at least +0.052 ns at the fast corner on every link
-into or out of a gated group, in every mode. Release 1.2's setup margin was
-+0.078 ns; release 1.3's is +0.221 ns, so the steps cost no setup margin on
-the routed layout. The ungated registers' clock arrives 0.10 ns later on
-average (2.15 against 2.05 ns), and the latest sink 0.27 ns later.
-
-Not checked: the steps' power on the routed layout one at a time (only the
-estimates after the tree), and the typical-corner clock-pin slew by our own
-check (the sign-off's ``clocks`` measured 94 ps against 150 ps).
+Run ``release-1.3`` built the commit with these fixes, ``78017a1``. Its
+sign-off, its figures on the routed layout against release 1.2, the clock
+tree check and the gate report are in the run record Release 1.3.
