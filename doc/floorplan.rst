@@ -421,6 +421,15 @@ width stays far below the 3.47 ns half period of ``clk_dsp``, and the tree
 buffers' rise and fall delays differ by under 10 ps a stage at any of these
 transitions, so duty cycle does not decide either.
 
+At 160 MHz the reason is checked again with the read stage of the Budgets
+section, which keeps 0.35 ns with the SRAMs' early clock at a 0.1 ns clock
+transition. From 0.1 to 0.4 ns of clock transition the two-port bank's
+clock to ``DOUT`` grows by 0.12 ns (5.28 to 5.40 ns at 10 fF), which leaves
+0.23 ns, still over half of the stage's margin. So 0.4 ns holds for both
+grades. The SRAM clock pins are held tighter in practice, by the sign-off's
+150 ps at the typical corner (about 0.22 ns at the slow corner), where the
+access grows by only 0.04 ns.
+
 One value serves all four clocks. Below the controllers, ``clk_dsp``,
 ``clk_afe`` and ``scan_clk`` share the same trees, and ``scan_clk`` reaches the
 banks in shift mode. A looser limit for the slow clocks would only apply to
@@ -607,49 +616,82 @@ TopMetal2 and pads comes on top of it.
 Budgets
 -------
 
+Two speed grades use one layout. At 144 MHz ``clk_dsp`` has 6.944 ns and
+``clk_afe`` 20.833 ns. At 160 MHz, for the panel product that samples at
+3.33 MS/s, they have 6.25 and 18.75 ns. The layout is built and closed at
+160 MHz and signed off at both. One setting chooses the grade
+(``SONORA_MHZ``, a mode variable of each sign-off configuration and
+``GRADE_MHZ`` for the flow), and the constraints derive every figure that
+follows from a period (``sdc/sonora_grade.tcl``). Setup uncertainty is 3%
+of the period, rounded up to 5 ps: 0.21 and 0.625 ns at 144 MHz, 0.19 and
+0.565 ns at 160 MHz.
+
 A ``clk_dsp`` stage at the slow corner:
 
-================================================================  ==========
-Item                                                              ns
-================================================================  ==========
-Period                                                            6.944
-Setup uncertainty, 3% of the period                               -0.21
-Derate, 5% (taken on the period)                                  -0.35
-Scan flop clock-to-Q and setup (``sg13g2_sdfrbpq_1``)             -0.76
-Skew                                                              -0.60
-Left                                                              5.02
-Planned for logic and wire                                        4.5
-================================================================  ==========
+================================================================  ==========  ==========
+Item                                                              144 MHz     160 MHz
+================================================================  ==========  ==========
+Period                                                            6.944       6.25
+Setup uncertainty, 3% of the period                               -0.21       -0.19
+Derate, 5% (taken on the period)                                  -0.35       -0.31
+Scan flop clock-to-Q and setup (``sg13g2_sdfrbpq_1``)             -0.76       -0.76
+Skew between registers, design target                             -0.25       -0.25
+Left                                                              5.37        4.74
+Planned for logic and wire                                        4.5         4.4
+================================================================  ==========  ==========
 
 The clock-to-Q (0.44 ns) and setup (0.32 ns) are the slow Liberty's at about
-0.1 ns clock transition and 23 fF load. We plan with 4.5 ns and keep the
-remaining 0.5 ns for slews and detours that a trial netlist does not show.
-A 16x12 multiply alone is estimated at 4.0 to 5.3 ns at this corner, which is
-why each multiply-accumulate of the filter has three stages and the update
-multiply two.
+0.1 ns clock transition and 23 fF load. The specification allows 0.6 ns of
+skew, and at 160 MHz the full allowance would leave 4.39 ns, less than the
+logic that release 1.3 had planned. So the tree has a design target of
+0.25 ns between register sinks at the slow corner, which every tree trial
+is judged against, with the SRAMs' planned offset below on top and the whole
+inside 0.6 ns. A 16x12 multiply alone is estimated at 4.0 to 5.3 ns at this
+corner, which is why each multiply-accumulate of the filter has three stages
+and the update multiply two. The paths of release 1.3 that do not fit 4.4 ns
+are listed in the run record Release 1.4, and the specification's RTL freeze
+section gives each change that they led to.
 
-An SRAM read stage ends in a flip-flop at the macro's ``DOUT`` pins:
+An SRAM read stage ends in a flip-flop at the macro's ``DOUT`` pins. The
+macros' clock to ``DOUT`` is 5.25 to 5.39 ns at the slow corner, which at
+160 MHz leaves almost nothing for wire and skew, so the tree clocks every
+SRAM early by one leaf stage: its clock pin hangs on a second-level buffer,
+next to the leaves that clock the registers around it, and sees the clock
+about 0.2 ns before them (``E`` below):
 
-================================================================  =======  =======
-Item                                                              2P       1P
-================================================================  =======  =======
-Period, less uncertainty and derate                               6.384    6.384
-Clock to ``DOUT`` (Liberty, above)                                -5.33    -5.23
-Flip-flop setup                                                   -0.32    -0.32
-Skew                                                              -0.60    -0.60
-Left for the wire from ``DOUT`` to the flip-flop                  0.13     0.23
-================================================================  =======  =======
+================================================================  =======  =======  =======
+Item                                                              2P 144   2P 160   1P 160
+================================================================  =======  =======  =======
+Period, less uncertainty and derate                               6.384    5.748    5.748
+Clock to ``DOUT`` (Liberty, 0.1 ns clock, 10 fF)                  -5.28    -5.28    -5.22
+Flip-flop setup                                                   -0.32    -0.32    -0.32
+SRAM clock early by one leaf stage (E)                            0        +0.20    +0.20
+Left for wire, skew and clock slew                                0.78     0.35     0.41
+================================================================  =======  =======  =======
 
-The 1P column takes the slower 256x64 macro. So each ``DOUT`` goes straight
-into a flip-flop placed at the pin, with no logic between. The margin is small
-against the full skew allowance. Since the bank and its read register sit in
-the same cluster or the next one, their actual skew is a small part of the
-allowance.
+The 1P column takes the slower 256x64 macro. Each ``DOUT`` still goes
+straight into a flip-flop placed at the pin, with no logic between. The
+early clock is paid by the SRAMs' write side: address, data and enables
+leave registers clocked E later and must meet the macro's setup E sooner.
+Those paths had at least 4.6 ns of slack at 144 MHz in release 1.3, so
+about 3.9 ns at 160 MHz, far more than E. Hold at the SRAM inputs gains E,
+and hold at the ``DOUT`` flip-flops loses it against a clock to ``DOUT``
+of over 1.5 ns at the fast corner. E counts in the skew limit, which is
+measured over every sink, SRAMs included: 0.25 ns between registers and
+0.2 ns for the SRAMs make 0.45 ns, inside 0.6 ns.
 
 Paths between clock domains are bounded with
 ``set_max_delay -ignore_clock_latency`` at one period of the faster clock
-(6.944 ns between ``clk_dsp`` and either other clock, 20.833 ns between
-``clk_afe`` and ``clk_ring``) and have no hold check.
+(``clk_dsp``'s between it and either other clock, ``clk_afe``'s between
+``clk_afe`` and ``clk_ring``) and have no hold check. At 160 MHz the timer
+finds a common period of ``clk_dsp`` and ``clk_afe`` (18.75 ns, three and one
+cycles), which it does not at 144 MHz. The crossings keep their own bounds
+and hold cuts in both grades, so no clock group stands in for them, and the
+bounds are the same kind of figure in both. Each reset's assertion is bounded
+by four cycles of its own clock and each trigger by one period of its
+controller's clock. In shift mode ``scan_en`` reaches each controller's
+synchronizer within the 16 ns port budget plus one period of that clock
+(22.944 and 36.833 ns at 144 MHz, 22.25 and 34.75 ns at 160 MHz).
 
 The ports' budgets are the specification's limits. Two follow from them for
 the layout:
@@ -660,8 +702,9 @@ the layout:
   fast corner to meet hold, which the flow adds as delay cells. Setup leaves room for it, since the data
   arrive 9.4 ns into a 20.833 ns period.
 - The ``rpt_`` outputs must reach the pins 3.63 ns after the register clock
-  (6.944 less 3.1 ns outside and 0.21 ns uncertainty), so the report
-  registers sit in the gap under those pins.
+  at 144 MHz and 2.96 ns at 160 MHz (the period less 3.1 ns outside and the
+  uncertainty), and ``rpt_ready`` must reach the report registers within
+  the same time, so the report registers sit in the gap under those pins.
 
 Spare cells
 -----------

@@ -150,9 +150,11 @@ proc hilbert_index {x y} {
 # or where the next item would stretch it beyond the span, so that a cluster
 # never reaches across to another clump of sinks. A span of zero cuts the
 # items into as few runs of nearly equal size as the fanout allows.
-proc curve_groups {items span} {
+proc curve_groups {items span {fanout 0}} {
   set items [lsort -integer -index 3 [lmap item $items {linsert $item end [hilbert_index {*}[lrange $item 0 1]]}]]
-  set fanout $::clock_tree_fanout
+  if {$fanout == 0} {
+    set fanout $::clock_tree_fanout
+  }
   if {$span == 0} {
     set count [expr {int(ceil([llength $items] / double($fanout)))}]
     set groups {}
@@ -210,11 +212,26 @@ proc add_driver {master name loads} {
   return $inst
 }
 
-# Three levels of clusters below a branch root, each of at most eight.
+# Three levels of clusters below a branch's roots, each of at most eight.
 # Entries are {level item} pairs that join the items clustered at that level
-# (level 4 for the roots), such as a register group's gate.
+# (level 4 for the roots), such as a register group's gate. SRAM clock pins
+# join at the second level, so that they skip the leaf stage and see the
+# clock early by one leaf's delay. Where a level would end in a single
+# buffer, its items are split in two, so that no branch carries a chain of
+# single buffers. Returns the items that the roots drive.
+proc is_memory_pin {iterm} {
+  return [[[$iterm getInst] getMaster] isBlock]
+}
+
 proc build_clusters {branch sinks {entries {}}} {
-  set items [lmap sink $sinks {sink_point $sink}]
+  set items {}
+  foreach sink $sinks {
+    if {[is_memory_pin $sink]} {
+      lappend entries [list 2 [sink_point $sink]]
+    } else {
+      lappend items [sink_point $sink]
+    }
+  }
   foreach level {1 2 3} master [list $::clock_leaf_buffer $::clock_tree_level_buffer $::clock_tree_level_buffer] \
     span $::clock_cluster_spans {
     foreach entry $entries {
@@ -225,9 +242,13 @@ proc build_clusters {branch sinks {entries {}}} {
     if {[llength $items] == 0} {
       continue
     }
+    set groups [curve_groups $items $span]
+    if {$level > 1 && [llength $groups] == 1 && [llength $items] > 1} {
+      set groups [curve_groups $items 0 [expr {([llength $items] + 1) / 2}]]
+    }
     set drivers {}
     set index 0
-    foreach group [curve_groups $items $span] {
+    foreach group $groups {
       set inst [add_driver $master clk_dsp_${branch}_l${level}_$index [lmap item $group {lindex $item 2}]]
       lappend drivers [sink_point [$inst findITerm A]]
       incr index
@@ -239,10 +260,22 @@ proc build_clusters {branch sinks {entries {}}} {
       lappend items [lindex $entry 1]
     }
   }
-  if {[llength $items] > $::clock_tree_fanout} {
-    error "clk_dsp branch $branch needs [llength $items] roots"
+  return $items
+}
+
+# Roots of a branch, each driving at most eight of the given items
+proc build_roots {branch items} {
+  set groups [curve_groups $items 0]
+  if {[llength $groups] == 1} {
+    return [list [add_driver $::clock_tree_level_buffer clk_dsp_${branch}_root [lmap item [lindex $groups 0] {lindex $item 2}]]]
   }
-  return [lmap item $items {lindex $item 2}]
+  set roots {}
+  set index 0
+  foreach group $groups {
+    lappend roots [add_driver $::clock_tree_level_buffer clk_dsp_${branch}_root_$index [lmap item $group {lindex $item 2}]]
+    incr index
+  }
+  return $roots
 }
 
 # Branch name of a clock gate: u_lane[2].u_gate.u_cell gives lane2, and
@@ -263,38 +296,54 @@ proc gate_sinks {gate} {
 }
 
 # A register group's gate drives one buffer beside it, since the gate cell
-# is weak, and that buffer drives the group's own leaves. Where the leaves
-# are at most eight, the gate and its buffer stand where a second-level
-# buffer would, and the gate's clock input is an entry for the third level.
-# Otherwise the buffer drives second-level buffers of the group, and the gate
-# and its buffer stand where the branch root and a third-level buffer would,
-# on the branch's gate buffer. Returns the level and the clock input.
+# is weak, and the gate stands where a buffer of the ungated sinks' path
+# would, so that gated and ungated sinks see the same number of stages.
+# A group whose flip-flops fill at most eight leaves (cut by the leaf span)
+# gets those leaves on its buffer, which stands where a second-level buffer
+# would, and the gate stands where a third-level one would, on a root of the
+# tap's own branch. A larger group is a branch of its own: its buffer is its
+# root, with three levels of clusters below as in every branch, and the gate
+# stands beside the tap's own branch's gate buffer, on the same drive
+# buffer. Returns the level (4 on a root, 5 on the drive buffer) and the
+# gate's clock input.
 proc build_gate_subtree {gate} {
   set name [gate_name $gate]
-  set items [lmap sink [gate_sinks $gate] {sink_point $sink}]
-  set level 1
-  while {$level == 1 || [llength $items] > $::clock_tree_fanout} {
-    if {$level > 2} {
-      error "clock gate [plain_name $gate] needs more than two levels"
+  set sink_count [llength [gate_sinks $gate]]
+  set flops {}
+  set memories {}
+  foreach sink [gate_sinks $gate] {
+    if {[is_memory_pin $sink]} {
+      lappend memories [sink_point $sink]
+    } else {
+      lappend flops [sink_point $sink]
     }
-    set master [expr {$level == 1 ? $::clock_leaf_buffer : $::clock_tree_level_buffer}]
-    set drivers {}
+  }
+  set groups [expr {[llength $flops] ? [curve_groups $flops [lindex $::clock_cluster_spans 0]] : {}}]
+  if {[llength $groups] + [llength $memories] <= $::clock_tree_fanout} {
+    set items $memories
     set index 0
-    foreach group [curve_groups $items 0] {
-      set inst [add_driver $master clk_dsp_${name}_l${level}_$index [lmap item $group {lindex $item 2}]]
-      lappend drivers [sink_point [$inst findITerm A]]
+    foreach group $groups {
+      set inst [add_driver $::clock_leaf_buffer clk_dsp_${name}_l1_$index [lmap item $group {lindex $item 2}]]
+      lappend items [sink_point [$inst findITerm A]]
       incr index
     }
-    set items $drivers
-    incr level
+    set buffer [add_driver $::clock_tree_level_buffer clk_dsp_${name}_l2_0 [lmap item $items {lindex $item 2}]]
+    set level 4
+  } else {
+    set roots [build_roots $name [build_clusters $name [gate_sinks $gate]]]
+    if {[llength $roots] > 1} {
+      error "clock gate [plain_name $gate] needs [llength $roots] roots"
+    }
+    set buffer [lindex $roots 0]
+    set level 5
   }
-  set buffer [add_driver $::clock_tree_level_buffer clk_dsp_${name}_l${level}_0 [lmap item $items {lindex $item 2}]]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
   $gate setLocation {*}[$buffer getLocation]
   $gate setPlacementStatus PLACED
-  puts [format "clk_dsp gate %-20s %4d sinks, gate and buffer at level %d" $name [gate_sinks_of_buffer $buffer] $level]
-  return [list [expr {$level + 1}] [sink_point [$gate findITerm CLK]]]
+  puts [format "clk_dsp gate %-20s %4d sinks, %2d loads on its buffer, gate on the %s" $name $sink_count \
+    [gate_sinks_of_buffer $buffer] [expr {$level == 4 ? "root" : "drive buffer"}]]
+  return [list $level [sink_point [$gate findITerm CLK]]]
 }
 
 proc gate_sinks_of_buffer {buffer} {
@@ -308,12 +357,8 @@ set gates {}
 set ungated {}
 set gate_entries {}
 set group_gates {}
+set pad_inputs [dict create]
 
-# The gates at the second level put one stage more on their sinks' path
-# than the ungated sinks see. Their buffers are sized to tighter slews to
-# take most of it back, which costs little, since they run only while their
-# gate is open.
-set fast_subtrees {}
 foreach iterm [$tap_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
@@ -332,38 +377,45 @@ foreach item [lsort -index 0 $gates] {
   lappend branches [list $name $gate [gate_sinks $gate]]
 }
 foreach item [lsort -index 0 $group_gates] {
-  set entry [build_gate_subtree [lindex $item 1]]
-  lappend gate_entries $entry
-  if {[lindex $entry 0] == 3} {
-    lappend fast_subtrees [lindex $item 0]
-  }
+  lappend gate_entries [build_gate_subtree [lindex $item 1]]
+  dict set pad_inputs [lindex $item 0] [[lindex $item 1] findITerm CLK]
 }
 
 set clock_gates {}
 set drive_buffers [dict create]
 foreach branch $branches {
   lassign $branch name gate sinks
-  set entries [expr {$name eq "regs" ? [lmap entry $gate_entries {expr {[lindex $entry 0] == 3 ? $entry : [continue]}}] : {}}]
-  set roots [build_clusters $name $sinks $entries]
-  set root [add_driver $clock_tree_level_buffer clk_dsp_${name}_root $roots]
+  set entries [expr {$name eq "regs" ? [lmap entry $gate_entries {expr {[lindex $entry 0] <= 4 ? $entry : [continue]}}] : {}}]
+  set roots [build_roots $name [build_clusters $name $sinks $entries]]
   if {$gate eq ""} {
-    set gate [add_driver $clock_tree_level_buffer clk_dsp_${name}_gate [list [$root findITerm A]]]
+    set gate [add_driver $clock_tree_level_buffer clk_dsp_${name}_gate [lmap root $roots {$root findITerm A}]]
     set gate_input [$gate findITerm A]
+    dict set pad_inputs $name $gate_input
+    set drive_loads [list $gate_input]
     foreach entry $gate_entries {
-      if {[lindex $entry 0] == 4} {
+      if {[lindex $entry 0] == 5} {
         set input [lindex $entry 1 2]
         $input disconnect
-        $input connect [[$gate findITerm X] getNet]
+        lappend drive_loads $input
       }
     }
+    if {[llength $drive_loads] > $clock_tree_fanout} {
+      error "clk_dsp branch $name: its drive buffer would drive [llength $drive_loads] gates"
+    }
   } else {
+    if {[llength $roots] > 1} {
+      error "clk_dsp branch $name needs [llength $roots] roots below its gate"
+    }
+    set root [lindex $roots 0]
     [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
     $gate setLocation {*}[$root getLocation]
     $gate setPlacementStatus PLACED
     lappend clock_gates $gate
     set gate_input [$gate findITerm CLK]
+    set drive_loads [list $gate_input]
+    dict set pad_inputs $name $gate_input
   }
-  set drive [add_driver $clock_tree_level_buffer clk_dsp_${name}_drive [list $gate_input]]
+  set drive [add_driver $clock_tree_level_buffer clk_dsp_${name}_drive $drive_loads]
   [$drive findITerm A] connect $tap_net
   $drive setLocation {*}[[lindex $trunk_cells end] getLocation]
   dict set drive_buffers $name $drive
@@ -380,7 +432,7 @@ proc branch_arrivals {} {
     if {![regexp {^clk_dsp_(.+)_l1_\d+_net$} [$net getName] -> branch]} {
       continue
     }
-    if {![dict exists $::drive_buffers $branch]} {
+    if {![dict exists $::pad_inputs $branch]} {
       set branch regs
     }
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
@@ -445,11 +497,6 @@ proc worst_load_slew {inst} {
 proc size_buffer {inst} {
   set name [$inst getName]
   set limit [expr {[drives_sinks $inst] ? $::tree_sink_slew : $::tree_pin_slew}]
-  foreach subtree $::fast_subtrees {
-    if {[string match clk_dsp_${subtree}_l* $name]} {
-      set limit [expr {[drives_sinks $inst] ? $::gated_sink_slew : $::gated_pin_slew}]
-    }
-  }
   foreach master $::clock_tree_sizes {
     replace_cell [get_cells $name] $master
     if {[worst_load_slew $inst] <= $limit} {
@@ -524,7 +571,7 @@ proc size_tree {} {
   read_sdc $::sdc_file
   estimate_parasitics -placement
   set levels {}
-  foreach pattern {{_l1_\d+$} {_l2_\d+$} {_l3_\d+$} {_root$} {_gate$} {_drive$}} {
+  foreach pattern {{_l1_\d+$} {_l2_\d+$} {_l3_\d+$} {_l4_\d+$} {_root(_\d+)?$} {_gate$} {_drive$}} {
     set level {}
     foreach inst [$block getInsts] {
       if {[regexp "^clk_dsp_.*$pattern" [$inst getName]]} {
@@ -675,19 +722,21 @@ if {$clock_tree_sizing} {
 }
 legalize_tree
 
-# Padding ahead of the drive buffers of early branches. Each round adds at
-# most the whole buffers that the deficit holds, so it never overshoots.
+# Padding ahead of the drive buffers of early branches, and ahead of the
+# clock input of early register groups' gates. The target is the latest of
+# the branches' means, since a group gate hangs below the tap's own branch
+# and can only be delayed. Each round adds at most the whole buffers that the
+# deficit holds, so it never overshoots.
 set pad_delay 0.12
 for {set round 0} {$round < 4} {incr round} {
   set means [branch_arrivals]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set target [tcl::mathfunc::max {*}[lmap branch [dict keys $drive_buffers] {dict get $means $branch}]]
   set added 0
   dict for {branch mean} $means {
-    puts [format "round %d branch %-6s mean %.3f ns" $round $branch $mean]
+    puts [format "round %d branch %-20s mean %.3f ns" $round $branch $mean]
     set count [expr {int(floor(($target - $mean) / $pad_delay))}]
-    set drive [dict get $drive_buffers $branch]
     for {set index 0} {$index < $count} {incr index} {
-      set input [$drive findITerm A]
+      set input [dict get $pad_inputs $branch]
       set upstream [$input getNet]
       set pad [odb::dbInst_create $block [$db findMaster $clock_balance_buffer] clk_dsp_${branch}_pad_${round}_$index]
       set net [odb::dbNet_create $block clk_dsp_${branch}_pad_${round}_${index}_net]
@@ -696,7 +745,7 @@ for {set round 0} {$round < 4} {incr round} {
       $input connect $net
       [$pad findITerm X] connect $net
       [$pad findITerm A] connect $upstream
-      $pad setLocation {*}[$drive getLocation]
+      $pad setLocation {*}[[$input getInst] getLocation]
       $pad setPlacementStatus PLACED
       incr added
     }

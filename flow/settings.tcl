@@ -185,11 +185,11 @@ set clock_pad_buffer sg13g2_buf_8
 set clock_balance_buffer sg13g2_buf_2
 # Sizes for the clk_dsp tree below the tap, and the slews they must keep on
 # estimated wires at the slow corner (floorplan and clocking, Clock tree)
-set clock_tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# buf_1 serves leaves with one to three loads, whose delay then comes close
+# to that of a full leaf
+set clock_tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_sink_slew 0.13
 set tree_pin_slew 0.12
-set gated_sink_slew 0.08
-set gated_pin_slew 0.06
 # CLOCK_TREE_SIZING=0 leaves every buffer at the leaf and level sizes above,
 # as release 1.2 built them, to measure the sizing step on its own
 set clock_tree_sizing [expr {[info exists ::env(CLOCK_TREE_SIZING)] ? $::env(CLOCK_TREE_SIZING) : 1}]

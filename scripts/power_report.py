@@ -25,7 +25,7 @@ CLOCK_PARTS = [
     ("drive", r"^clk_dsp_\w+?_(drive|pad_\d+(_\d+)?)$", None, None),
     ("gate", r"^clk_dsp_\w+?_gate$", None, None),
     ("gate", r"^u_\w+(\[\d+\])?\.\S*gate\S*$", r"^sg13g2_slgcp_1$", {"clk_dsp"}),
-    ("root", r"^clk_dsp_\w+?_root$", None, None),
+    ("root", r"^clk_dsp_\w+?_root(_\d+)?$", None, None),
     ("level", r"^clk_dsp_\w+?_l(\d+)_\d+$", None, None),
     ("other trees", r"^clkbuf_\w+_clk_(afe|ring)_root$", None, {"clk_afe", "clk_ring"}),
     ("other trees", r"^clk_ring_entry_buffer\d*$", None, None),
@@ -34,7 +34,7 @@ CLOCK_PARTS = [
     ("other trees", r"^(clkload|wire)\d+$", None, {"clk_afe", "clk_ring"}),
 ]
 PART_ORDER = ["controller", "trunk", "drive", "gate", "root"]
-BRANCH = re.compile(r"^clk_dsp_(\w+?)_(drive|pad_\d+(_\d+)?|gate|root|l\d+_\d+)$")
+BRANCH = re.compile(r"^clk_dsp_(\w+?)_(drive|pad_\d+(_\d+)?|gate|root(_\d+)?|l\d+_\d+)$")
 GATE = re.compile(r"^u_\w+(\[\d+\])?\.\S*gate\S*$")
 TREE_NAMES = re.compile(r"^(scan_clk_|clkbuf_|clk_ring_entry_buffer)")
 
