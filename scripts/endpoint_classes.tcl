@@ -30,7 +30,8 @@ foreach master $sram_masters {
   read_liberty [sram_lib $master $corner]
 }
 read_db $::env(CLASS_DB)
-set ::clock_tree_built 1
+# Ideal clocks until the tree is built
+set ::clock_tree_built [expr {[[ord::get_db_block] findInst clk_dsp_trunk_0] ne "NULL"}]
 source sdc/sonora_$mode.sdc
 set parasitics [load_parasitics $corner $given /tmp/endpoint_classes_[pid].spef]
 
@@ -70,7 +71,7 @@ foreach key [array names count] {
 set rows [lsort -real -index 0 $rows]
 
 set lines {}
-lappend lines "# $check, mode $mode, corner $corner, grade $grade_mhz MHz, endpoints under $below ns: $total ($parasitics)"
+lappend lines "# $check, mode $mode, corner $corner, grade $grade_mhz MHz, endpoints under $below ns: $total ($parasitics, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks)"
 lappend lines "# worst_ns endpoints from to"
 foreach row $rows {
   lassign $row slack number from to
