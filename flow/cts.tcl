@@ -756,6 +756,95 @@ for {set round 0} {$round < 4} {incr round} {
   legalize_tree
 }
 
+# Within a branch the second-level buffers still differ by their wires. A
+# second-level buffer whose sinks are early by a whole pad gets pads ahead
+# of it, and a leaf whose sinks are late by over half a pad takes the next
+# size up, with the branches' target above.
+proc second_level_means {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clk_dsp_.*_l2_\d+$} [$inst getName]]} {
+      continue
+    }
+    set times {}
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set child [$load getInst]
+      if {[regexp {_l1_\d+$} [$child getName]]} {
+        foreach pin [get_pins -of_objects [get_nets [[[$child findITerm X] getNet] getName]] -filter "direction==input"] {
+          lappend times [get_property $pin arrival_max_rise]
+        }
+      }
+    }
+    if {[llength $times]} {
+      dict set means $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $means
+}
+
+proc leaf_means {} {
+  set means [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clk_dsp_.*_l1_\d+$} [$inst getName]]} {
+      continue
+    }
+    set times [lmap pin [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]] -filter "direction==input"] {
+      get_property $pin arrival_max_rise
+    }]
+    if {[llength $times]} {
+      dict set means $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $means
+}
+
+set padded 0
+set serial 0
+for {set round 0} {$round < 2} {incr round} {
+  set added 0
+  dict for {inst mean} [second_level_means] {
+    set count [expr {int(floor(($target - $mean) / $pad_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$inst findITerm A]
+      set upstream [$input getNet]
+      regexp {^clk_dsp_(.+)_l2_\d+$} [$inst getName] -> branch
+      set name clk_dsp_${branch}_pad_1${round}_[incr serial]
+      set pad [odb::dbInst_create $block [$db findMaster $clock_balance_buffer] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $input disconnect
+      $input connect $net
+      [$pad findITerm X] connect $net
+      [$pad findITerm A] connect $upstream
+      $pad setLocation {*}[$inst getLocation]
+      $pad setPlacementStatus PLACED
+      incr added
+    }
+  }
+  incr padded $added
+  if {$added == 0} {
+    break
+  }
+  legalize_tree
+}
+estimate_parasitics -placement
+set upsized 0
+dict for {inst mean} [leaf_means] {
+  set rank [lsearch $clock_tree_sizes [[$inst getMaster] getName]]
+  if {$mean > $target + $pad_delay / 2 && $rank >= 0 && $rank < [llength $clock_tree_sizes] - 1} {
+    replace_cell [get_cells [$inst getName]] [lindex $clock_tree_sizes [expr {$rank + 1}]]
+    incr upsized
+  }
+}
+legalize_tree
+puts "second-level pads: $padded, late leaves sized up: $upsized, target [format %.3f $target] ns"
+
 # The other clocks get the tree builder below clk_afe's controller and the
 # ring mux. The kit's fanout limit of 8 binds clock nets too, so clusters hold
 # at most eight sinks and long branches get a buffer every 200 um. The tree
