@@ -357,6 +357,7 @@ set gates {}
 set ungated {}
 set gate_entries {}
 set group_gates {}
+set report_sinks {}
 set pad_inputs [dict create]
 
 foreach iterm [$tap_net getITerms] {
@@ -368,10 +369,22 @@ foreach iterm [$tap_net getITerms] {
       lappend group_gates [list [gate_name $inst] $inst]
     }
   } elseif {[$iterm getIoType] eq "INPUT"} {
-    lappend ungated $iterm
+    if {[regexp {^u_rpt\.} [plain_name $inst]]} {
+      lappend report_sinks $iterm
+    } else {
+      lappend ungated $iterm
+    }
   }
 }
 set branches [list [list regs "" $ungated]]
+
+# The report interface's registers face rpt_ready and the rpt_ outputs,
+# whose budgets count from the mean register clock arrival. They get a
+# subtree of their own on the roots of the tap's branch, with the same
+# stages, so that they all see the clock together and near that mean.
+foreach item [build_clusters rpt $report_sinks] {
+  lappend gate_entries [list 4 $item]
+}
 foreach item [lsort -index 0 $gates] {
   lassign $item name gate
   lappend branches [list $name $gate [gate_sinks $gate]]
