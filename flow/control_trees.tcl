@@ -312,6 +312,8 @@ dict for {net_name prefix} $control_nets {
   if {$net eq "NULL"} {
     error "control net $net_name not found"
   }
+  set net_slew [expr {[dict exists $control_net_slews $net_name] ? [dict get $control_net_slews $net_name] : $control_slew}]
+  set slew_limit [expr {min($net_slew, $max_transition * (1.0 - $slew_margin / 100.0))}]
   set sinks {}
   set early {}
   foreach sink [strip_buffers $net] {

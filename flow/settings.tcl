@@ -113,6 +113,11 @@ set control_fanout 8
 set control_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set control_root_buffer sg13g2_buf_16
 set control_slew 0.5
+# The dsp reset also reaches flip-flops that it resets synchronously, such as
+# each lane bank's input registers, so its tree is built to a tighter slew:
+# at 0.5 ns those paths missed 160 MHz by 0.52 ns (trial r14-trial-1). The
+# tree switches only at a reset, so the larger buffers cost no dynamic power.
+set control_net_slews {rst_dsp_sync_n 0.3}
 # A control leaf kept for spares, with two more flip-flop pins, by the same
 # estimate (resistance times load)
 set spare_leaf_slew 0.3
