@@ -110,9 +110,9 @@ views: final
 
 # Hand-off views of the signed-off layout: parasitics first, then one
 # session a mode and corner for the late and early timing models, and one a
-# mode for the constraints
+# grade and mode for the constraints
 HANDOFF_STEPS := extract model_func_slow model_func_typ model_func_fast model_shift_slow model_shift_fast \
-  sdc_func sdc_shift sdc_capture abstract pins
+  sdc_func_144 sdc_shift_144 sdc_capture_144 sdc_func_160 sdc_shift_160 sdc_capture_160 abstract pins
 
 handoff: signoff_gds
 	@$(STAGE) handoff $(BUILD)/handoff/sonora_pins.txt $(BUILD)/8_final.odb $(BUILD)/8_final.gds $(BUILD)/8_final.v \

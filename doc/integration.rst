@@ -387,9 +387,10 @@ the ECO writes nothing but the SPEF that the ECO's first round reads.
      - parasitics of the final layout, one file a corner
      - ``sonora_slow.spef``, ``_typ``, ``_fast``
    * - SDC
-     - constraints of ``func``, ``shift`` and ``capture``, as the layout
-       resolves them at the slow corner
-     - ``sonora_func.sdc``, ``_shift``, ``_capture``
+     - constraints of ``func``, ``shift`` and ``capture`` for each speed
+       grade, as the layout resolves them at the slow corner
+     - ``sonora_160_func.sdc``, ``sonora_144_func.sdc``, ``_shift``,
+       ``_capture``
    * - Pin order
      - port, direction, edge, layer, position and clock
      - ``sonora_pins.txt``

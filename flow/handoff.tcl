@@ -76,15 +76,16 @@ if {[regexp {^model_(func|shift)_(slow|typ|fast)$} $step -> mode corner]} {
   exit
 }
 
-# Constraints of one mode, as the layout resolves them at the slow corner
-if {[string match sdc_* $step]} {
-  set mode [string range $step 4 end]
+# Constraints of one grade and mode, as the layout resolves them at the slow
+# corner. The layout serves both grades, so each gets its own set.
+if {[regexp {^sdc_(func|shift|capture)_(144|160)$} $step -> mode mhz]} {
+  set ::env(SONORA_MHZ) $mhz
   read_corner slow
   read_db $::env(HANDOFF_INPUT)
   read_spef [scaled_spef slow]
   set ::clock_tree_built 1
   read_sdc sdc/${design}_$mode.sdc
-  write_sdc $view_dir/${design}_$mode.sdc
+  write_sdc $view_dir/${design}_${mhz}_$mode.sdc
   exit
 }
 
@@ -150,8 +151,8 @@ proc clock_of {clocks port} {
 if {$step eq "pins"} {
   read_db $::env(HANDOFF_INPUT)
   set block [ord::get_db_block]
-  set func_clocks [port_clocks $view_dir/${design}_func.sdc]
-  set shift_clocks [port_clocks $view_dir/${design}_shift.sdc]
+  set func_clocks [port_clocks $view_dir/${design}_160_func.sdc]
+  set shift_clocks [port_clocks $view_dir/${design}_160_shift.sdc]
 
   set die [$block getDieArea]
   set rows {}
@@ -183,8 +184,10 @@ if {$step eq "pins"} {
   foreach corner {slow fast} {
     lappend views ${design}_shift_$corner.lib ${design}_shift_${corner}_early.lib
   }
-  foreach mode {func shift capture} {
-    lappend views ${design}_$mode.sdc
+  foreach mhz {144 160} {
+    foreach mode {func shift capture} {
+      lappend views ${design}_${mhz}_$mode.sdc
+    }
   }
   foreach view $views {
     if {![file exists $view_dir/$view] || [file size $view_dir/$view] == 0} {
