@@ -65,3 +65,35 @@ port's own net and 0.9 ns in two ``sg13g2_buf_1`` levels that fan it out to
 about 130 registers across the 380 um of the report pins, so its fanout is
 designed. The SRAM read stages are set by the macros' 5.25 to 5.39 ns clock
 to ``DOUT``, so the tree clocks the SRAMs early.
+
+Power budget
+------------
+
+The 144 MHz configuration keeps a power goal of 36.0 mW on the workload,
+against release 1.3's 33.31 mW (run ``release-1.3``). We budgeted the
+changes before building the layout, from release 1.3's figures by group and
+from the synthesized netlists of release 1.3 (``78017a1``) and of the first
+release 1.4 sources (trial ``r14-trial-2``). The register figure is the load
+report's 4.5 uW for a flip-flop on a free-running clock at 144 MHz, which
+overstates the gated ones.
+
+==============================================  ========  =================================================
+Change                                          mW        Basis
+==============================================  ========  =================================================
+Clock tree of the same stages for gated and     +0.08     new tree on release 1.3's placement at 144 MHz,
+ungated sinks, SRAMs early                                7.51 against 7.43 mW in the clock network
+71 more flip-flops (lanes 32, noise estimator   +0.32     4.5 uW each, as if ungated
+26, report interface 8, correlator 4,
+centroid 1)
+768 more cells at synthesis (29,646 against     +0.20     release 1.3's combinational group is 3.65 mW for
+28,878), mostly the lanes' prefix adders                  28,878 cells, and the lanes toggle most
+Timing repair and hold buffers at 160 MHz       +0.60     an allowance, since repair sizes the long paths up
+Spare clusters for the 172 um reach             +0.01     three more clusters, tied off (leakage only)
+No added lane stage (48 cycles a set, lanes     0         the schedule of one set is unchanged
+busy 42 of them)
+Total                                           +1.21     about 34.5 mW, 1.5 mW inside the goal
+==============================================  ========  =================================================
+
+A register after the final add of every lane would have cost about 1.2 mW
+and two more busy lane cycles about 0.4 mW, which is why the lane's long
+paths are cut inside the existing stages.
