@@ -177,5 +177,6 @@ include checks.mk
 include spares.mk
 include loads.mk
 include tests.mk
+include lanes.mk
 include power.mk
 include gating.mk

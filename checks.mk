@@ -11,11 +11,11 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
   check-lef check-lef-fault check-liberty check-liberty-fault check-final-floorplan check-gates check-gates-fault
 
 checks: check-scan check-fourstate check-controller check-clocks check-gates check-tm2 check-lef check-liberty \
-  check-final-floorplan report-test gating-test
+  check-final-floorplan report-test gating-test lane-test
 
 checks-fault: check-scan-fault check-fourstate-fault check-controller-fault check-clocks-fault check-tm2-fault \
   check-lef-fault check-liberty-fault check-floorplan-fault check-gates-fault report-test-fault gating-test-fault \
-  load-report-fault power-report-fault nopen-mutants-fault
+  load-report-fault power-report-fault nopen-mutants-fault lane-test-fault
 
 check-scan: signoff_final
 	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST)

@@ -125,7 +125,7 @@ module lms_lane (
 
   // read data, reference and samples
   // The samples come from the centre and are held for the whole set, so a local
-  // copy takes the long wire out of the error stage.
+  // copy takes the long wire out of the accumulator's start.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_q <= '0;

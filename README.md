@@ -104,12 +104,13 @@ the thread count, so another count rebuilds from synthesis).
 | `make` | the flow from synthesis to the signed-off GDS, ECO included |
 | `make handoff` | the hand-off views in `build/flow/handoff`: GDS (`sonora.gds`), LEF abstract, late and early Liberty models (`func` at the slow, typical and fast corners, `shift` at slow and fast), Verilog netlist, SPEF a corner, SDC of `func`, `shift` and `capture`, scan chain list and pin order (committed as `doc/sonora_pins.txt`) |
 | `make signoff` | every stage and the hand-off views from a clean checkout, the sign-off under the 160 MHz and then the 144 MHz configuration on the one layout, then `make checks`; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make checks` | the own checks: scan shift through every chain, four-state reset, clock controllers, insertion, skew and clock-path transition of every tree, gate enables and gated links, TopMetal2 spacing, the floorplan check on the signed-off layout, the LEF against the layout and against release 1.2's abstract, the Liberty models, the report tests and the gating tests |
+| `make checks` | the own checks: scan shift through every chain, four-state reset, clock controllers, insertion, skew and clock-path transition of every tree, gate enables and gated links, TopMetal2 spacing, the floorplan check on the signed-off layout, the LEF against the layout and against release 1.2's abstract, the Liberty models, the report tests, the gating tests and the lane test |
 | `make checks-fault` | every own check on a planted fault, on which it must fail |
 | `make control-nets`, `make spare-reach` | the reset and scan enable trees, and the spare clusters' reach and leaves |
 | `make power-report`, `make power-estimate STAGE_DB=...` | the sign-off's power by group, unit and part of the clock network, and an estimate for a stage before routing |
 | `make load-report` | how often each register group loads on the workload |
 | `make report-test`, `make nopen-mutants`, `make gating-test` | the own report tests, the 16 no-pen mutants, the gating tests (on a full clone) |
+| `make lane-test` | the lane against release 1.3's lane in lock step, about 30 s (on a full clone) |
 | `make ci-flow`, `make picture-routed` | the flow through placement with the floorplan check, and the routed layout drawn from the GDS |
 
 The test command, which CI runs on every landing, is
