@@ -213,14 +213,34 @@ module centroid (
 
   // interpolation terms: num = R - L, den = 2 * (2C - L - R)
   logic signed [17:0] numerator;
+  logic signed [17:0] numerator_negated;
   logic signed [19:0] denominator;
   logic [16:0]        numerator_magnitude;
   logic               axis_pen;
 
-  assign numerator = $signed({1'b0, right}) - $signed({1'b0, left});
+  // Both signs of num in parallel, then pick the positive one. Each is split
+  // after bit 8, with the upper part formed for both carries.
+  function automatic logic [17:0] difference(input logic [16:0] minuend, input logic [16:0] subtrahend);
+    logic [9:0] lower;
+    logic [8:0] upper;
+    logic [8:0] upper_carried;
+
+    lower = {1'b0, minuend[8:0]} + {1'b0, ~subtrahend[8:0]} + 10'd1;
+    upper = {1'b0, minuend[16:9]} + {1'b1, ~subtrahend[16:9]};
+    upper_carried = {1'b0, minuend[16:9]} + {1'b1, ~subtrahend[16:9]} + 9'd1;
+    return {lower[9] ? upper_carried : upper, lower[8:0]};
+  endfunction
+
+  assign numerator = difference(right, left);
+  assign numerator_negated = difference(left, right);
   assign denominator = $signed({2'b00, peak, 1'b0}) - $signed({3'b000, left}) - $signed({3'b000, right});
-  assign numerator_magnitude = numerator[17] ? 17'(-numerator) : numerator[16:0];
-  assign axis_pen = !denominator[19] && denominator != 20'sd0;
+  assign numerator_magnitude = numerator[17] ? numerator_negated[16:0] : numerator[16:0];
+
+  // The peak is the largest amplitude of its axis, so den = (C - L) + (C - R)
+  // is never negative and is zero only where both neighbours equal the peak.
+  // The pen bit compares them directly rather than waiting for the
+  // three-operand sum.
+  assign axis_pen = peak != left || peak != right;
 
   logic       divide_done;
   logic [7:0] quotient;

@@ -1,4 +1,4 @@
-// Restoring divider for the centroid offset, one quotient bit a cycle
+// Non-restoring divider for the centroid offset, one quotient bit a cycle
 
 module centroid_divider (
   input  logic        clk,
@@ -13,15 +13,40 @@ module centroid_divider (
 
   // The quotient is floor(dividend * 256 / divisor). It needs only eight bits
   // because the dividend never exceeds half the divisor.
-  logic [18:0] remainder;
+  //
+  // The partial remainder is left negative after a step that overshoots,
+  // and the next step adds the divisor instead of subtracting it. Its sign
+  // is a register, so it selects between the sum and the difference, both
+  // formed at once, and no adder result selects anything. The quotient bits
+  // are those of restoring division, one for each step that ends at zero or
+  // above.
+  logic [19:0] remainder;
   logic [18:0] set_divisor;
   logic [2:0]  count;
   logic        busy;
-  logic [19:0] shifted;
-  logic [20:0] trial;
+  logic [20:0] doubled;
+  logic [20:0] added;
+  logic [20:0] subtracted;
+  logic [19:0] next_remainder;
 
-  assign shifted = {remainder, 1'b0};
-  assign trial = {1'b0, shifted} - {2'b00, set_divisor};
+  // Each add is split after bit 9, with the upper part formed for both
+  // carries, so that no carry runs through all 21 bits.
+  function automatic logic [20:0] split_add(input logic [20:0] first, input logic [20:0] second,
+                                            input logic carry_in);
+    logic [10:0] lower;
+    logic [10:0] upper;
+    logic [10:0] upper_carried;
+
+    lower = {1'b0, first[9:0]} + {1'b0, second[9:0]} + {10'd0, carry_in};
+    upper = first[20:10] + second[20:10];
+    upper_carried = first[20:10] + second[20:10] + 11'd1;
+    return {lower[10] ? upper_carried : upper, lower[9:0]};
+  endfunction
+
+  assign doubled = {remainder, 1'b0};
+  assign added = split_add(doubled, {2'b00, set_divisor}, 1'b0);
+  assign subtracted = split_add(doubled, ~{2'b00, set_divisor}, 1'b1);
+  assign next_remainder = remainder[19] ? added[19:0] : subtracted[19:0];
 
   logic divide_clk;
 
@@ -48,7 +73,7 @@ module centroid_divider (
       busy <= 1'b0;
       quotient <= '0;
     end else if (start) begin
-      remainder <= {2'b00, dividend};
+      remainder <= {3'b000, dividend};
       set_divisor <= divisor;
       count <= '0;
       busy <= 1'b1;
@@ -57,13 +82,8 @@ module centroid_divider (
       if (count == 3'd7) begin
         busy <= 1'b0;
       end
-      if (trial[20]) begin
-        remainder <= shifted[18:0];
-        quotient <= {quotient[6:0], 1'b0};
-      end else begin
-        remainder <= trial[18:0];
-        quotient <= {quotient[6:0], 1'b1};
-      end
+      remainder <= next_remainder;
+      quotient <= {quotient[6:0], !next_remainder[19]};
     end
   end
 

@@ -238,11 +238,12 @@ module correlator
   logic               channel_reading;
   logic               baseline_ready;
   logic [31:0]        measured;
-  logic [31:0]        baseline;
   logic [16:0]        measured_minus_i;
   logic [16:0]        baseline_minus_i;
   logic [16:0]        measured_minus_q;
   logic [16:0]        baseline_minus_q;
+  logic [15:0]        measured_magnitude_i;
+  logic [15:0]        measured_magnitude_q;
   logic               magnitude_valid;
   logic [15:0]        magnitude_i;
   logic [15:0]        magnitude_q;
@@ -250,12 +251,29 @@ module correlator
   logic [16:0]        q_larger;
   logic [2:0]         amp_channel;
 
-  // both signs of each difference in parallel, then pick the positive one
-  assign baseline = base_valid[set_freq_sel] ? base_word : 32'd0;
-  assign measured_minus_i = {measured[15], measured[15:0]} - {baseline[15], baseline[15:0]};
-  assign baseline_minus_i = {baseline[15], baseline[15:0]} - {measured[15], measured[15:0]};
-  assign measured_minus_q = {measured[31], measured[31:16]} - {baseline[31], baseline[31:16]};
-  assign baseline_minus_q = {baseline[31], baseline[31:16]} - {measured[31], measured[31:16]};
+  // Both signs of each difference in parallel, then pick the positive one.
+  // The valid flag of the baseline picks last, between the difference and the
+  // measured sum's own magnitude, so that its select and fanout stay off the
+  // subtraction.
+  // Each difference is split after bit 7, with the upper part formed for
+  // both carries, so that no carry runs through all 17 bits.
+  function automatic logic [16:0] difference(input logic [15:0] minuend, input logic [15:0] subtrahend);
+    logic [8:0] lower;
+    logic [8:0] upper;
+    logic [8:0] upper_carried;
+
+    lower = {1'b0, minuend[7:0]} + {1'b0, ~subtrahend[7:0]} + 9'd1;
+    upper = {minuend[15], minuend[15:8]} + {~subtrahend[15], ~subtrahend[15:8]};
+    upper_carried = {minuend[15], minuend[15:8]} + {~subtrahend[15], ~subtrahend[15:8]} + 9'd1;
+    return {lower[8] ? upper_carried : upper, lower[7:0]};
+  endfunction
+
+  assign measured_magnitude_i = measured[15] ? 16'(-measured[15:0]) : measured[15:0];
+  assign measured_magnitude_q = measured[31] ? 16'(-measured[31:16]) : measured[31:16];
+  assign measured_minus_i = difference(measured[15:0], base_word[15:0]);
+  assign baseline_minus_i = difference(base_word[15:0], measured[15:0]);
+  assign measured_minus_q = difference(measured[31:16], base_word[31:16]);
+  assign baseline_minus_q = difference(base_word[31:16], measured[31:16]);
 
   // max + min / 2 for both orders, then pick by the comparison
   assign i_larger = {1'b0, magnitude_i} + {2'b00, magnitude_q[15:1]};
@@ -311,8 +329,10 @@ module correlator
       magnitude_i <= '0;
       magnitude_q <= '0;
     end else begin
-      magnitude_i <= measured_minus_i[16] ? baseline_minus_i[15:0] : measured_minus_i[15:0];
-      magnitude_q <= measured_minus_q[16] ? baseline_minus_q[15:0] : measured_minus_q[15:0];
+      magnitude_i <= !base_valid[set_freq_sel] ? measured_magnitude_i
+                   : measured_minus_i[16] ? baseline_minus_i[15:0] : measured_minus_i[15:0];
+      magnitude_q <= !base_valid[set_freq_sel] ? measured_magnitude_q
+                   : measured_minus_q[16] ? baseline_minus_q[15:0] : measured_minus_q[15:0];
     end
   end
 

@@ -77,27 +77,60 @@ module iq_integrator
     end
   end
 
-  // operands: cos8 for I, sin8 for Q
+  // Operands: cos8 for I, sin8 for Q. The table value is registered as its
+  // four radix-4 Booth digits, -2 t[2k+1] + t[2k] + t[2k-1], each as one,
+  // two and negative, so that the product stage only selects and adds.
   logic [7:0]         table_phase;
+  logic [8:0]         trig_extended;
+  logic [3:0]         digit_one;
+  logic [3:0]         digit_two;
   logic               operand_valid;
   logic signed [11:0] operand_sample;
-  logic signed [7:0]  operand_trig;
+  logic [3:0]         operand_one;
+  logic [3:0]         operand_two;
+  logic [3:0]         operand_negative;
 
   assign table_phase = step[0] ? set_phase : set_phase + 8'd64;
+  assign trig_extended = {sin8(table_phase), 1'b0};
+
+  for (genvar digit = 0; digit < 4; digit++) begin : g_digit
+    logic [2:0] bits;
+
+    assign bits = trig_extended[2 * digit +: 3];
+    assign digit_one[digit] = bits[1] ^ bits[0];
+    assign digit_two[digit] = bits == 3'b100 || bits == 3'b011;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_sample <= '0;
-      operand_trig <= '0;
+      operand_one <= '0;
+      operand_two <= '0;
+      operand_negative <= '0;
     end else begin
       operand_valid <= stepping;
       operand_sample <= channel_queue[11:0];
-      operand_trig <= sin8(table_phase);
+      operand_one <= digit_one;
+      operand_two <= digit_two;
+      operand_negative <= {trig_extended[8], trig_extended[6], trig_extended[4], trig_extended[2]};
     end
   end
 
-  // partial products of the upper and lower trig nibbles
+  // Product of the sample and two digits, d0 + 4 d1. A negative row is
+  // inverted and its one added at the row's lowest bit.
+  function automatic logic signed [15:0] digit_pair(input logic signed [11:0] sample, input logic [1:0] one,
+                                                    input logic [1:0] two, input logic [1:0] negative);
+    logic signed [12:0] row [2];
+
+    for (int index = 0; index < 2; index++) begin
+      row[index] = one[index] ? 13'(sample) : two[index] ? {sample, 1'b0} : 13'sd0;
+      row[index] = negative[index] ? ~row[index] : row[index];
+    end
+    return 16'(row[0]) + (16'(row[1]) <<< 2) + {13'd0, negative[1], 1'b0, negative[0]};
+  endfunction
+
+  // partial products of the upper and lower digit pairs
   logic               product_valid;
   logic signed [15:0] product_high;
   logic signed [15:0] product_low;
@@ -109,8 +142,8 @@ module iq_integrator
       product_low <= '0;
     end else begin
       product_valid <= operand_valid;
-      product_high <= operand_sample * $signed(operand_trig[7:4]);
-      product_low <= operand_sample * $signed({1'b0, operand_trig[3:0]});
+      product_high <= digit_pair(operand_sample, operand_one[3:2], operand_two[3:2], operand_negative[3:2]);
+      product_low <= digit_pair(operand_sample, operand_one[1:0], operand_two[1:0], operand_negative[1:0]);
     end
   end
 

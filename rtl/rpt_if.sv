@@ -1,4 +1,8 @@
-// Report register and waiting register towards the MCU
+// Report register and waiting register towards the MCU.
+// A report goes to the report register when that is free, and otherwise
+// waits behind it, replacing an older waiting report with overrun set.
+// rpt_ready comes late from the MCU, so each byte of the report register
+// has its own free select, and the waiting register loads without it.
 
 module rpt_if (
   input  logic        clk,
@@ -32,27 +36,61 @@ module rpt_if (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
-      rpt_data <= '0;
     end else if (register_free) begin
       rpt_valid <= waiting_valid || accepted;
-      if (waiting_valid) begin
-        rpt_data <= waiting_data;
-      end else if (accepted) begin
-        rpt_data <= report_data;
+    end
+  end
+
+  // Report register data, one select per byte. rpt_ready arrives 3.1 ns into
+  // the cycle, so it drives eight byte selects rather than 64 multiplexers.
+  // Each byte keeps its own copy of rpt_valid behind its own select, so that
+  // synthesis cannot merge the copies.
+  logic [7:0] valid_copy;
+  logic [7:0] byte_free;
+
+  for (genvar part = 0; part < 8; part++) begin : g_byte
+    assign byte_free[part] = !valid_copy[part] || rpt_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_copy[part] <= 1'b0;
+        rpt_data[8 * part +: 8] <= '0;
+      end else if (byte_free[part]) begin
+        valid_copy[part] <= waiting_valid || accepted;
+        if (waiting_valid) begin
+          rpt_data[8 * part +: 8] <= waiting_data[8 * part +: 8];
+        end else if (accepted) begin
+          rpt_data[8 * part +: 8] <= report_data[8 * part +: 8];
+        end
       end
+    end
+  end
+
+  // Waiting register
+  // The data load whenever a report arrives with the report register full,
+  // whether or not it is taken in that cycle. If it is taken, the waiting
+  // flag stays clear and the loaded data are never used. Only the overrun
+  // bit depends on rpt_ready.
+  logic waiting_load;
+
+  assign waiting_load = accepted && (rpt_valid || waiting_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+    end else if (to_waiting) begin
+      waiting_valid <= 1'b1;
+    end else if (register_free) begin
+      waiting_valid <= 1'b0;
     end
   end
 
   // a report replacing a waiting one carries the overrun bit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting_valid <= 1'b0;
       waiting_data <= '0;
-    end else if (to_waiting) begin
-      waiting_valid <= 1'b1;
+    end else if (waiting_load) begin
       waiting_data <= {report_data[63], waiting_valid && !register_free, report_data[61:0]};
-    end else if (register_free) begin
-      waiting_valid <= 1'b0;
     end
   end
 
