@@ -26,7 +26,7 @@ all: signoff_gds
 
 BUILD_SDC := $(sort $(SDC_FUNC) $(wildcard sdc/*.sdc) sdc/sonora_grade.tcl)
 
-.PHONY: all synth floorplan scan pdn place_global spares place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff clock-report control-nets picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
+.PHONY: all synth floorplan scan pdn place_global spares place cts_tree cts global_route route final gds views eco signoff_final signoff_gds handoff step-record clock-report control-nets picture picture-routed check-floorplan check-floorplan-fault ci-flow clean
 
 # One thread, since ABC's results come back in a different order otherwise
 synth:
@@ -128,6 +128,11 @@ eco: views
 	  sh -c 'ECO_MODE=func ECO_INPUT=$(BUILD)/6_final.odb ECO_OUTPUT=$(BUILD)/7_1_eco.odb $(OPENROAD) flow/eco.tcl && \
 	    ECO_MODE=shift ECO_INPUT=$(BUILD)/7_1_eco.odb ECO_OUTPUT=$(BUILD)/7_2_eco.odb $(OPENROAD) flow/eco.tcl && \
 	    ECO_MODE=func ECO_INPUT=$(BUILD)/7_2_eco.odb ECO_OUTPUT=$(BUILD)/7_eco.odb $(OPENROAD) flow/eco.tcl'
+
+# Cells, area, worst slack at both corners and failing endpoint classes of
+# each stage database, for the step records
+step-record: signoff_final
+	scripts/step_record.sh $(BUILD) build/steps
 
 # Clock arrivals and slack of the routed layout, with extracted parasitics
 clock-report: final

@@ -21,6 +21,11 @@ name = "capture"
 sdc = ["sdc/sonora_capture.sdc"]
 vars = { SONORA_MHZ = "160" }
 
+# The workload runs at this grade's clocks (the bench takes clk_afe as three
+# clk_dsp periods).
+[power]
+workload = "test=workload +period_ns=6.25"
+
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/8_final.odb"
