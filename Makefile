@@ -179,3 +179,4 @@ include loads.mk
 include tests.mk
 include power.mk
 include gating.mk
+include grade.mk

@@ -716,3 +716,268 @@ and with the sign-off's mutant draw. The tests are ``make gating-test`` and
        every dsp reset. The RTL-freeze text says every gate opens during
        reset.
      - ``make gating-test`` (reset runs)
+
+Change review: release 1.4
+--------------------------
+
+Release 1.4 builds release 1.3's function on a new layout closed at 160 MHz
+(``clk_dsp`` 6.25 ns, ``clk_afe`` 18.75 ns) and signs it off at 160 and
+144 MHz. One setting (``SONORA_MHZ``) chooses the grade for the constraints
+and the flow. The RTL changes cut the carry chains that release 1.3's layout
+failed on at 160 MHz (run record Release 1.4): the lanes' final add,
+accumulate, error and tap update, the noise estimator's squares and table
+update, the long adds of the correlator, the centroid and its divider. They
+also take the noise estimator's gate reset term from a local flip-flop and
+split the fanout of ``rpt_ready``. The request was reviewed before it was
+filed (S1 to S5). The RTL changes, the constraints and the flow settings were
+then reviewed at their limits (F1 to F13), by worked cases with the figures
+of the floorplan and clocking document, the run record and the kit's Liberty,
+and by these tests:
+
+- ``make grade-test`` reads every mode's constraints at both grades on the
+  synthesized netlist and holds each period, uncertainty, bound and hold
+  cut to a typed-in table. It fails on a ``clk_afe`` rule that divides the
+  grade in integers and on a grade that the specification does not have
+  (``make grade-test-fault``).
+- ``make grade-equiv`` runs the sources in lock step with release 1.3's
+  (``78017a1``) on the gating test's bench. It fails on a correlator queue
+  that shifts at every step (``make grade-equiv-fault``).
+- ``make grade-lane-schedule`` runs one lane with sets back to back and
+  checks every bank access. It fails on a lane controller that takes sets
+  two cycles sooner (``make grade-lane-schedule-fault``).
+- ``make grade-rpt-equiv`` runs the report interface in lock step with
+  release 1.3's. It fails on a report register that takes ``rpt_ready`` a
+  cycle late (``make grade-rpt-equiv-fault``).
+- ``make grade-noise-access`` meets every cycle of the noise table's
+  window-end update with a ring read. It fails on a ring read that does not
+  wait for the update (``make grade-noise-access-fault``).
+- ``make grade-handoff`` looks for a constraint view of each grade and mode
+  among the hand-off views. It fails on the three views of one grade
+  (``make grade-handoff-fault``).
+
+Timing figures "at synthesis" below come from the synthesized netlists of
+the new sources and of release 1.3 (``78017a1``) with the 160 MHz constraints,
+ideal clocks, no wire and the slow Liberty, with nets of more than 24 loads
+left out, since placement buffers them. They compare logic depth, not slack.
+Nothing of release 1.4 was routed for this review, so every layout figure
+is still to be measured by the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - At 6.25 ns a read stage keeps about 0.15 ns after the macros' clock to
+       ``DOUT`` and the derate, and release 1.3's ``DOUT`` paths would have
+       +0.01 to +0.19 ns, less than a new tree's skew change.
+     - serious
+     - Fixed in the request. The tree clocks the SRAMs early by a stated
+       amount, counted in the skew limit.
+     - ``slack`` at 160 MHz, own clock check, F6
+   * - S2
+     - A stage keeps 4.99 ns before skew at 6.25 ns, so the full 0.6 ns skew
+       leaves 4.39 ns against 4.5 ns planned for logic and wire.
+     - serious
+     - Fixed in the request. The tree has a 0.25 ns target between registers
+       and the stage plans 4.4 ns.
+     - Tree trials in the run record, own clock check
+   * - S3
+     - A stage on port A's read register or the first two multiplier stages
+       costs two lane cycles, and ``SET_PERIOD`` (42) would cut the last
+       writes.
+     - serious
+     - Fixed in the request. Cycles are counted per pass and
+       ``SET_PERIOD`` moves with the last write.
+     - Locked bench, F7
+   * - S4
+     - A 35.0 mW goal leaves 1.69 mW over release 1.3, and a register after
+       the final add alone costs about 1.2 mW.
+     - serious
+     - Fixed in the request. One goal of 36.0 mW at 144 MHz, budgeted by
+       change.
+     - ``power`` at both grades
+   * - S5
+     - The spare reach was typed in ns, so at 6.25 ns a passing check would
+       hold the spares to the 144 MHz rule.
+     - minor
+     - Fixed in the request. The reach follows from the grade's period.
+     - F1, F12
+   * - F1
+     - Every figure that follows from a period must follow from the one
+       setting, in each mode of each grade. A ``clk_afe`` rule that divides the
+       grade by 3 in integers gives the right 20.833 ns at 144 MHz, which
+       divides exactly, and 18.867 ns at 160 MHz.
+     - serious
+     - Holds. At 160 MHz the views give 6.25 and 18.75 ns, setup uncertainty
+       0.19 and 0.565 ns, reset bounds of 25.0, 75.0 and 200.0 ns, trigger
+       bounds of 6.25 and 18.75 ns, ``scan_en`` into the controllers 22.25
+       and 34.75 ns, a synthesis period of 6,250 ps and a spare reach of
+       172 um (144 MHz: 6.944, 20.833, 0.21, 0.625, 27.776, 83.332, 22.944,
+       36.833 ns, 197 um). The integer rule fails 3 of 8 runs, and a grade of
+       150 MHz stops all 8.
+     - ``make grade-test`` (8 runs, 93 items a grade); faults
+       ``afe_integer`` and ``setting``
+   * - F2
+     - At 6.25 and 18.75 ns the timer finds a common period of ``clk_dsp``
+       and ``clk_afe`` (18.75 ns), so a crossing left to the clocks would be
+       timed at one ``clk_dsp`` period from an aligned edge, with a hold
+       check.
+     - serious
+     - Holds. In every mode of both grades every crossing endpoint is timed
+       by its own ``set_max_delay`` and none keeps a hold check: in func 162
+       ``clk_afe`` to ``clk_dsp``, 6 back, 77 and 66 to and from
+       ``clk_ring``, 129 and 2 between ``clk_ring`` and ``clk_afe``. No
+       clock group is used, and a pair of clocks without a bound has no
+       path.
+     - ``make grade-test``
+   * - F3
+     - Capture at 160 MHz: both fast domains pulse at full frequency while
+       the ring domain captures on ``scan_clk``, and the controller note gives
+       its waits and reset lengths at 144 MHz only.
+     - minor
+     - Holds. The capture views at 160 MHz bound 77 and 66 crossings between
+       ``scan_clk`` and ``clk_dsp`` at 6.25 ns and 129 and 2 with
+       ``clk_afe`` at 18.75 ns, and ``rst_dsp_n`` at 25.0 ns on 5,419
+       endpoints. The note's waits are longer at 144 MHz than at 160 MHz
+       (``scan_en`` to trigger 21 against 18.75 ns, trigger to ``scan_en``
+       49 against 43.75 ns, and on ``clk_afe`` 63 against 56.25 ns and 146
+       against 131.25 ns, all under the 100 and 250 ns used), and so are
+       its reset lengths (27.8 and 83.3 against 25.0 and 75.0 ns), so the
+       note's sequence serves both grades.
+     - ``make grade-test`` (capture); the note argued, not simulated at
+       160 MHz
+   * - F4
+     - The scan chains of release 1.4 are not those of the controller note.
+       The new sources add 71 ``clk_dsp`` flip-flops at synthesis (6,152 to 6,223:
+       lanes 32, noise estimator 26, report interface 8, correlator 4,
+       centroid 1). Stitched at global placement at 160 MHz, chains 0 to 3
+       and 5 hold 757 flip-flops and chain 4 756 with the dsp pulse count at
+       position 735, and the afe count is at 114 of chain 6. A test program
+       that loads position 725 of chain 4 and 112 of chain 6, as the note
+       says, programs other flip-flops.
+     - minor
+     - Open. The note's chain table and positions must be taken from the
+       chain list of release 1.4's signed-off layout when it is handed off.
+       The controller check and the scan shift simulation read that list,
+       not the note.
+     - Controller check (``make checks``) on the chain list; the note itself
+       has no check
+   * - F5
+     - The hand-off writes one constraint view a mode, at the grade that the
+       layout is built at (``GRADE_MHZ``, 160). A chip at 144 MHz gets
+       ``clk_dsp`` at 6.25 ns, ``rst_dsp_n`` bounded at 25.0 ns and
+       crossings at 6.25 ns, and the 144 MHz constraints that the block is
+       signed off with are not among the views.
+     - serious
+     - Open. The hand-off stage must write the three mode views of each
+       grade. The test finds 3 of 6 views on views written as the hand-off
+       writes them.
+     - ``make grade-handoff`` (not run: it needs the signed-off database);
+       fault: the three views of one grade
+   * - F6
+     - The SRAM read stage at 160 MHz with the macros' clock early by one
+       leaf stage (E, about 0.2 ns), and the write side, which loses E on
+       setup.
+     - serious
+     - Holds on the figures. Read: 6.25 less 0.19 and 0.31 ns, less 5.28 ns
+       to ``DOUT`` and 0.32 ns setup, plus E, leaves 0.35 ns for the
+       two-port bank. At synthesis the bank's ``DOUT`` reaches its register
+       at 5.515 ns (5.25 ns derated), +0.34 ns before E. Write: at synthesis
+       the worst path into a macro pin (a lane bank's write enable) has
+       +5.26 ns, so about +5.06 ns with E. Hold: the macros' input hold reaches
+       0.64 ns at the fast corner and 1.38 ns at the slow corner (Liberty,
+       address pins), and an early macro clock gains E on both. The
+       ``DOUT`` registers lose E against a clock to ``DOUT`` of 1.84 to
+       1.91 ns at the fast corner.
+     - ``slack`` at both grades, every corner; own clock check with the
+       SRAMs among the sinks
+   * - F7
+     - The lane's loop must still end in 42 of 48 cycles. The new lane keeps
+       three filter stages and four update stages, so ``SET_PERIOD`` stays
+       42, but the accumulator now starts from the sample, and the error
+       stage saturates from the high part alone, once for each pair of
+       waiting carries.
+     - serious
+     - Holds. With sets back to back one lane starts a set every 42 cycles,
+       writes 640 words in 40 sets, reads no word a third time before its
+       write-back and never meets port B on one address. The locked bench
+       passes its 12 runs at 48 cycles a set. The error stage gives
+       ``sat_12(x - y)`` in all 786,432 states of the high and middle parts
+       and the waiting carries. A controller with ``SET_PERIOD`` at 40 reads
+       word 15 a third time in cycle 318 and writes 601 of 640 words.
+     - ``make grade-lane-schedule``; fault ``short_period``; the bench
+       (``design``, ``bench``)
+   * - F8
+     - The new sources must give release 1.3's outputs cycle for cycle,
+       through resets of every domain.
+     - serious
+     - Holds. Four lock-step runs of 3 ms against ``78017a1`` gave no
+       difference in about 637,000 comparisons each (the fourth: 9,018 sets,
+       70 reports, 126 table reads, 11 to 17 resets a domain), and six reset
+       seeds pass.
+       The one exception that these runs did not show is F9.
+     - ``make grade-equiv``; fault ``enable_term`` (``rpt_data`` differs)
+   * - F9
+     - A ring read of the noise table that meets the window-end update waits
+       for the update's last write, which now comes one cycle later. Read
+       from 3 cycles before the last idle set to 21 cycles after it, the
+       access ends one ``clk_dsp`` cycle later than in release 1.3 (worst 29
+       against 28 cycles), and the ring sees ``busy`` one ring cycle longer
+       when that cycle crosses its synchronizer's sampling edge.
+     - minor
+     - Accepted. Every word read is the same as release 1.3's, and the
+       interface bounds an access at 40 ``clk_dsp`` cycles. The noise
+       estimator's row of the RTL freeze table must say so, because the
+       function is otherwise unchanged cycle for cycle.
+     - ``make grade-noise-access`` (49 offsets, 2 seeds); fault
+       ``no_wait`` reads the word before its update
+   * - F10
+     - ``rpt_ready`` arrives 3.1 ns into the cycle and now selects each byte
+       of ``rpt_data`` through its own copy of ``rpt_valid``, and the waiting
+       register loads without it. The copies must never differ from
+       ``rpt_valid`` and the port must behave as before.
+     - serious
+     - Holds for the ports. Three seeds of 200,000 cycles (about 22,000
+       reports taken, 4,000 overruns, 18,900 no-pen reports dropped and 60
+       resets each) gave no difference. At synthesis ``rpt_ready`` reaches
+       ``waiting_data`` after 0.67 ns of logic (release 1.3: 1.32 ns), but
+       ``rpt_data`` after 1.34 ns (release 1.3: 1.15 ns), because one
+       ``a21oi_1`` drives a byte's eight selects (0.49 ns unsized). Both fit
+       2.96 ns less setup. The layout decides the wire across the 380 um of
+       pins.
+     - ``make grade-rpt-equiv``; fault ``ready_late``; ``slack`` and port
+       checks of the sign-off
+   * - F11
+     - The noise estimator's gate now takes its reset term from a local
+       flip-flop released one edge after the reset. The gate must pass the
+       same edges through every reset, in functional and test mode.
+     - minor
+     - Holds. The flip-flop asserts with the reset, asynchronously, and in
+       the edge after the release ``clear_active`` (reset to 1) holds the
+       gate open anyway. In test mode the reset comes straight from
+       ``rst_dsp_n`` and asserts the flip-flop in the same way, and in shift
+       ``scan_en`` opens the gate. The lock-step and reset runs of F8 pass.
+     - ``make grade-equiv``, ``make gating-test``
+   * - F12
+     - The floorplan and clocking document gave the spare reach as 195 um,
+       while the flow derives 197 um at 144 MHz and 172 um at 160 MHz. A
+       flip-flop 180 um from its nearest cluster met the document's rule and
+       fails the floorplan check of the 160 MHz layout.
+     - minor
+     - Fixed in the document (section Spare cells), which now gives the
+       reach of each grade and the check's 172 um.
+     - ``make grade-test`` (spare reach), floorplan check
+   * - F13
+     - The power of the added flip-flops: 32 in the lanes toggle on the
+       16 accumulate cycles of a set, and 26 in the noise estimator only at
+       window ends.
+     - minor
+     - Holds on the estimate. At about 5.4 uW a flip-flop that toggles every
+       cycle (1.2 mW for 224), the lanes' 32 cost under 0.2 mW, inside the
+       2.69 mW left under the 36.0 mW goal.
+     - ``power`` at both grades

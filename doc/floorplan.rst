@@ -722,7 +722,8 @@ Reach
 A fix that uses a spare routes an existing net to the spare and the
 spare's output back to the load, so the spare adds its own delay and the
 delay of driving that wire there and back. We allow a fix one eighth of the
-``clk_dsp`` period at the slow corner, 0.868 ns. In the signed-off layout
+``clk_dsp`` period at the slow corner, 0.868 ns at 144 MHz and 0.781 ns at
+160 MHz. In the signed-off layout
 of ``release-1`` (extracted, capacitance scaled by 1.12), 12,750 of the
 13,360 ``clk_dsp`` endpoints (95.4%) have at least that much setup slack, so
 most logic can take a fix without new timing work.
@@ -749,9 +750,13 @@ Spare, slowest input   100 um     150 um     195 um     250 um
 ``mux2_1`` (S)         0.506      0.610      0.704      0.817
 =====================  =========  =========  =========  =========
 
-Delays are in ns. The ``o21ai_1`` binds, and it stays within 0.868 ns up to
-195 um, which is the reach: every flip-flop must lie within 195 um
-(Manhattan distance) of a cluster centre. At that length the worst output
+Delays are in ns. The ``o21ai_1`` binds. Interpolated between the columns
+and cut to whole um, it costs an eighth of the period at 197 um at 144 MHz
+and at 172 um at 160 MHz, and that is the reach of the grade: every
+flip-flop must lie within it (Manhattan distance) of a cluster centre. The
+flow takes the reach of the grade that it builds (``flow/settings.tcl``), so
+the layout, built at 160 MHz, holds its flip-flops to 172 um, which also
+meets the 144 MHz rule. At 195 um the worst output
 slew is 0.65 ns and a spare drives about 41 fF, far inside the Liberty
 limits of 2.51 ns and 300 fF even after the flow's 15% margin and the
 sign-off's scaling. A spare flip-flop's clock-to-output grows from 0.28 ns
@@ -882,7 +887,8 @@ Item                Rule
 ``spare_kept``      all fixed, the gates, ties and tie nets ``dont_touch``
 ``spare_list``      names, masters, places and orientations as the spares stage
                     listed them (``spares.txt`` in the build folder)
-``spare_spread``    every flip-flop within 195 um of a cluster centre
+``spare_spread``    every flip-flop within the reach of a cluster centre
+                    (172 um at 160 MHz)
 ``spare_used``      with a gate list (``CHECK_GATES``), every used spare connected
                     as the list says and its other inputs still tied
 ``spare_leaves``    a ``clk_dsp``, a reset and a scan enable leaf within reach of

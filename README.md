@@ -110,6 +110,7 @@ the thread count, so another count rebuilds from synthesis).
 | `make power-report`, `make power-estimate STAGE_DB=...` | the sign-off's power by group, unit and part of the clock network, and an estimate for a stage before routing |
 | `make load-report` | how often each register group loads on the workload |
 | `make report-test`, `make nopen-mutants`, `make gating-test` | the own report tests, the 16 no-pen mutants, the gating tests (on a full clone) |
+| `make grade-test`, `make grade-equiv`, `make grade-lane-schedule`, `make grade-rpt-equiv`, `make grade-noise-access`, `make grade-handoff` | the speed-grade tests: both grades' constraints, lock step with release 1.3, one lane's bank accesses, the report interface, ring reads of the noise table, the hand-off's constraint views (each with a `-fault` target) |
 | `make ci-flow`, `make picture-routed` | the flow through placement with the floorplan check, and the routed layout drawn from the GDS |
 
 The test command, which CI runs on every landing, is
