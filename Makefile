@@ -185,3 +185,4 @@ include tests.mk
 include lanes.mk
 include power.mk
 include gating.mk
+include grade.mk
