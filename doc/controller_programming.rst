@@ -13,8 +13,9 @@ Pin                                   Shift                 Fast-domain capture 
 ``tst_mode``                          1                     1                      1
 ``scan_en``                           1                     0                      0
 ``scan_clk``                          25 MHz, ends low      low                    one pulse
-``clk_dsp``, ``clk_afe``              running (144 MHz,     running                running
-                                      48 MHz)
+``clk_dsp``, ``clk_afe``              running (144 and 48   running                running
+                                      MHz, or 160 and
+                                      53.33 MHz)
 ``tst_trig_dsp``, ``tst_trig_afe``    low, or falling       one rises              low
 ``rst_dsp_n``                         1                     1                      1
 ``rst_afe_n``, ``rst_ring_n``         ignored               ignored                ignored
@@ -57,24 +58,25 @@ and both ends and ``scan_en`` are timed at 16 ns against ``scan_clk``.
 =======  ========  =============  ===========================================
 Chain    Domain    Flip-flops     Pulse-count flip-flop
 =======  ========  =============  ===========================================
-0 to 3   dsp       745 each       none (one lane each)
-4        dsp       745            ``u_occ_dsp.u_count_flop`` at position 725
-5        dsp       745            none
-6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 112
+0 to 3   dsp       757 each       none (one lane each)
+4        dsp       756            ``u_occ_dsp.u_count_flop`` at position 734
+5        dsp       757            none
+6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 114
 7        ring      403            none
 =======  ========  =============  ===========================================
 
 Positions count from 0 at the flip-flop that ``scan_in`` feeds. In a shift of
 ``N`` edges, the bit at position ``p`` is the one applied at edge
 ``N - 1 - p``, counting edges from 0. In a full shift of 1,263 edges, for
-example, the dsp count is the bit on ``scan_in[4]`` at edge 537 and the afe
-count the bit on ``scan_in[6]`` at edge 1,150. The count flip-flop is loaded
+example, the dsp count is the bit on ``scan_in[4]`` at edge 528 and the afe
+count the bit on ``scan_in[6]`` at edge 1,148. The count flip-flop is loaded
 like any other: 0 gives one pulse and 1 gives two. The positions come from
-the stitched netlist of release 1.3 (run ``release-1.3``, the chain list
-among the hand-off views), and the controller check and the scan shift
-simulation used them. The chains were stitched again on release 1.3's new
-layout, so a test program written for release 1.2 (dsp count at position
-718 of chain 4, afe count at 126 of chain 6) must take the new positions.
+the stitched netlist of release 1.4 (the chain list among the hand-off
+views), and the controller check and the scan shift simulation use them.
+Release 1.4 has 71 more flip-flops in the dsp domain and its chains were
+stitched again on its new layout, so a test program written for release 1.3
+(dsp count at position 725 of chain 4, afe count at 112 of chain 6) must take
+the new positions.
 
 Capture in a fast domain
 ------------------------
@@ -92,7 +94,9 @@ Capture in a fast domain
 
 The waits follow from the controller as built: two-stage synchronizers, an
 edge flip-flop, the pulse counter and the latch-based gate, counted in cycles
-of the domain's clock, with margin added.
+of the domain's clock, with margin added. The times in the table are those of
+the 144 MHz grade, whose cycles are the longer, so the same waits serve the
+160 MHz grade.
 
 ======================  ====================================  =======  =======  ============
 Wait                    Cycles                                clk_dsp  clk_afe  Used

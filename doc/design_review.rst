@@ -874,11 +874,11 @@ is still to be measured by the sign-off.
        crossings at 6.25 ns, and the 144 MHz constraints that the block is
        signed off with are not among the views.
      - serious
-     - Open. The hand-off stage must write the three mode views of each
-       grade. The test finds 3 of 6 views on views written as the hand-off
-       writes them.
-     - ``make grade-handoff`` (not run: it needs the signed-off database);
-       fault: the three views of one grade
+     - Fixed in ``c8efab6``: the hand-off writes the three mode views of
+       each grade (``sonora_160_func.sdc``, ``sonora_144_func.sdc`` and so
+       on), one session each. Before the fix the test found 3 of 6 views.
+     - ``make grade-handoff`` in ``make checks``; fault: the three views of
+       one grade
    * - F6
      - The SRAM read stage at 160 MHz with the macros' clock early by one
        leaf stage (E, about 0.2 ns), and the write side, which loses E on
