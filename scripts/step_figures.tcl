@@ -18,7 +18,8 @@ foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_corner($corner).lib
 }
 read_db $::env(STEP_DB)
-set ::clock_tree_built 1
+# Ideal clocks until the tree is built
+set ::clock_tree_built [expr {[[ord::get_db_block] findInst clk_dsp_trunk_0] ne "NULL"}]
 source sdc/sonora_$mode.sdc
 set parasitics [load_parasitics $corner "" /tmp/step_figures_[pid].spef]
 
