@@ -97,3 +97,90 @@ Total                                           +1.21     about 34.5 mW, 1.5 mW 
 A register after the final add of every lane would have cost about 1.2 mW
 and two more busy lane cycles about 0.4 mW, which is why the lane's long
 paths are cut inside the existing stages.
+
+The RTL changes
+---------------
+
+Each class of the measurement was cut at its cause in the RTL, inside the
+existing stages, so that the schedule of one set, ``SET_PERIOD`` (42) and
+every output's cycle stay release 1.3's. The specification lists the changes
+in RTL freeze (``98a8ebc`` for the lanes, ``09bffc8`` for the other units).
+At synthesis, with ideal clocks and the 160 MHz constraints at the slow
+corner, every class that failed on release 1.3's layout gained 0.6 to 3 ns:
+
+==============================================  ===================  ==========  ==========
+Class                                           1.3 layout, 160 MHz  1.3 synth   1.4 synth
+==============================================  ===================  ==========  ==========
+lane ``product_q`` to ``acc_high_q``            -0.453               +1.863      +2.647
+lane ``tap`` to bank ``write_data``             -0.445               +1.255      +1.852
+lane ``sum_q`` to ``product_q``                 -0.435               +1.389      +2.873
+noise estimator ``power`` to ``table_wdata``    -0.432               +1.073      +2.652
+``rpt_ready`` to ``u_rpt.waiting_data``         -0.381               +1.441      +2.065
+``rpt_ready`` to ``u_rpt.rpt_data``             -0.256               +1.613      +1.422
+noise ``magnitude`` to ``partial_cross``        -0.244               +0.929      +1.684
+centroid ``left`` to ``pen_x``, ``pen_y``       -0.238               +1.159      +4.207
+correlator ``base_valid`` to ``magnitude_i``    -0.219               +1.873      +4.586
+centroid divider ``set_divisor`` to remainder   -0.160               +1.584      +2.194
+noise integrator ``operand_trig`` to products   -0.159               +0.961      +2.018
+==============================================  ===================  ==========  ==========
+
+The one class that lost at synthesis is ``rpt_ready`` to ``rpt_data``, by
+0.19 ns, because each byte now has its own select gate driving eight
+multiplexers. What it gains is in the layout: the port's net reaches 17 gate
+inputs in place of about 130 register loads, and the report registers sit on
+a clock subtree of their own near the mean arrival that the port budget
+counts from. The reset synchronizer's path to the noise estimator's gate
+enable can't be seen with ideal clocks. The gate now takes its reset term
+from a register of its own, one gate from the enable.
+
+Each change ran the locked bench (twelve runs, 48 cycles a set) at both
+grades, the sign-off's mutants (27 of 30 and 18 of 20 after the lane change,
+29 of 30 after the others), the report, gating and no-pen tests, and for the
+lane a lock step with release 1.3's lane and a bench of the new error and tap
+stages over all 786,432 accumulator states (``make lane-test``). The lane
+adds 8 flip-flops and 128 cells (2.6% of its area) and no stage.
+
+Layout trials
+-------------
+
+Every trial builds from synthesis to the routed, repaired layout at 160 MHz
+with ``THREADS=8``. Slack is in ns, setup at the slow corner in functional
+mode and hold at the fast corner, read by ``scripts/step_figures.tcl`` on the
+placement estimate before routing and with extracted parasitics after it.
+The class reports are in ``runs/release14_steps/``.
+
+``r14-trial-1`` built the first drafts of the RTL changes with the new clock
+tree. It placed at +0.099 (ideal clocks), kept +0.089 after the tree and its
+repair, and read -0.278 at global route with no overflow. Extracted after
+detailed routing, one class failed: the dsp reset synchronizer's output into
+the lane banks' input registers, which it resets synchronously, at -0.520 ns
+on 38 endpoints. The reset tree was built to a slew of 0.5 ns, which adds
+about 0.5 ns to a path that ends on a data pin. The reset tree is now built to
+0.3 ns (``54624c3``), which costs no dynamic power, since the net switches
+only at a reset.
+
+``r14-trial-2`` built the next drafts with that fix:
+
+================  ======  ========  =======  =======  =======  =======
+Stage             Cells   Area um2  Setup    Hold     Setup    Hold
+                                    slow     slow     fast     fast
+================  ======  ========  =======  =======  =======  =======
+Placement         36,657  707,411   +0.023   -0.671   +2.100   -0.272
+After the tree    39,116  754,623   +0.119   +0.071   +2.027   +0.050
+Routed            39,122  754,841   -0.078   +0.048   +2.072   -0.010
+After the ECO     39,183  755,928   +0.062   +0.137   +2.074   +0.051
+================  ======  ========  =======  =======  =======  =======
+
+Hold at placement is with ideal clocks and before any hold repair. The routed
+layout failed on 8 setup endpoints (7 of them the reset synchronizer's output
+into the noise estimator's ``half_done`` at -0.078, and ``u_rx.read_bin`` to
+``u_lctl.lane_samples`` at -0.010) and one hold endpoint (a lane bank's
+``B_DIN`` at -0.010). The ECO's three rounds resized 6 cells and added
+52 hold buffers. The sign-off under the 160 MHz limits passed every group but
+power, which refused a workload run at 6.944 ns against the 6.25 ns mode.
+The configuration now runs the workload at the grade's clock, and with it the
+block drew 37.54 mW at 160 MHz, 8.71 mW in the clock network, with 0.21% of
+static IR drop. The clock tree check on the final layout gave ``clk_dsp``
+insertion from 2.049 to 2.462 ns at the slow corner (mean 2.313) and skew
+0.412 ns, of which the registers spread over 0.298 ns and the SRAMs came
+0.12 to 0.26 ns before the registers' mean.
