@@ -175,9 +175,9 @@ Hold at placement is with ideal clocks and before any hold repair. The routed
 layout failed on 8 setup endpoints (7 of them the reset synchronizer's output
 into the noise estimator's ``half_done`` at -0.078, and ``u_rx.read_bin`` to
 ``u_lctl.lane_samples`` at -0.010) and one hold endpoint (a lane bank's
-``B_DIN`` at -0.010). The ECO's three rounds resized 6 cells and added
-52 hold buffers. The sign-off under the 160 MHz limits passed every group but
-power, which refused a workload run at 6.944 ns against the 6.25 ns mode.
+``B_DIN`` at -0.010). The ECO's three rounds resized 6 cells and added 61,
+52 of them hold buffers. The sign-off under the 160 MHz limits passed every
+group but power, which refused a workload run at 6.944 ns against the 6.25 ns mode.
 The configuration now runs the workload at the grade's clock, and with it the
 block drew 37.54 mW at 160 MHz, 8.71 mW in the clock network, with 0.21% of
 static IR drop. The clock tree check on the final layout gave ``clk_dsp``
