@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Sonora-EMR is delivered as one hard block in IHP SG13G2, 38,117 cells
-(1,140 of them spare cells in 57 clusters) and seven SRAMs, placed and routed
+Sonora-EMR is delivered as one hard block in IHP SG13G2, 39,111 cells
+(1,340 of them spare cells in 67 clusters) and seven SRAMs, placed and routed
 flat. Its signals use Metal1 to Metal5 and its supply grid Metal5 and
 TopMetal1. TopMetal2 over the block belongs to the chip. The block sits
 between the coil front end on its south edge, the MCU on its north edge and
@@ -10,31 +10,30 @@ the configuration ring, which enters on the west edge and leaves on the east
 edge. Clocks, resets and test controls come in at the northwest corner,
 next to the chip's clock generator and test controller.
 
-Release 1.3 is a new layout of release 1.2's function, and every mask is
-new. Sixteen register groups of the ``clk_dsp`` domain that seldom load are
-clock-gated in the RTL, and the ``clk_dsp`` tree is sized to its loads. The
-outline, the pins, the pin order and the abstract stay release 1.2's, so the
-chip places and routes the block as before. ``make signoff`` compares the
-abstract with release 1.2's (``doc/sonora_release12.lef``) and would list a
-difference in the obstructions as a note, since a new layout may change
-them. In run ``release-1.3`` the size, every pin and its shapes, the supply
-straps and the obstructions (Metal1 to Metal5 over the whole block) came
-out equal. On the same workload the block draws 33.31 mW, 7.54 mW of it in
-the clock network (the sign-off's ``power_mw`` and ``clock_power_mw`` of run
-``release-1.3``), against 43.95 mW and 12.94 mW in run ``release-1.2``.
+The block comes in two speed grades from one layout: ``clk_dsp`` at 144 MHz
+for the 3 MS/s panel and at 160 MHz for the 3.33 MS/s panel, with
+``clk_afe`` at a third of it. Release 1.4 is that layout, built and closed
+at 160 MHz and signed off under the limits of both grades, so a chip of
+either grade takes the same GDS, abstract, netlist, timing models and pin
+order, and only the constraints differ (``sonora_144_*.sdc`` and
+``sonora_160_*.sdc``). Every mask is new. The outline, the pins, the pin
+order and the abstract stay release 1.2's, so the chip places and routes the
+block as before. ``make signoff`` compares the abstract with release 1.2's
+(``doc/sonora_release12.lef``). On the workload the block draws 33.71 mW at
+144 MHz (7.75 mW of it in the clock network) and 37.34 mW at 160 MHz
+(8.58 mW), the sign-off's ``power_mw`` and ``clock_power_mw`` of run
+``release-1.4``, against 33.31 mW and 7.54 mW for release 1.3 at 144 MHz.
 
-The clock arrivals are new. A chip balanced to release 1.2's insertion
+The clock arrivals are new. A chip balanced to release 1.3's insertion
 delays must check the balance of every clock again against the table in
-Clock insertion delay. The mean ``clk_dsp`` arrival is 0.10 ns later at the
-slow corner and the latest 0.27 ns later, while ``clk_afe`` moved by
-0.01 ns at most.
+Clock insertion delay. The mean ``clk_dsp`` arrival is 0.15 ns later at the
+slow corner, and the latest sink within 0.01 ns of release 1.3's. The SRAMs
+are clocked early on purpose, and the ``clk_afe`` arrivals moved by 0.09 ns
+at most.
 
-Every figure in these notes comes from the release 1.3 build (run
-``release-1.3`` in ``runs/``) unless another run is named. Release 1.2 was
-release 1.1's layout with a change made in metal (run record Release 1.2),
-with release 1.1's cells, places, pins, abstract and pin order, and it gave
-release 1.1's figures for the clock trees, the timing models' checks and
-the port timing.
+Every figure in these notes comes from the release 1.4 build (run
+``release-1.4`` in ``runs/``) unless another run is named. Timing figures
+are those of the 160 MHz grade where the grade matters.
 
 Placement
 ---------
@@ -147,17 +146,18 @@ pin, scan outputs and ``scan_clk`` included.
 Clocks
 ------
 
-=============  =========  ===========================  ==============================
-Clock          Frequency  Source                       Relation
-=============  =========  ===========================  ==============================
-``clk_dsp``    144 MHz    chip clock generator         main clock
-``clk_afe``    48 MHz     coil front end               asynchronous to ``clk_dsp``
-``clk_ring``   20 MHz     configuration ring           asynchronous
-``scan_clk``   25 MHz     chip test controller         test only
-=============  =========  ===========================  ==============================
+=============  ===========  ===========  ======================  ==============================
+Clock          144 MHz      160 MHz      Source                  Relation
+=============  ===========  ===========  ======================  ==============================
+``clk_dsp``    144 MHz      160 MHz      chip clock generator    main clock
+``clk_afe``    48 MHz       53.33 MHz    coil front end          asynchronous to ``clk_dsp``
+``clk_ring``   20 MHz       20 MHz       configuration ring      asynchronous
+``scan_clk``   25 MHz       25 MHz       chip test controller    test only
+=============  ===========  ===========  ======================  ==============================
 
-``clk_dsp`` and ``clk_afe`` come from one reference at a ratio of three, but
-with unknown phase. The block treats them as asynchronous. All crossings
+The grade's constraints give the periods (6.944 and 20.833 ns, or 6.25 and
+18.75 ns). ``clk_dsp`` and ``clk_afe`` come from one reference at a ratio of
+three, but with unknown phase. The block treats them as asynchronous. All crossings
 inside are synchronized (the sample FIFO and four-phase handshakes), and the
 chip needs no phase relation between any two clocks. The ratio does matter for
 throughput. The front end delivers a set every 16 ``clk_afe`` cycles and a lane
@@ -184,35 +184,28 @@ and 0.8 ns of skew, in functional and capture mode.
 ====================  ========  ========================  ========================  ========================
 Tree                  Mode      Slow: min / mean / max    Typical                   Fast
 ====================  ========  ========================  ========================  ========================
-``clk_dsp``           func      2.00 / 2.15 / 2.43        1.26 / 1.36 / 1.55        0.85 / 0.92 / 1.08
-``clk_dsp``           capture   2.00 / 2.15 / 2.43        1.26 / 1.36 / 1.55        0.85 / 0.92 / 1.08
-``clk_afe``           func      1.18 / 1.32 / 1.35        0.75 / 0.84 / 0.86        0.50 / 0.56 / 0.58
-``clk_afe``           capture   1.18 / 1.32 / 1.35        0.75 / 0.84 / 0.86        0.50 / 0.56 / 0.58
-``clk_ring``          func      1.16 / 1.32 / 1.36        0.76 / 0.86 / 0.89        0.53 / 0.60 / 0.62
-``scan_clk``, dsp     shift     2.17 / 2.33 / 2.61        1.36 / 1.46 / 1.66        0.91 / 0.98 / 1.14
-``scan_clk``, afe     shift     1.74 / 1.88 / 1.91        1.12 / 1.21 / 1.23        0.75 / 0.82 / 0.83
-``scan_clk``, ring    shift     1.36 / 1.52 / 1.56        0.88 / 0.99 / 1.01        0.62 / 0.69 / 0.71
+``clk_dsp``           func      2.06 / 2.30 / 2.44        1.30 / 1.45 / 1.55        0.88 / 0.98 / 1.04
+``clk_dsp``           capture   2.06 / 2.30 / 2.44        1.30 / 1.45 / 1.55        0.88 / 0.98 / 1.04
+``clk_afe``           func      1.27 / 1.29 / 1.33        0.80 / 0.82 / 0.84        0.53 / 0.55 / 0.57
+``clk_afe``           capture   1.27 / 1.29 / 1.33        0.80 / 0.82 / 0.84        0.53 / 0.55 / 0.57
+``clk_ring``          func      1.14 / 1.27 / 1.30        0.74 / 0.83 / 0.85        0.52 / 0.58 / 0.59
+``scan_clk``, dsp     shift     2.25 / 2.49 / 2.63        1.41 / 1.56 / 1.66        0.95 / 1.04 / 1.11
+``scan_clk``, afe     shift     1.83 / 1.85 / 1.89        1.18 / 1.19 / 1.22        0.79 / 0.81 / 0.83
+``scan_clk``, ring    shift     1.35 / 1.48 / 1.51        0.87 / 0.96 / 0.98        0.61 / 0.67 / 0.68
 ====================  ========  ========================  ========================  ========================
 
 Times are in ns. The ring domain captures on ``scan_clk`` in capture mode,
-with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.44 ns at the
-slow corner and that of ``clk_afe`` 0.17 ns (0.23 ns and 0.08 ns at the fast
-corner). The latest ``clk_dsp`` sinks are behind the gates of the smaller
-groups, which see one stage more than an ungated sink (the lane
-controller's counters and the table port's data, 2.38 to 2.43 ns at the
-slow corner).
+with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.38 ns at the
+slow corner and that of ``clk_afe`` 0.06 ns (0.16 ns and 0.04 ns at the fast
+corner). The earliest ``clk_dsp`` sinks are the SRAMs' clock pins, which the
+tree clocks 0.13 to 0.24 ns before the registers' mean at the slow corner, so
+that their read stages keep room at 160 MHz. The registers alone arrive from
+2.14 to 2.44 ns at the slow corner.
 
-Against release 1.2 (run ``release-1.2``) the ``clk_dsp`` arrivals are later,
-because the tree below the tap now has smaller buffers and the smaller gated
-groups one stage more. At the slow corner the mean is 0.10 ns later (2.05 to
-2.15 ns) and the latest sink 0.27 ns later (2.16 to 2.43 ns), and at the fast
-corner 0.03 ns and 0.13 ns. The ``scan_clk`` arrivals of the dsp domain follow
-them (mean 0.11 ns later at the slow corner). The ``clk_afe`` tree is
-unchanged within 0.01 ns. The ``clk_ring`` and ring ``scan_clk`` means moved
-by 0.02 to 0.03 ns, but their spread grew from 0.03 to 0.20 ns at the slow
-corner. Release 1.1 had already moved the ``clk_ring`` and ``scan_clk``
-arrivals 0.3 to 1.1 ns earlier than release 1.0's, where the ring mux and the
-``scan_clk`` port were given buffers sized for their nets.
+Against release 1.3 (run ``release-1.3``), gated and ungated sinks now see
+the same stages. The ``clk_dsp`` mean is 0.15 ns later at the slow corner
+(2.15 to 2.30 ns) and the latest sink 0.005 ns later (2.43 to 2.44 ns). The
+``clk_afe`` spread fell from 0.17 to 0.06 ns.
 
 Each controller's own flip-flops sit on a buffer right at the clock pin,
 ahead of the tree. The Liberty models therefore give a minimum clock tree
@@ -248,8 +241,8 @@ that edge. The front end's interface is source-synchronous and needs no
 knowledge of the block's clock tree.
 
 The MCU, ring and scan budgets count from the mean register clock arrival in
-the table above, for example 2.15 ns after the ``clk_dsp`` pin at the slow
-corner for ``rpt_*`` (2.05 ns in release 1.2). The chip's clock to the MCU's
+the table above, for example 2.30 ns after the ``clk_dsp`` pin at the slow
+corner for ``rpt_*`` (2.15 ns in release 1.3). The chip's clock to the MCU's
 registers must be balanced to that arrival.
 
 Resets
@@ -304,14 +297,15 @@ y = 90 + 180j um). With fewer connections the figures below no longer hold.
 =========================  ========================  =======================
 Figure                     Value                     Limit
 =========================  ========================  =======================
-Power on the workload      33.3 mW (7.5 mW clock)    none
-Static IR drop, per rail   0.09% (1.02 mV)           3% (32.4 mV at 1.08 V)
+Power, 144 MHz workload    33.7 mW (7.7 mW clock)    none
+Power, 160 MHz workload    37.3 mW (8.6 mW clock)    none
+Static IR drop, per rail   0.08% (0.90 mV)           3% (32.4 mV at 1.08 V)
 =========================  ========================  =======================
 
-Both figures are at the slow corner, from the sign-off of ``release-1.3``
-(release 1.2: 43.9 mW, 12.9 mW clock, 0.13% drop). The drops of the block
-and the chip add, so the chip's TopMetal2, bumps and pads may take the
-remaining 2.91% of the 3% (31.4 mV).
+The figures are at the slow corner, from the sign-offs of ``release-1.4``
+(release 1.3: 33.3 mW, 7.5 mW clock, 0.09% drop). The drop is the 160 MHz
+grade's, the larger. The drops of the block and the chip add, so the chip's
+TopMetal2, bumps and pads may take the remaining 2.92% of the 3% (31.5 mV).
 
 Test
 ----
@@ -334,16 +328,15 @@ Pins                                   Dir     Use
 =====================================  ======  ==============================================
 
 The scan ports, ``scan_en`` and the two triggers come from the chip's test
-controller. There are eight chains with 6,136 flip-flops (release 1.1 had
-6,135), each chain within one clock domain: chains 0 to 3 (745 flip-flops
-each) hold the lanes, 4 and 5 (745 each, where release 1.2 had 744 and 746)
-the rest of the dsp domain, 6 (1,263) the afe domain and 7 (403) the ring
-domain. The longest chain, and so the shift length, is release 1.2's. The
-chains were stitched again on the new layout, so the order of every chain is
-new. Both controllers' count flip-flops have moved, the dsp one from position
-718 to 725 of chain 4 and the afe one from 126 to 112 of chain 6 (Clock
-controller programming). The chain list among the hand-off views gives each
-chain in shift order. The controllers' own flip-flops are the only ones
+controller. There are eight chains with 6,207 flip-flops (release 1.3 had
+6,136), each chain within one clock domain: chains 0 to 3 (757 flip-flops
+each) hold the lanes, 4 (756) and 5 (757) the rest of the dsp domain, 6
+(1,263) the afe domain and 7 (403) the ring domain. The longest chain, and so
+the shift length, is unchanged. The chains were stitched again on the new
+layout, so the order of every chain is new. Both controllers' count
+flip-flops have moved, the dsp one from position 725 to 734 of chain 4 and
+the afe one from 112 to 114 of chain 6 (Clock controller programming). The
+chain list among the hand-off views gives each chain in shift order. The controllers' own flip-flops are the only ones
 outside the chains. How to shift and how to run an at-speed capture is
 described in Clock controller programming.
 

@@ -184,3 +184,107 @@ static IR drop. The clock tree check on the final layout gave ``clk_dsp``
 insertion from 2.049 to 2.462 ns at the slow corner (mean 2.313) and skew
 0.412 ns, of which the registers spread over 0.298 ns and the SRAMs came
 0.12 to 0.26 ns before the registers' mean.
+
+Release run
+-----------
+
+Run ``release-1.4`` built commit ``9011bc0`` in a fresh clone inside the
+work folder with an empty build folder. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` built the layout from RTL to the signed-off GDS at
+160 MHz, ECO included, wrote the hand-off views and ran the sign-off under
+the 160 MHz configuration, which gave SIGNOFF PASS (30 checks passed, none
+failing, the lock compared). Its second sign-off, under the 144 MHz
+configuration, was running when the ``make`` process above it was stopped
+by mistake, by a command meant for another run's ``make``. The sign-off
+itself was not stopped: it ran to its end in the same build and gave SIGNOFF
+PASS (30 passed), with its record written. ``make checks THREADS=8``, the
+step that ``make signoff`` runs last, was then run by hand on the same build.
+{CHECKS}
+
+::
+
+  SIGNOFF PASS sonora_160: 30 passed; not applicable: frozen, levels, faults, record
+  figures: bench_set_cycles=48 synth_cells=29475 die_area_um2=2.4053e+06 core_area_um2=2.337e+06
+    cell_area_um2=7.5523e+05 wire_length_um=1.9769e+06 power_mw=37.344 period_ns=6.25
+    setup_slack_ns=0.007332 hold_slack_ns=0.050133
+  {SO144}
+
+{RELEASE}
+
+The worst setup path at 160 MHz, +0.007 ns in functional and capture mode at
+the slow corner, runs from the lane controller's ``clean_tag`` to the
+correlator's ``scan_complete``. Its net fans out to about 30 comparator
+inputs through two ``sg13g2_buf_1`` that timing repair put in at placement,
+and the second drives 231 fF with a 1.45 ns slew. The ECO read this path at
++0.17 ns on its own extraction and left it, so the sign-off's figure is the
+first that shows it. The next path has +0.160 ns. At 144 MHz the same layout
+has +0.681 ns.
+
+Against release 1.3
+-------------------
+
+The sign-off's figures on the routed layouts (release 1.3 from run
+``release-1.3``), power on the workload at each grade's clocks:
+
+=========================================  ===============  ===============  ===============
+Figure                                     1.3, 144 MHz     1.4, 144 MHz     1.4, 160 MHz
+=========================================  ===============  ===============  ===============
+Sign-off                                   SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+Setup, slow (ns)                           +0.221           +0.681           +0.007
+Hold, fast (ns)                            +0.051           +0.050           +0.050
+Power (mW)                                 33.31            33.71            37.34
+Clock network                              7.54             7.75             8.58
+Sequential                                 15.03            15.35            17.00
+Combinational                              3.65             3.51             3.89
+Macro (SRAMs)                              7.10             7.10             7.87
+Leakage (in the groups above)              0.048            0.049            0.049
+Static IR drop                             0.09%            0.08%            0.08%
+Cells at synthesis                         28,878           29,475           same layout
+Cells placed and routed                    38,117           39,111
+Standard-cell area (um2)                   744,220          755,233
+Utilization, routed                        56.5%            57.0%
+Wire length (um)                           1,956,816        1,976,891
+=========================================  ===============  ===============  ===============
+
+The power budget allowed 1.21 mW more at 144 MHz, and the layout drew
+0.40 mW more. The clock tree check of ``release-1.4`` on the final layout
+(extracted, capacitance scaled as the sign-off scales it), against release
+1.3's:
+
+=======================================  =====================  =====================
+``clk_dsp``, func and capture            Release 1.3            Release 1.4
+=======================================  =====================  =====================
+Slow: min / mean / max (ns)              1.998 / 2.152 / 2.433  2.061 / 2.301 / 2.438
+Slow: skew over every sink (ns)          0.435                  0.377
+Slow: registers alone (ns)               not measured           2.140 to 2.438, 0.298
+Slow: SRAM clock pins (ns)               not measured           2.061 to 2.168
+Fast: min / mean / max (ns)              0.846 / 0.915 / 1.077  0.879 / 0.975 / 1.038
+Fast: skew (ns)                          0.232                  0.158
+``clk_afe`` slow / fast skew (ns)        0.168 / 0.079          0.058 / 0.038
+Clock-path transition, worst (ns)        0.279                  0.307
+=======================================  =====================  =====================
+
+Gated and ungated sinks now see the same stages, so the second-level gates'
+extra stage is gone and ``clk_dsp`` skew fell by 0.06 ns at the slow corner
+with the SRAMs early. The SRAM clock pins come 0.13 to 0.24 ns before the
+registers' mean, as planned (Floorplan and clocking, section Budgets). The
+registers alone spread over 0.298 ns, over the design target of 0.25 ns by
+0.05 ns: the ungated branch of 389 flip-flops across the whole block is the
+latest, with the table port's and the centroid's registers at the end of its
+longest wires. The tree's latest sink is 0.005 ns later than release 1.3's,
+and the mean 0.15 ns later, so a chip balanced to release 1.3 must check its
+balance again (integration notes, Clock insertion delay).
+
+Open items
+----------
+
+- Setup at 160 MHz is +0.007 ns, on one path whose repair buffers are
+  ``sg13g2_buf_1`` at a 1.45 ns slew. The ECO's extraction read it 0.17 ns
+  better than the sign-off's, so the ECO did not touch it.
+- The registers' skew is 0.298 ns against the design target of 0.25 ns.
+- The lane's two new mutants of the sign-off's draw survive the locked
+  bench. The lane test kills both (``make lane-test``), but the sign-off
+  counts only the locked bench, 27 of 30.
+- Power was estimated before routing only by the budget above, not by
+  ``make power-estimate`` on each stage.
+- {MORE}
