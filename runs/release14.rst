@@ -185,6 +185,35 @@ insertion from 2.049 to 2.462 ns at the slow corner (mean 2.313) and skew
 0.412 ns, of which the registers spread over 0.298 ns and the SRAMs came
 0.12 to 0.26 ns before the registers' mean.
 
+Release build steps
+-------------------
+
+The release sources, the lanes' and the other units' final RTL, were built
+first as trial ``r14-trial-3`` and then as the release run from an empty
+build folder. The two gave the same layout, figure for figure, since the
+flow repeats exactly at a fixed thread count. Its steps
+(``make step-record``, ``runs/release14_steps/release-1.4_*``):
+
+================  ======  ========  =======  =======  =======  =======
+Stage             Cells   Area um2  Setup    Hold     Setup    Hold
+                                    slow     slow     fast     fast
+================  ======  ========  =======  =======  =======  =======
+Placement         36,474  706,047   +0.159   -0.668   +2.065   -0.271
+After the tree    38,948  753,446   +0.124   +0.080   +1.945   +0.050
+Global route      38,952  753,597   +0.257   +0.080   +1.942   +0.047
+Routed            38,952  753,597   -0.377   -0.037   +1.988   -0.054
+After the ECO     39,016  754,716   +0.007   +0.117   +1.996   +0.050
+================  ======  ========  =======  =======  =======  =======
+
+Cells and area leave out fill, taps and antenna diodes, so they are below the
+sign-off's figures (39,111 cells, 755,233 um2). Placement hold is with ideal
+clocks and before hold repair (330 endpoints). Routed and extracted, 4 setup
+endpoints failed, all from the lane controller's ``clear_active`` to the
+noise estimator's ``table_addr`` at -0.377 ns, and 2 hold endpoints, at the
+noise table's ``A_DIN`` (-0.054) and the baseline SRAM's ``A_ADDR``
+(-0.002). The ECO resized 4 cells for setup and added 46 hold buffers in its
+first round, and every class was empty after it, in every mode.
+
 Release run
 -----------
 
