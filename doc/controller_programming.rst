@@ -108,9 +108,9 @@ Trigger to ``scan_en``  7 (sampling 1, synchronizer 2,        49 ns    146 ns   
                         gate closing 1)
 ======================  ====================================  =======  =======  ============
 
-In the controller check on the netlist of ``release-1.3`` the first pulse
-came 22.6 to 26.1 ns after the trigger on ``clk_dsp`` and 65.4 to 81.7 ns
-after it on ``clk_afe``. The check simulates the netlist with the kit's
+In the controller check on the netlist of ``release-1.4``, which runs the
+clocks at 144 and 48 MHz, the first pulse came 22.2 to 26.8 ns after the
+trigger on ``clk_dsp`` and 74.3 to 83.2 ns after it on ``clk_afe``. The check simulates the netlist with the kit's
 functional cell models, whose only delay is a fixed clock-to-output time of
 the flip-flops and SRAMs, so these times leave out the clock insertion delay
 given in the integration notes. The trigger is

@@ -7,8 +7,10 @@ is in ns at the slow corner for setup and at the fast corner for hold, on
 standard-cell area without fill. For the metal-only change of release 1.2
 (``chg-*``) the DRC column gives the router's markers. The ``r13-*`` trials
 of release 1.3 at the clock tree read their slack before the repair after
-the tree, on the placement estimate. The records beside this file give the
-cause and the fix.
+the tree, on the placement estimate. The runs of release 1.4 (``m14-1``,
+``r14-*`` and ``release-1.4``) read ``clk_dsp`` at 160 MHz, and
+``release-1.4`` also has +0.681 ns of setup at 144 MHz. The records beside
+this file give the cause and the fix.
 
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
 Run               Stage        WNS       TNS         Hold      Overflow   DRC    Area (um2)   Record
@@ -67,6 +69,11 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``r13-cts-6``     clock tree   not kept  not kept    not kept  n/a        n/a    not kept     Release 1.3 steps
 ``r13-trial-1``   sign-off     +0.068    0           +0.051    0          0      742,853      Release 1.3 steps
 ``release-1.3``   sign-off     +0.221    0           +0.051    0          0      744,220      Release 1.3
+``m14-1``         sign-off     -0.453    not kept    +0.051    n/a        n/a    744,220      Release 1.4
+``r14-trial-1``   detail rt.   -0.520    not kept    -0.047    0          n/a    not kept     Release 1.4
+``r14-trial-2``   sign-off     +0.062    0           +0.050    0          0      756,472      Release 1.4
+``r14-trial-3``   sign-off     +0.007    0           +0.050    0          0      755,233      Release 1.4
+``release-1.4``   sign-off     +0.007    0           +0.050    0          0      755,233      Release 1.4
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
 
 Records
@@ -110,4 +117,6 @@ Mutants                                                    ``mutants-1``, ``muta
 Release 1.3 steps                                          ``r13-step-1``, ``r13-cts-1`` to
                                                            ``r13-cts-6``, ``r13-trial-1``
 Release 1.3                                                ``release-1.3``, ``ci-9``
+Release 1.4                                                ``m14-1``, ``r14-trial-1`` to
+                                                           ``r14-trial-3``, ``release-1.4``
 =========================================================  ============================================

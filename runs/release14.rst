@@ -236,15 +236,19 @@ step that ``make signoff`` runs last, was then run by hand on the same build.
   figures: bench_set_cycles=48 synth_cells=29475 die_area_um2=2.4053e+06 core_area_um2=2.337e+06
     cell_area_um2=7.5523e+05 wire_length_um=1.9769e+06 power_mw=37.344 period_ns=6.25
     setup_slack_ns=0.007332 hold_slack_ns=0.050133
-  {SO144}
+  SIGNOFF PASS sonora: 30 passed; not applicable: frozen, levels, faults, record
+  figures: bench_set_cycles=48 synth_cells=29475 die_area_um2=2.4053e+06 core_area_um2=2.337e+06
+    cell_area_um2=7.5523e+05 wire_length_um=1.9769e+06 power_mw=33.708 period_ns=6.944
+    setup_slack_ns=0.68133 hold_slack_ns=0.050133
 
 {RELEASE}
 
 The worst setup path at 160 MHz, +0.007 ns in functional and capture mode at
 the slow corner, runs from the lane controller's ``clean_tag`` to the
-correlator's ``scan_complete``. Its net fans out to about 30 comparator
-inputs through two ``sg13g2_buf_1`` that timing repair put in at placement,
-and the second drives 231 fF with a 1.45 ns slew. The ECO read this path at
+correlator's ``scan_complete``. The register's output reaches the
+correlator's comparators through a chain of repair buffers, two of them
+``sg13g2_buf_1``, and the second drives 8 loads and 231 fF with a 1.45 ns
+slew. The ECO read this path at
 +0.17 ns on its own extraction and left it, so the sign-off's figure is the
 first that shows it. The next path has +0.160 ns. At 144 MHz the same layout
 has +0.681 ns.
@@ -316,4 +320,12 @@ Open items
   counts only the locked bench, 27 of 30.
 - Power was estimated before routing only by the budget above, not by
   ``make power-estimate`` on each stage.
-- {MORE}
+- The controller check simulates the clocks at 144 and 48 MHz only. The
+  controllers are timed at 160 MHz by the sign-off in capture mode.
+- The noise estimator's read-ahead relies on the table SRAM keeping
+  ``A_DOUT`` through a write with ``A_REN`` low, which the kit's model does
+  and its datasheet's timing diagram shows. No silicon or transistor-level
+  check of it was made.
+- The layout has 67 spare clusters (1,340 cells), ten more than release 1.3
+  for the 172 um reach, where the budget assumed three. They are tied off and
+  add leakage only.

@@ -33,20 +33,20 @@ release 1.3's at 144 MHz beside it.
 
 | Target | Limit, 144 MHz | Limit, 160 MHz | Release 1.4 at 144 MHz | Release 1.4 at 160 MHz | Release 1.3 at 144 MHz |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | {V144} | {V160} | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | SIGNOFF PASS |
 | Periods `clk_dsp` / `clk_afe` | 6.944 / 20.833 ns | 6.25 / 18.75 ns | | | |
 | Setup uncertainty | 0.21 / 0.625 ns | 0.19 / 0.565 ns (3% of each period) | | | |
 | Throughput | one set per 48 `clk_dsp` cycles | same | 48 cycles a set | 48 cycles a set | 48 |
-| Setup slack, all modes and corners | 0 or better | same | {S144} | +0.007 ns (func and capture, slow) | +0.221 ns |
-| Hold slack, all modes and corners | 0 or better | same | {H144} | +0.050 ns (func, capture and shift, fast) | +0.051 ns |
-| Power, workload | 36.0 mW at most (goal) | recorded | {P144} | 37.34 mW, 8.58 mW of it clock | 33.31 mW, 7.54 clock |
-| Cells | about 31,000 | same | 29,475 at synthesis, 39,111 placed and routed, {SPARES} of them spares | same layout | 28,878 and 38,117 |
+| Setup slack, all modes and corners | 0 or better | same | +0.681 ns (func and capture, slow) | +0.007 ns (func and capture, slow) | +0.221 ns |
+| Hold slack, all modes and corners | 0 or better | same | +0.050 ns (func, capture and shift, fast) | +0.050 ns (func, capture and shift, fast) | +0.051 ns |
+| Power, workload | 36.0 mW at most (goal) | recorded | 33.71 mW, 7.75 mW of it clock | 37.34 mW, 8.58 mW of it clock | 33.31 mW, 7.54 clock |
+| Cells | about 31,000 | same | 29,475 at synthesis, 39,111 placed and routed, 1,340 of them spares | same layout | 28,878 and 38,117 |
 | Utilization at the start | 53% | same | {UTIL} | same layout | 52.0% at the floorplan |
 | Insertion delay `clk_dsp` / `clk_afe`, func and capture | 2.7 ns at most | same | 2.44 / 1.33 ns slow, 1.04 / 0.57 ns fast | same tree | 2.43 / 1.35, 1.08 / 0.58 |
 | Skew `clk_dsp` / `clk_afe`, func and capture | 0.6 / 0.8 ns | same | 0.38 / 0.06 ns slow, 0.16 / 0.04 ns fast | same tree | 0.44 / 0.17, 0.23 / 0.08 |
-| Clock-path transition, every tree, mode and corner | 0.4 ns, clock pins 150 ps at typical | same | 0.307 ns worst (slow), clock pins {CPIN} ps | same tree | 0.279 ns, 94 ps |
+| Clock-path transition, every tree, mode and corner | 0.4 ns, clock pins 150 ps at typical | same | 0.307 ns worst (slow), clock pins 91 ps | same tree | 0.279 ns, 94 ps |
 | Gate enables and gated links | setup and hold met | same | {GATES144} | {GATES160} | +1.41 ns, hold +0.052 ns |
-| Static IR drop | 3% per rail | same | {IR144} | 0.08% (0.90 mV) | 0.09% |
+| Static IR drop | 3% per rail | same | 0.08% (0.81 mV) | 0.08% (0.90 mV) | 0.09% |
 | DRC, LVS | clean | same | clean, 12 of 12 LVS items | clean, 12 of 12 | clean |
 | Equivalence, gate simulation, mutants | pass | same | pass, mutants 27 of 30 and 18 of 20 in control logic | same | pass, 29 of 30 |
 | Controller check | exact pulses, no partial pulse | same | {CTRL} | | pass |
@@ -125,27 +125,29 @@ and Clock controller programming is the test team's note.
 
 ## Status
 
-Release 1.3 is **signed off** at 144 MHz, and the pending list is empty.
-Release 1.4 is not yet built, so no layout of it is signed off at either
-grade. In release 1.3 the report interface's cases that the locked bench
-can't reach got own tests, which kill the overrun mutant without
-`!register_free`. The control-net report now follows inverter pairs, the
-spares' reach table comes from a committed script with leaves with room at
-every cluster, and both tree builders share one macro keep-off.
+Release 1.4 is **signed off** at both grades on one layout: SIGNOFF PASS
+under `signoff/sonora_160.toml` and under `signoff/sonora.toml` in run
+`release-1.4`, with every own check passing, and the pending lists are
+empty. The long paths of release 1.3 at 160 MHz were cut at their cause in
+the RTL without an added stage, the clock tree gives gated and ungated sinks
+the same stages and clocks the SRAMs early, and the layout draws 33.71 mW at
+144 MHz against the goal of 36.0 mW.
 
 These are open, each explained in the run record named:
 
-- `clk_dsp` skew is 0.44 of 0.6 ns, mostly the second-level gates' extra stage, and the tree's levels are not cut to need (Release 1.3).
+- Setup at 160 MHz is +0.007 ns, on one path through two `sg13g2_buf_1` repair buffers at a 1.45 ns slew that the ECO read 0.17 ns better than the sign-off does (Release 1.4).
+- The registers' `clk_dsp` skew is 0.298 ns at the slow corner against the design target of 0.25 ns; the ungated branch spans the block (Release 1.4).
+- Two lane mutants of the sign-off's draw survive the locked bench; the lane test kills both, but the sign-off counts 27 of 30 (Release 1.4).
+- The controller check simulates the clocks at 144 MHz only (Release 1.4).
+- Power was budgeted before the layout and measured at sign-off, not estimated at each stage (Release 1.4).
 - The lanes and the noise estimator have no nested gates, worth at most about 0.1 mW a lane and 0.2 mW (Release 1.3).
 - A gate held open is found only by the gating test's bound, and the gate report leaves some hold links to the sign-off (Release 1.3).
 - Register clock-pin slew at the typical corner is measured by the sign-off's `clocks`, not by our clock check (Release 1.3).
-- Gating was judged on estimates after the tree, and the load report counts the whole workload run (Release 1.3).
-- The gating test needs a full clone, so it does not run in CI (Release 1.3).
+- The gating, lane and speed-grade lock-step tests need a full clone, so they do not run in CI (Release 1.3, Release 1.4).
 - With noise on any coil a pen-free scan still reports a pen (Release 1.3; design review, Change review: release 1.2, F1).
 - Early models come from our own script without the 5% derate, and there is no capture or typical `shift` model (Release 1.3).
 - Control-tree leaf groups can straddle a bank, and a leaf net with antenna diodes can drive more than eight pins (Release 1.3).
-- The hand-off SPEF and the SRAM paths rest on the kit's scaled extraction rules and macro models (Release 1.3).
+- The hand-off SPEF and the SRAM paths rest on the kit's scaled extraction rules and macro models, and the noise table's read-ahead on the macro keeping `A_DOUT` through a write, as its datasheet's timing diagram shows (Release 1.3, Release 1.4).
 - The bank clock antenna of `elec-1` was not fixed at its cause (Release 1.3).
 - The spares' reach rests on lumped wire estimates (Spare cells).
 - In a metal-only change the global router ignores the held wires, so its congestion map says nothing (Release 1.2).
-- Release 1.2's new logic sits on cluster 7 with a centroid leaf, and its database is read back from the spliced DEF (Release 1.2).
