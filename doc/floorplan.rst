@@ -323,30 +323,35 @@ loads (register load report), the power that its flip-flops and their
 share of a leaf drew clocked at every edge (6.2 uW a flip-flop, release
 1.2's figures), the power that the gate, its subtree and its flip-flops draw
 now (power report of the sign-off), and the setup slack of its enable at its
-own clock arrival in functional mode at the slow corner (gate report). In
-capture mode every enable has over 4 ns.
+own clock arrival in functional mode at the slow corner (gate report), on
+release 1.3's layout at 144 MHz and on release 1.4's at 160 MHz (run
+``release-1.4``, where the divider's group has 50 flip-flops). In capture
+mode every enable has over 4 ns at 144 MHz. On release 1.4's layout at
+160 MHz the lanes' gates have +2.51 ns or more and the noise estimator's
+gate +0.52 ns, from the lane controller's ``clear_active`` (the sign-off's
+parasitics, endpoint class report).
 
-======================================  =====  =======  ========  ========  ======
-Gate                                    Flops  Enabled  1.2 (mW)  1.3 (mW)  Slack
-======================================  =====  =======  ========  ========  ======
-``u_corr.u_iq.g_bank.u_bank_gate``      452    0.164    2.802     0.756     +1.41
-``u_corr.u_iq.g_queue.u_queue_gate``    105    0.092    0.651     0.100     +1.78
-``u_corr.u_held_gate``                  16     0.082    0.099     0.020     +1.70
-``u_corr.u_wdata_gate``                 32     0.010    0.198     0.016     +1.81
-``u_corr.u_measured_gate``              32     0.010    0.198     0.007     +1.93
-``u_corr.u_magnitude_gate``             32     0.010    0.198     0.006     +2.08
-``u_corr.u_amplitude_gate``             23     0.010    0.143     0.005     +2.32
-``u_lctl.u_set_gate``                   133    0.021    0.825     0.048     +1.46
-``u_lctl.u_count_gate``                 48     0.021    0.298     0.010     +2.32
-``u_refs.u_history_gate``               192    0.021    1.190     0.040     +1.47
-``u_cent.u_wdata_gate``                 17     0.009    0.105     0.003     +2.56
-``u_cent.u_search_gate``                75     0.010    0.465     0.007     +1.99
-``u_cent.u_axis_gate``                  34     0.0002   0.211     0.002     +1.95
-``u_cent.u_position_gate``              30     0.0001   0.186     0.002     +2.35
-``u_cent.u_divider.u_divide_gate``      49     0.0014   0.304     0.003     +2.11
-``u_tbl.u_data_gate``                   64     0.0000   0.397     0.003     +4.22
+======================================  =====  =======  ========  ========  ======  ========
+Gate                                    Flops  Enabled  1.2 (mW)  1.3 (mW)  Slack   1.4, 160
+======================================  =====  =======  ========  ========  ======  ========
+``u_corr.u_iq.g_bank.u_bank_gate``      452    0.164    2.802     0.756     +1.41   +1.43
+``u_corr.u_iq.g_queue.u_queue_gate``    105    0.092    0.651     0.100     +1.78   +1.83
+``u_corr.u_held_gate``                  16     0.082    0.099     0.020     +1.70   +1.63
+``u_corr.u_wdata_gate``                 32     0.010    0.198     0.016     +1.81   +1.40
+``u_corr.u_measured_gate``              32     0.010    0.198     0.007     +1.93   +1.87
+``u_corr.u_magnitude_gate``             32     0.010    0.198     0.006     +2.08   +2.15
+``u_corr.u_amplitude_gate``             23     0.010    0.143     0.005     +2.32   +2.08
+``u_lctl.u_set_gate``                   133    0.021    0.825     0.048     +1.46   +1.82
+``u_lctl.u_count_gate``                 48     0.021    0.298     0.010     +2.32   +1.88
+``u_refs.u_history_gate``               192    0.021    1.190     0.040     +1.47   +1.33
+``u_cent.u_wdata_gate``                 17     0.009    0.105     0.003     +2.56   +2.18
+``u_cent.u_search_gate``                75     0.010    0.465     0.007     +1.99   +1.62
+``u_cent.u_axis_gate``                  34     0.0002   0.211     0.002     +1.95   +2.21
+``u_cent.u_position_gate``              30     0.0001   0.186     0.002     +2.35   +2.02
+``u_cent.u_divider.u_divide_gate``      49     0.0014   0.304     0.003     +2.11   +1.54
+``u_tbl.u_data_gate``                   64     0.0000   0.397     0.003     +4.22   +4.05
 All sixteen                             1334            8.27      1.03
-======================================  =====  =======  ========  ========  ======
+======================================  =====  =======  ========  ========  ======  ========
 
 Together the sixteen groups drop from about 8.3 to 1.0 mW. The rest of the
 saving of step 1 is in the leaves and level-2 buffers that now sit behind a
