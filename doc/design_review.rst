@@ -759,8 +759,9 @@ Timing figures "at synthesis" below come from the synthesized netlists of
 the new sources and of release 1.3 (``78017a1``) with the 160 MHz constraints,
 ideal clocks, no wire and the slow Liberty, with nets of more than 24 loads
 left out, since placement buffers them. They compare logic depth, not slack.
-Nothing of release 1.4 was routed for this review, so every layout figure
-is still to be measured by the sign-off.
+Nothing of release 1.4 was routed for this review. The layout figures were
+measured afterwards by the sign-off of run ``release-1.4`` (run record
+Release 1.4), where both grades passed.
 
 .. list-table::
    :header-rows: 1
@@ -861,10 +862,10 @@ is still to be measured by the sign-off.
        that loads position 725 of chain 4 and 112 of chain 6, as the note
        says, programs other flip-flops.
      - minor
-     - Open. The note's chain table and positions must be taken from the
-       chain list of release 1.4's signed-off layout when it is handed off.
-       The controller check and the scan shift simulation read that list,
-       not the note.
+     - Fixed. The note gives release 1.4's chains and positions (734 of
+       chain 4 and 114 of chain 6), and the controller check of run
+       ``release-1.4`` found the count flip-flops there. The controller check
+       and the scan shift simulation read the chain list, not the note.
      - Controller check (``make checks``) on the chain list; the note itself
        has no check
    * - F5

@@ -428,16 +428,16 @@ line of the file says that it is generated.
 Neither model holds a derate. Without it, the early and late arrivals at an
 output differ very little, because every output has one register and a port
 buffer behind it. This is the gap that the late model alone would leave in a
-chip's hold check, as the hand-off step of ``release-1.3`` printed it:
+chip's hold check, as the hand-off step of ``release-1.4`` printed it:
 
 ==========  ===============  ====================================
 Models      Late - early     Worst arc
 ==========  ===============  ====================================
-func slow   6.4 ps           ``cfg_out_frame`` from ``clk_ring``
-func typ    2.8 ps           ``cfg_out_data[0]`` from ``clk_ring``
-func fast   1.3 ps           ``cfg_out_data[1]`` from ``clk_ring``
-shift slow  6.8 ps           ``scan_out[7]`` from ``scan_clk``
-shift fast  1.5 ps           ``cfg_out_data[1]`` from ``scan_clk``
+func slow   6.6 ps           ``cfg_out_frame`` from ``clk_ring``
+func typ    2.7 ps           ``cfg_out_data[2]`` from ``clk_ring``
+func fast   1.1 ps           ``cfg_out_data[6]`` from ``clk_ring``
+shift slow  6.9 ps           ``scan_out[7]`` from ``scan_clk``
+shift fast  1.3 ps           ``cfg_out_data[6]`` from ``scan_clk``
 ==========  ===============  ====================================
 
 The block's real early and late spread is the 5% derate on cells and nets
@@ -470,11 +470,11 @@ earliest. The tolerances are 2 ps for delays and checks, 5% or 0.1 fF for
 capacitance, and 10% or 10 ps for slews, because the model gives the
 driver's slew and the layout the slew at the port after the wire. 2 ps is
 above the check's worst interpolation error (1.3 ps) and well below the
-widest gap between the early and the late models (6.8 ps, shift slow). The check
+widest gap between the early and the late models (6.9 ps, shift slow). The check
 prints a PASS or FAIL line for each model and a table of the item of each
 kind that comes nearest its tolerance.
 
-All ten models pass (run ``release-1.3``). Setup, hold and the clock tree
+All ten models pass (run ``release-1.4``). Setup, hold and the clock tree
 paths agree to within one unit of the models' fifth decimal (0.01 ps), and
 the rest comes nearest as follows (model minus layout):
 
@@ -482,11 +482,11 @@ the rest comes nearest as follows (model minus layout):
 Models      Clock to output      Input to output    Output slew   Capacitance
             (late / early)       (late / early)
 ==========  ===================  =================  ============  ===========
-func slow   -1.3 / -1.3 ps       none               +3.8 ps       +0.08 fF
-func typ    -1.3 / -1.3 ps       none               +2.8 ps       +0.09 fF
-func fast   -1.3 / -1.3 ps       none               +1.9 ps       +0.07 fF
+func slow   -1.3 / -1.3 ps       none               +4.8 ps       +0.08 fF
+func typ    -1.3 / -1.3 ps       none               +3.0 ps       +0.08 fF
+func fast   -1.3 / -1.3 ps       none               +2.0 ps       +0.07 fF
 shift slow  -1.3 / -1.3 ps       -0.4 / -0.4 ps     +4.8 ps       +0.08 fF
-shift fast  -1.3 / -1.3 ps       -0.5 / -0.5 ps     +2.3 ps       +0.07 fF
+shift fast  -1.3 / -1.3 ps       -0.4 / -0.4 ps     +2.2 ps       +0.07 fF
 ==========  ===================  =================  ============  ===========
 
 Both checks were seen to fail on a planted fault (run record Own checks on planted faults).

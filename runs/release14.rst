@@ -228,7 +228,17 @@ by mistake, by a command meant for another run's ``make``. The sign-off
 itself was not stopped: it ran to its end in the same build and gave SIGNOFF
 PASS (30 passed), with its record written. ``make checks THREADS=8``, the
 step that ``make signoff`` runs last, was then run by hand on the same build.
-{CHECKS}
+Every own check passed, in 24 minutes: the scan shift through the eight
+chains (6,207 flip-flops), the four-state reset on both netlists, the
+controller check (count flip-flops at 734 of chain 4 and 114 of chain 6),
+the clock trees, the sixteen gates and their links, TopMetal2 spacing, the
+LEF against the layout and against release 1.2's abstract (equal), the ten
+Liberty models, the floorplan check on the final layout (67 spare clusters,
+worst flip-flop 164.0 um of the 172 um reach, a leaf with room at every
+cluster), the report and gating tests, the lane test and the speed-grade
+tests (both grades' constraints in 8 of 8 runs, lock step with release
+1.3's sources, one lane's bank accesses, the report interface, the noise
+table's ring reads, and 6 of 6 hand-off constraint views).
 
 ::
 

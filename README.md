@@ -41,19 +41,19 @@ release 1.3's at 144 MHz beside it.
 | Hold slack, all modes and corners | 0 or better | same | +0.050 ns (func, capture and shift, fast) | +0.050 ns (func, capture and shift, fast) | +0.051 ns |
 | Power, workload | 36.0 mW at most (goal) | recorded | 33.71 mW, 7.75 mW of it clock | 37.34 mW, 8.58 mW of it clock | 33.31 mW, 7.54 clock |
 | Cells | about 31,000 | same | 29,475 at synthesis, 39,111 placed and routed, 1,340 of them spares | same layout | 28,878 and 38,117 |
-| Utilization at the start | 53% | same | {UTIL} | same layout | 52.0% at the floorplan |
+| Utilization at the start | 53% | same | 52.3% at the floorplan; 56.3% routed without spares, 57.0% with them | same layout | 52.0% at the floorplan |
 | Insertion delay `clk_dsp` / `clk_afe`, func and capture | 2.7 ns at most | same | 2.44 / 1.33 ns slow, 1.04 / 0.57 ns fast | same tree | 2.43 / 1.35, 1.08 / 0.58 |
 | Skew `clk_dsp` / `clk_afe`, func and capture | 0.6 / 0.8 ns | same | 0.38 / 0.06 ns slow, 0.16 / 0.04 ns fast | same tree | 0.44 / 0.17, 0.23 / 0.08 |
 | Clock-path transition, every tree, mode and corner | 0.4 ns, clock pins 150 ps at typical | same | 0.307 ns worst (slow), clock pins 91 ps | same tree | 0.279 ns, 94 ps |
-| Gate enables and gated links | setup and hold met | same | {GATES144} | {GATES160} | +1.41 ns, hold +0.052 ns |
+| Gate enables and gated links | setup and hold met | same | checked at 160 MHz, whose periods are shorter | enable slack +1.33 ns (slow), hold across gated links +0.060 ns (fast, every mode) | +1.41 ns, hold +0.052 ns |
 | Static IR drop | 3% per rail | same | 0.08% (0.81 mV) | 0.08% (0.90 mV) | 0.09% |
 | DRC, LVS | clean | same | clean, 12 of 12 LVS items | clean, 12 of 12 | clean |
 | Equivalence, gate simulation, mutants | pass | same | pass, mutants 27 of 30 and 18 of 20 in control logic | same | pass, 29 of 30 |
-| Controller check | exact pulses, no partial pulse | same | {CTRL} | | pass |
+| Controller check | exact pulses, no partial pulse | same | pass, both domains, both counts (clocks at 144 MHz) | | pass |
 | Scan chains | eight, every flop but the controllers' and the unused spares | same | 8 chains, 6,207 flops, shift passes | same | 8 chains, 6,136 flops |
-| Spare cells | every flip-flop within the reach of an eighth of the `clk_dsp` period (197 um), a leaf of each tree with room | the same rule (172 um) | {SPARE} | | 57 clusters, 189.0 of 195 um |
-| Die, abstract and pin order | 1,899.45 x 1,266.30 um, pins and pin order of release 1.2 | same | {DIE} | | equal |
-| Hand-off views | match the block | same | {VIEWS} | | pass |
+| Spare cells | every flip-flop within the reach of an eighth of the `clk_dsp` period (197 um), a leaf of each tree with room | the same rule (172 um) | 67 clusters, worst flip-flop 164.0 of 172 um, a `clk_dsp`, reset and scan enable leaf with room at every cluster | | 57 clusters, 189.0 of 195 um |
+| Die, abstract and pin order | 1,899.45 x 1,266.30 um, pins and pin order of release 1.2 | same | 1,899.45 x 1,266.30 um, pin order equal (`rebuilt`), LEF header, 314 pins and obstructions equal to release 1.2's | | equal |
+| Hand-off views | match the block | same | LEF check and Liberty check of ten models pass, constraints of both grades | | pass |
 
 ## Releases
 
