@@ -251,7 +251,12 @@ table's ring reads, and 6 of 6 hand-off constraint views).
     cell_area_um2=7.5523e+05 wire_length_um=1.9769e+06 power_mw=33.708 period_ns=6.944
     setup_slack_ns=0.68133 hold_slack_ns=0.050133
 
-{RELEASE}
+``signoff run signoff/sonora_160.toml --release`` and ``signoff run
+signoff/sonora.toml --release`` on the same build each gave SIGNOFF PASS
+with 31 checks passed, the record of figures included (16 of 16), the goals
+met (the 144 MHz power goal among them) and the release bars met. The
+figures that ``--record`` wrote are committed in ``runs/signoff.csv``, with
+rows for each grade.
 
 The worst setup path at 160 MHz, +0.007 ns in functional and capture mode at
 the slow corner, runs from the lane controller's ``clean_tag`` to the
