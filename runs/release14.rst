@@ -6,7 +6,19 @@ new layout, built and closed at 160 MHz (``clk_dsp`` 6.25 ns, ``clk_afe``
 18.75 ns) and signed off under the limits of both grades, 160 and 144 MHz,
 so that chip integration keeps one GDS, abstract and pin order. The faster
 panel product samples at 3.33 MS/s, and ``clk_dsp`` runs at 48 times that.
-``clk_ring`` and ``scan_clk`` stay at 20 and 25 MHz.
+``clk_ring`` and ``scan_clk`` stay at 20 and 25 MHz. Release 1.4 is commit
+``9011bc0``, built in run ``release-1.4``, a full mask set, and it passed
+the sign-off under both configurations with every own check. In this order:
+
+1. The measurement below found 350 failing endpoints of release 1.3's layout
+   at 160 MHz, in eighteen classes of three causes.
+2. The RTL cut every long path at its cause inside the existing stages, so
+   the lanes keep their schedule of 42 of the 48 cycles of a set.
+3. The clock tree gives gated and ungated sinks the same stages and clocks
+   the SRAMs one leaf stage early (Floorplan and clocking, section Budgets).
+4. A tighter slew for the dsp reset tree fixed the one class that the first
+   trial's routed layout showed.
+5. Timing repair after the tree, routing and the ECO closed the rest.
 
 Release 1.3's layout at 160 MHz
 -------------------------------
