@@ -118,5 +118,6 @@ Release 1.3 steps                                          ``r13-step-1``, ``r13
                                                            ``r13-cts-6``, ``r13-trial-1``
 Release 1.3                                                ``release-1.3``, ``ci-9``
 Release 1.4                                                ``m14-1``, ``r14-trial-1`` to
-                                                           ``r14-trial-3``, ``release-1.4``
+                                                           ``r14-trial-3``, ``release-1.4``,
+                                                           ``ci-14``
 =========================================================  ============================================

@@ -270,6 +270,14 @@ met (the 144 MHz power goal among them) and the release bars met. The
 figures that ``--record`` wrote are committed in ``runs/signoff.csv``, with
 rows for each grade.
 
+CI (``.ci/run`` with an empty home folder, in a fresh clone of ``fd03945``
+with an empty build folder, beside the release run) passed in 26 minutes
+(``ci-14``): the lock, design, bench, coverage and mutants on the RTL, the
+report tests, the 16 no-pen mutants, the flow through placement with the
+floorplan check (54.2% utilization without spares, 54.9% with them), and the
+early sign-off of the placed database under both configurations. Commit
+``fd03945`` differs from ``9011bc0`` in records and documents only.
+
 The worst setup path at 160 MHz, +0.007 ns in functional and capture mode at
 the slow corner, runs from the lane controller's ``clean_tag`` to the
 correlator's ``scan_complete``. The register's output reaches the

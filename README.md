@@ -41,7 +41,7 @@ release 1.3's at 144 MHz beside it.
 | Hold slack, all modes and corners | 0 or better | same | +0.050 ns (func, capture and shift, fast) | +0.050 ns (func, capture and shift, fast) | +0.051 ns |
 | Power, workload | 36.0 mW at most (goal) | recorded | 33.71 mW, 7.75 mW of it clock | 37.34 mW, 8.58 mW of it clock | 33.31 mW, 7.54 clock |
 | Cells | about 31,000 | same | 29,475 at synthesis, 39,111 placed and routed, 1,340 of them spares | same layout | 28,878 and 38,117 |
-| Utilization at the start | 53% | same | 52.3% at the floorplan; 56.3% routed without spares, 57.0% with them | same layout | 52.0% at the floorplan |
+| Utilization at the start | 53% | same | 52.3% at the floorplan; at placement 54.2% without spares and 54.9% with them (`ci-14`); 56.3% routed without spares, 57.0% with them | same layout | 52.0% at the floorplan |
 | Insertion delay `clk_dsp` / `clk_afe`, func and capture | 2.7 ns at most | same | 2.44 / 1.33 ns slow, 1.04 / 0.57 ns fast | same tree | 2.43 / 1.35, 1.08 / 0.58 |
 | Skew `clk_dsp` / `clk_afe`, func and capture | 0.6 / 0.8 ns | same | 0.38 / 0.06 ns slow, 0.16 / 0.04 ns fast | same tree | 0.44 / 0.17, 0.23 / 0.08 |
 | Clock-path transition, every tree, mode and corner | 0.4 ns, clock pins 150 ps at typical | same | 0.307 ns worst (slow), clock pins 91 ps | same tree | 0.279 ns, 94 ps |
