@@ -130,13 +130,17 @@ foreach inst [sta::network_leaf_instances] {
   }
   set name [plain $inst]
   set cell [get_property $inst ref_name]
+
+  # An antenna diode that the router put on a clock net is part of the net's
+  # load: its pin capacitance is in the net's below, and it draws nothing of
+  # its own, so it is no sink.
   if {[dict exists $macros $name]} {
     puts $table "macro\t$name\t$cell\t[join $inputs ,]"
   } elseif {[llength $outputs] > 0} {
     puts $table "clock_cell\t$name\t$cell\t[join $clock_names ,]\t[join $inputs ,]\t[join $outputs ,]\t$every_output_clocked"
   } elseif {[dict exists $registers $name]} {
     puts $table "register\t$name\t$cell\t[join $inputs ,]"
-  } elseif {[llength $inputs] > 0} {
+  } elseif {[llength $inputs] > 0 && ![string match sg13g2_antenna* $cell]} {
     puts $table "sink\t$name\t$cell\t[join $inputs ,]"
   }
 }
