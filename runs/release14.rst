@@ -7,8 +7,9 @@ new layout, built and closed at 160 MHz (``clk_dsp`` 6.25 ns, ``clk_afe``
 so that chip integration keeps one GDS, abstract and pin order. The faster
 panel product samples at 3.33 MS/s, and ``clk_dsp`` runs at 48 times that.
 ``clk_ring`` and ``scan_clk`` stay at 20 and 25 MHz. Release 1.4 is commit
-``9011bc0``, built in run ``release-1.4``, a full mask set, and it passed
-the sign-off under both configurations with every own check. In this order:
+``162abc1``, built in run ``release-1.4`` (at ``9011bc0``, with the same
+flow, RTL and constraints), a full mask set, and it passed the sign-off
+under both configurations with every own check and planted fault. In this order:
 
 1. The measurement below found 350 failing endpoints of release 1.3's layout
    at 160 MHz, in eighteen classes of three causes.
@@ -315,7 +316,27 @@ Wire length (um)                           1,956,816        1,976,891
 =========================================  ===============  ===============  ===============
 
 The power budget allowed 1.21 mW more at 144 MHz, and the layout drew
-0.40 mW more. The clock tree check of ``release-1.4`` on the final layout
+0.40 mW more. The clock network by part at 144 MHz (``make power-report`` on the
+sign-off of ``release-1.4``), in mW:
+
+==================================================  =====  =====
+Part                                                1.3    1.4
+==================================================  =====  =====
+Controllers                                         0.03   0.03
+Trunk                                               0.11   0.12
+Drive buffers                                       0.20   0.30
+Gates and the gate-stage buffers                    0.11   0.08
+Roots                                               0.09   0.21
+Level 3                                             0.48   0.43
+Level 2                                             1.24   1.27
+Leaves                                              3.10   3.11
+Trees of ``clk_afe``, ``clk_ring``, ``scan_clk``    2.19   2.20
+Register clock pins (in sequential)                 11.39  11.74
+SRAM clock pins (in macro)                          6.84   6.84
+==================================================  =====  =====
+
+The new tree costs 0.21 mW in its drive buffers and roots, where the gated
+branches now start, and the 71 added flip-flops 0.35 mW at their clock pins. The clock tree check of ``release-1.4`` on the final layout
 (extracted, capacitance scaled as the sign-off scales it), against release
 1.3's:
 

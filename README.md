@@ -59,7 +59,7 @@ release 1.3's at 144 MHz beside it.
 
 | Release | Commit | Run | What it changed |
 |---|---|---|---|
-| 1.4 | `9011bc0` | `release-1.4` | a 160 MHz speed grade of release 1.3's function: the long paths cut at their cause in the RTL without an added stage, a clock tree whose gated and ungated sinks see the same stages with the SRAMs clocked early, and one new layout (every mask new) built and closed at 160 MHz and signed off under both grades' limits |
+| 1.4 | `162abc1` | `release-1.4` | a 160 MHz speed grade of release 1.3's function: the long paths cut at their cause in the RTL without an added stage, a clock tree whose gated and ungated sinks see the same stages with the SRAMs clocked early, and one new layout (every mask new) built and closed at 160 MHz and signed off under both grades' limits. Run `release-1.4` built `9011bc0`, whose power report stopped `make checks-fault` on an antenna diode on a clock net. `162abc1` changes only that report and the records, every flow stage of the run's build is up to date at it, and `make checks-fault` passed there on the same build. |
 | 1.3 | `78017a1` | `release-1.3` | power recovery: release 1.2's function on a new layout, with sixteen register groups clock-gated and the clock tree sized to its loads (every mask new). At `78017a1` the control-net report (`make control-nets`) fails on the layout that the commit builds, and `make checks-fault` stops at that report's faults. `bb83bec` fixed it and changed only that report, which then passed on the same build with its faults. |
 | 1.2 | `8ee998a` | `release-1.2` | release 1.1 with repeated no-pen reports dropped, a metal-only change on Metal1 to Metal3 with spare cells |
 | 1.1 | `56e42b3` | `release-1.1` | the base for metal-only fixes: spare cells, designed reset and scan-enable trees, a clock-path transition limit, early and shift-mode timing models |
@@ -71,7 +71,7 @@ only. Each release is described in its run record (Release 1.0 to Release
 1.4, with Release 1.3 steps), and the table Runs beside them lists every
 run.
 
-Each release builds from its own commit. `git checkout 9011bc0 && make
+Each release builds from its own commit. `git checkout 162abc1 && make
 signoff` builds release 1.4, `78017a1` release 1.3 (or `bb83bec` with the
 fixed control-net report), and `8ee998a` release 1.1 and then release 1.2's
 change on it, and `56e42b3` and `5e7bc80` build releases 1.1 and 1.0. Their
