@@ -271,6 +271,19 @@ met (the 144 MHz power goal among them) and the release bars met. The
 figures that ``--record`` wrote are committed in ``runs/signoff.csv``, with
 rows for each grade.
 
+``make checks-fault THREADS=8`` on the same build stopped at commit
+``9011bc0`` in the power report (``make power-report``, which its fault
+needs): the layout has one antenna diode (``ANTENNA_83``) on a clock net,
+and the report took it for a register. Every fault before it had failed as
+required. Commit ``162abc1`` makes the report count a diode as part of its
+net's load and changes nothing else but records. At that commit every flow
+stage of the run's build was up to date, so the build is the one that
+``162abc1`` makes, and ``make checks-fault`` ran again from the start on
+it, in 41 minutes, and exited 0 with every planted fault failing as
+required (run record Own checks on planted faults, section Release 1.4).
+``make control-nets control-nets-fault spare-reach-fault`` passed on the same build (the dsp reset tree's worst
+slew 0.49 ns, recovery +2.17 ns).
+
 CI (``.ci/run`` with an empty home folder, in a fresh clone of ``fd03945``
 with an empty build folder, beside the release run) passed in 26 minutes
 (``ci-14``): the lock, design, bench, coverage and mutants on the RTL, the
@@ -284,9 +297,9 @@ the slow corner, runs from the lane controller's ``clean_tag`` to the
 correlator's ``scan_complete``. The register's output reaches the
 correlator's comparators through a chain of repair buffers, two of them
 ``sg13g2_buf_1``, and the second drives 8 loads and 231 fF with a 1.45 ns
-slew. The ECO read this path at
-+0.17 ns on its own extraction and left it, so the sign-off's figure is the
-first that shows it. The next path has +0.160 ns. At 144 MHz the same layout
+slew. The ECO's last round read the worst setup slack at +0.174 ns on the
+parasitics that it works with, so it left this path, while the step figures
+and the sign-off, each extracting the final layout, read +0.007 ns. The next path has +0.160 ns. At 144 MHz the same layout
 has +0.681 ns.
 
 Against release 1.3
