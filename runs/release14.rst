@@ -276,13 +276,14 @@ rows for each grade.
 needs): the layout has one antenna diode (``ANTENNA_83``) on a clock net,
 and the report took it for a register. Every fault before it had failed as
 required. Commit ``162abc1`` makes the report count a diode as part of its
-net's load and changes nothing else but records. At that commit every flow
+net's load and changes nothing else, and the commits between the two hold
+records and documents only. At that commit every flow
 stage of the run's build was up to date, so the build is the one that
 ``162abc1`` makes, and ``make checks-fault`` ran again from the start on
 it, in 41 minutes, and exited 0 with every planted fault failing as
 required (run record Own checks on planted faults, section Release 1.4).
-``make control-nets control-nets-fault spare-reach-fault`` passed on the same build (the dsp reset tree's worst
-slew 0.49 ns, recovery +2.17 ns).
+``make control-nets control-nets-fault spare-reach-fault`` passed on the
+same build (the dsp reset tree's worst slew 0.49 ns, recovery +2.17 ns).
 
 CI (``.ci/run`` with an empty home folder, in a fresh clone of ``fd03945``
 with an empty build folder, beside the release run) passed in 26 minutes
