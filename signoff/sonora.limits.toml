@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # twice the planned 31,000 cells
+cells = 31000                      # the planned 31,000 cells
 
 [limits]
 ir_drop_pct = 3.0                  # static drop per rail
