@@ -116,6 +116,8 @@ module ring_if
 
   // table access
   handshake_state_t table_state;
+  logic [1:0] ctrl_sel;
+  logic [7:0] ctrl_addr;
   logic      table_write;
   logic      table_busy;
   logic      table_ack_synced;
@@ -241,7 +243,7 @@ module ring_if
       ADDR_GAIN2: register_value = {8'd0, settings.gain[39:32]};
       ADDR_MU: register_value = {12'd0, settings.mu};
       ADDR_STATUS: register_value = {13'd0, ready_synced, shadow_valid_synced, settings_busy};
-      ADDR_TBL_CTRL: register_value = {tbl_sel, table_busy, table_error, 4'd0, tbl_addr};
+      ADDR_TBL_CTRL: register_value = {ctrl_sel, table_busy, table_error, 4'd0, ctrl_addr};
       ADDR_TBL_DATA0: register_value = table_word[15:0];
       ADDR_TBL_DATA1: register_value = table_word[31:16];
       ADDR_TBL_DATA2: register_value = table_word[47:32];
@@ -325,10 +327,13 @@ module ring_if
     end
   end
 
-  // The transfer copy has no reset. A ring reset must never change the data
-  // that the sequencer may be capturing at that moment.
+  // The transfer copy has no reset and is loaded only outside the ring reset:
+  // settings_start is true in the reset state, and the copy must keep what the
+  // last request carried while the sequencer may still be capturing it. The
+  // first load after a ring reset is at the resend, two clk_ring edges after
+  // rst_ring_n rises at the earliest.
   always_ff @(posedge clk) begin
-    if (settings_start) begin
+    if (settings_start && rst_n) begin
       settings_data <= settings;
     end
   end
@@ -336,20 +341,32 @@ module ring_if
   // table access
   assign table_busy = table_state != HANDSHAKE_IDLE;
 
+  // The select and address that the request carries are a copy without
+  // reset, loaded with TBL_CTRL's fields only at its write in the idle state,
+  // when no earlier request can still be acted on. A ring reset clears the
+  // register fields (TBL_CTRL reads 0x0000) and drops the request, but leaves
+  // the copy as it was sent while u_tbl may still take it.
+  always_ff @(posedge clk) begin
+    if (table_state == HANDSHAKE_IDLE && table_write) begin
+      tbl_sel <= write_data[15:14];
+      tbl_addr <= write_data[7:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_state <= HANDSHAKE_IDLE;
       tbl_req <= 1'b0;
-      tbl_sel <= 2'd0;
-      tbl_addr <= 8'd0;
+      ctrl_sel <= 2'd0;
+      ctrl_addr <= 8'd0;
       table_error <= 1'b0;
       table_word <= 64'd0;
     end else begin
       case (table_state)
         HANDSHAKE_IDLE: begin
           if (table_write) begin
-            tbl_sel <= write_data[15:14];
-            tbl_addr <= write_data[7:0];
+            ctrl_sel <= write_data[15:14];
+            ctrl_addr <= write_data[7:0];
             table_error <= !ready_synced;
             if (!ready_synced) begin
               table_word <= 64'd0;

@@ -15,8 +15,8 @@ module tbl_port (
   // status
   input  logic        dsp_ready,
   input  logic [1:0]  base_valid,
-  input  logic        clean_valid,
-  input  logic        clean_epoch,
+  input  logic        set_start,
+  input  logic        set_epoch,
   input  logic [31:0] sets_count,
   input  logic [15:0] dropped_count,
 
@@ -44,14 +44,16 @@ module tbl_port (
     .q     (request_seen)
   );
 
-  // epoch of the last processed set
+  // Epoch of the last processed set, taken at the edge at which sets_count
+  // counts the set (set_start is u_lctl's lane_start, when the set's tag is
+  // already held).
   logic last_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_epoch <= 1'b0;
-    end else if (clean_valid) begin
-      last_epoch <= clean_epoch;
+    end else if (set_start) begin
+      last_epoch <= set_epoch;
     end
   end
 
