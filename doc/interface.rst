@@ -59,6 +59,10 @@ report, an overrun by a pen or invalid report, or a ``clk_dsp`` reset.
 Incomplete scans, calibration scans and scans whose baseline is not yet valid
 still report at every scan. The MCU takes its pen state from the last valid
 report and ignores the pen bits of invalid reports, which are always zero.
+Note that any nonzero amplitude on an axis sets that axis's pen bit
+(specification, section Centroid), so no-pen reports are dropped only while
+every coil's amplitude is zero. The report's timing after a scan's last
+listen set is in the specification (section Lane controller).
 Releases 1.0 and 1.1 report at every scan end.
 
 Configuration ring
@@ -84,10 +88,10 @@ A write takes effect in the cycle after the frame ends, and only if the frame
 was exactly five bytes long. A read replaces bytes 3 and 4 in the forwarded
 frame with the register's value, as it stood when byte 2 arrived, whatever the
 frame's length turns out to be. Frames are separated by at least one cycle
-with ``cfg_in_frame`` low. A frame that is running when the ring reset is
-released is dropped whole, and a frame whose byte 0 arrives in the first
-cycle after the release is taken. An unknown address reads as zero and
-ignores writes.
+with ``cfg_in_frame`` low. The ring reset is released at the second
+``clk_ring`` edge after ``rst_ring_n`` rises. A frame whose byte 0 is sampled
+at the third edge or later is taken, and one that began earlier is dropped
+whole. An unknown address reads as zero and ignores writes.
 
 Registers
 ---------
@@ -104,7 +108,8 @@ Address  Name            Type  Reset      Fields
 0x04     ``BURST_LEN``   RW    0x0010      7:0 burst sets
 0x05     ``LISTEN_LEN``  RW    0x0020      7:0 listen sets
 0x06     ``IDLE_LEN``    RW    0x0010      7:0 idle sets
-0x07     ``AFE_LAT``     RW    0x0001      1:0 front-end latency in sets
+0x07     ``AFE_LAT``     RW    0x0001      1:0 front-end latency in sets, changed only while the
+                                           sequencer is stopped
 0x08     ``DRV_AMP``     RW    0x0080      7:0 drive amplitude
 0x09     ``REF_SEL``     RW    0x7F3F      6:0 reference coil 0, 14:8 reference coil 1
 0x0A     ``GAIN0``       RW    0x8888      gains of channels 0 to 3, 4 bits each, channel 0 lowest
@@ -114,6 +119,7 @@ Address  Name            Type  Reset      Fields
 0x0E     ``STATUS``      RO    0x0000      0 ``busy`` (settings transfer), 1 ``afe_valid`` (shadow copy
                                            valid), 2 ``dsp_ready``
 0x10     ``TBL_CTRL``    RW    0x0000      15:14 table, 7:0 address; reads 13 ``busy``, 12 ``error``
+                                           of the last access
 0x11     ``TBL_DATA0``   RO    0x0000      table word bits 15:0
 0x12     ``TBL_DATA1``   RO    0x0000      bits 31:16
 0x13     ``TBL_DATA2``   RO    0x0000      bits 47:32
@@ -148,6 +154,13 @@ when new settings have reached the dsp side). ``sets`` counts processed sets sin
 
 An access takes at most 40 ``clk_dsp`` cycles in the dsp domain plus two
 synchronizer delays in each direction, whatever window the sequencer is in.
+When a table word is written after a set is given in the specification
+(section Lane controller).
+
+A dsp reset during an access does not end it. The access waits through the
+reset and the memory clear and then ends with ``error = 0`` and the word as
+the table then stands. Where the ring node had already seen the dsp side's
+answer before the reset, the access ends with the word read then.
 
 Shared resources
 ----------------

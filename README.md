@@ -5,10 +5,10 @@ IHP SG13G2. Every 48 `clk_dsp` cycles it takes a set of ten 12-bit channels
 from the coil front end, cancels display and mains noise with four LMS lanes
 fed by two idle reference coils, demodulates the pen's ring-down on each
 coil, and at the end of every scan reports the pen position on both axes to
-the MCU, sending a report that no pen is present once rather than at every
-scan. A byte-wide configuration ring sets it up and reads its tables. The
-block has seven SRAMs, about 29,500 cells, full scan in eight chains, a
-clock controller on each fast clock for at-speed capture, and clock gates on
+the MCU. While every coil's amplitude is zero it sends a report that no pen
+is present once rather than at every scan. A byte-wide configuration ring
+sets it up and reads its tables. The block has seven SRAMs, about 29,500
+cells, full scan in eight chains, a clock controller on each fast clock for at-speed capture, and clock gates on
 every large register group that seldom loads. It comes in two speed grades
 from one layout: `clk_dsp` at 144 MHz for the 3 MS/s panel and at 160 MHz
 for the 3.33 MS/s panel.
