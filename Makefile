@@ -186,3 +186,4 @@ include lanes.mk
 include power.mk
 include gating.mk
 include grade.mk
+include ringreset.mk
