@@ -113,11 +113,13 @@ module ring_if
   logic      settings_ack_synced;
   logic      shadow_valid_synced;
   logic      settings_start;
+  logic      settings_load;
 
   // table access
   handshake_state_t table_state;
   logic [1:0] ctrl_sel;
   logic [7:0] ctrl_addr;
+  logic      table_load;
   logic      table_write;
   logic      table_busy;
   logic      table_ack_synced;
@@ -301,18 +303,22 @@ module ring_if
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settings_state <= HANDSHAKE_IDLE;
+      settings_load <= 1'b0;
       settings_req <= 1'b0;
       ring_reset_flag <= 1'b1;
     end else begin
       case (settings_state)
         HANDSHAKE_IDLE: begin
           if (settings_start) begin
-            settings_req <= 1'b1;
+            settings_load <= 1'b1;
             settings_state <= HANDSHAKE_REQUEST;
           end
         end
         HANDSHAKE_REQUEST: begin
-          if (settings_ack_synced) begin
+          if (settings_load) begin
+            settings_load <= 1'b0;
+            settings_req <= 1'b1;
+          end else if (settings_ack_synced) begin
             settings_req <= 1'b0;
             settings_state <= HANDSHAKE_RELEASE;
           end
@@ -327,13 +333,13 @@ module ring_if
     end
   end
 
-  // The transfer copy has no reset and is loaded only outside the ring reset:
-  // settings_start is true in the reset state, and the copy must keep what the
-  // last request carried while the sequencer may still be capturing it. The
-  // first load after a ring reset is at the resend, two clk_ring edges after
-  // rst_ring_n rises at the earliest.
+  // The transfer copy has no reset, so that a ring reset leaves what the
+  // sequencer may still be capturing. It loads from the flip-flop
+  // settings_load, at the edge that raises the request, because
+  // settings_start is true in the reset state and would glitch as a reset
+  // asserts.
   always_ff @(posedge clk) begin
-    if (settings_start && rst_n) begin
+    if (settings_load) begin
       settings_data <= settings;
     end
   end
@@ -342,26 +348,29 @@ module ring_if
   assign table_busy = table_state != HANDSHAKE_IDLE;
 
   // The select and address that the request carries are a copy without
-  // reset, loaded with TBL_CTRL's fields only at its write in the idle state,
-  // when no earlier request can still be acted on. A ring reset clears the
-  // register fields (TBL_CTRL reads 0x0000) and drops the request, but leaves
-  // the copy as it was sent while u_tbl may still take it.
+  // reset of TBL_CTRL's fields, loaded from the flip-flop table_load one edge
+  // after the write, no later than the edge that raises the request. A ring
+  // reset clears the register fields
+  // (TBL_CTRL reads 0x0000) and drops the request, but leaves the copy as it
+  // was sent while u_tbl may still take it.
   always_ff @(posedge clk) begin
-    if (table_state == HANDSHAKE_IDLE && table_write) begin
-      tbl_sel <= write_data[15:14];
-      tbl_addr <= write_data[7:0];
+    if (table_load) begin
+      tbl_sel <= ctrl_sel;
+      tbl_addr <= ctrl_addr;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_state <= HANDSHAKE_IDLE;
+      table_load <= 1'b0;
       tbl_req <= 1'b0;
       ctrl_sel <= 2'd0;
       ctrl_addr <= 8'd0;
       table_error <= 1'b0;
       table_word <= 64'd0;
     end else begin
+      table_load <= 1'b0;
       case (table_state)
         HANDSHAKE_IDLE: begin
           if (table_write) begin
@@ -371,6 +380,7 @@ module ring_if
             if (!ready_synced) begin
               table_word <= 64'd0;
             end else begin
+              table_load <= 1'b1;
               table_state <= HANDSHAKE_REQUEST;
             end
           end
