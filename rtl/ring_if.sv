@@ -315,9 +315,9 @@ module ring_if
           end
         end
         HANDSHAKE_REQUEST: begin
-          if (settings_load) begin
-            settings_load <= 1'b0;
-            settings_req <= 1'b1;
+          settings_load <= 1'b0;
+          if (!settings_req) begin
+            settings_req <= !settings_load;
           end else if (settings_ack_synced) begin
             settings_req <= 1'b0;
             settings_state <= HANDSHAKE_RELEASE;
@@ -334,10 +334,10 @@ module ring_if
   end
 
   // The transfer copy has no reset, so that a ring reset leaves what the
-  // sequencer may still be capturing. It loads from the flip-flop
-  // settings_load, at the edge that raises the request, because
-  // settings_start is true in the reset state and would glitch as a reset
-  // asserts.
+  // sequencer may still be capturing. It loads under the flip-flop
+  // settings_load one edge before the request rises, because settings_start
+  // is true in the reset state and would glitch as a reset asserts, and a
+  // reset at the load edge must find the request still low.
   always_ff @(posedge clk) begin
     if (settings_load) begin
       settings_data <= settings;
@@ -348,8 +348,8 @@ module ring_if
   assign table_busy = table_state != HANDSHAKE_IDLE;
 
   // The select and address that the request carries are a copy without
-  // reset of TBL_CTRL's fields, loaded from the flip-flop table_load one edge
-  // after the write, no later than the edge that raises the request. A ring
+  // reset of TBL_CTRL's fields, loaded under the flip-flop table_load one edge
+  // after the write and at least one edge before the request rises. A ring
   // reset clears the register fields
   // (TBL_CTRL reads 0x0000) and drops the request, but leaves the copy as it
   // was sent while u_tbl may still take it.
@@ -386,7 +386,7 @@ module ring_if
           end
         end
         HANDSHAKE_REQUEST: begin
-          if (!tbl_req && !table_ack_synced) begin
+          if (!tbl_req && !table_ack_synced && !table_load) begin
             tbl_req <= 1'b1;
           end else if (tbl_req && table_ack_synced) begin
             table_word <= tbl_data;
