@@ -67,7 +67,7 @@ reason = "four-phase settings request and the ring reset flag, each through sync
 scheme = "qualified"
 from = ["u_ring.settings_data*"]
 to = ["u_seq.shadow*"]
-reason = "settings copy without reset, loaded under a flip-flop at the edge that raises the request, so held from the request until the acknowledge and through a ring reset; captured when the synchronized request is seen"
+reason = "settings copy without reset, loaded under a flip-flop one edge before the request rises, so held from the request until the acknowledge and through a ring reset; captured when the synchronized request is seen"
 
 # Settings, afe to ring
 [[crossing]]
@@ -87,7 +87,7 @@ reason = "four-phase table request through sync_bit"
 scheme = "qualified"
 from = ["u_ring.tbl_sel*", "u_ring.tbl_addr*"]
 to = ["u_tbl.*"]
-reason = "table select and address, a copy without reset of TBL_CTRL's fields loaded under a flip-flop no later than the edge that raises the request, so held from the request until the acknowledge and through a ring reset; captured when the synchronized request is seen"
+reason = "table select and address, a copy without reset of TBL_CTRL's fields loaded under a flip-flop one edge before the request rises, so held from the request until the acknowledge and through a ring reset; captured when the synchronized request is seen"
 
 # Table access and memory-clear status, dsp to ring
 [[crossing]]
