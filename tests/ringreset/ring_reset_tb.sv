@@ -34,6 +34,13 @@ module ring_reset_tb;
   real dsp_period = 6.944;
   real afe_period = 20.833;
 
+  // clk_ring edges of a frame, counted from the edge after the call, at which
+  // each payload copy loads and its request rises
+  int table_load_edge = 8;
+  int table_request_edge = 9;
+  int settings_load_edge = 9;
+  int settings_request_edge = 10;
+
   // ports
   logic         clk_dsp = 1'b0;
   logic         clk_afe = 1'b0;
@@ -213,9 +220,12 @@ module ring_reset_tb;
   // ring frames
   // Bytes are driven 5 ns after each clk_ring edge, from the edge after the
   // call on, to the block and, if asked, to the reference. Byte 0 is taken at
-  // the second edge after the call and a write at the seventh (r5), and a
-  // request starts at the eighth (r6). Bytes 3 and 4 of the read answer are
-  // forwarded one cycle behind.
+  // the second edge after the call and a write at the seventh. A TBL_CTRL
+  // write's copy loads at the eighth edge and its request rises at the ninth,
+  // and a settings write's copy loads at the ninth and its request at the
+  // tenth. Bytes 3 and 4 of the read answer are forwarded one cycle behind.
+  realtime frame_start = 0.0;
+
   task automatic ring_frame(input logic [7:0] command, input logic [7:0] address, input logic [15:0] data,
                             input bit to_reference, output logic [15:0] answer,
                             output logic [15:0] reference_answer);
@@ -224,6 +234,7 @@ module ring_reset_tb;
     logic [39:0] reference_forwarded;
     bytes = {data[7:0], data[15:8], address, command, 8'd0};
     @(posedge clk_ring);
+    frame_start = $realtime;
     #5;
     for (int position = 0; position < 5; position++) begin
       cfg_in_frame = 1'b1;
@@ -307,27 +318,73 @@ module ring_reset_tb;
     ring_write(ADDR_CTRL, control);
   endtask
 
-  // Places a clk_ring rising edge at a moment at least ten cycles ahead, by
-  // stretching the next low phase, and returns at the edge eight cycles
-  // before it, where a frame whose request starts at that moment is begun
-  task automatic align_ring(input realtime moment);
+  // Places a clk_ring rising edge at a moment at least ring_edge + 3 cycles
+  // ahead, by stretching the next low phase, and returns at the edge
+  // ring_edge cycles before it, where a frame is begun that has its edge
+  // ring_edge on the moment
+  task automatic align_ring(input realtime moment, input int ring_edge);
     realtime next_rise;
     @(posedge clk_ring);
     next_rise = $realtime + RING_PERIOD;
     ring_stretch = (moment - next_rise) - RING_PERIOD * $floor((moment - next_rise) / RING_PERIOD);
     @(posedge clk_ring);
-    while ($realtime < moment - 8.0 * RING_PERIOD - 0.01)
+    while ($realtime < moment - real'(ring_edge) * RING_PERIOD - 0.01)
       @(posedge clk_ring);
-    if (!near($realtime, moment - 8.0 * RING_PERIOD))
-      fail($sformatf("ring edge at %0.3f ns, %0.3f ns wanted", $realtime, moment - 8.0 * RING_PERIOD));
+    if (!near($realtime, moment - real'(ring_edge) * RING_PERIOD))
+      fail($sformatf("ring edge at %0.3f ns, %0.3f ns wanted", $realtime, moment - real'(ring_edge) * RING_PERIOD));
   endtask
 
-  task automatic ring_reset(input realtime moment, input int cycles);
-    #(moment - $realtime);
+  // rst_ring_n falls at a moment, or with ring_edge above 0 in the same time
+  // step as that clk_ring edge of a frame begun together with it
+  realtime reset_fall = 0.0;
+
+  task automatic ring_reset(input realtime moment, input int ring_edge, input int cycles);
+    if (ring_edge > 0)
+      repeat (ring_edge) @(posedge clk_ring);
+    else
+      #(moment - $realtime);
     rst_ring_n = 1'b0;
+    reset_fall = $realtime;
     repeat (cycles) @(posedge clk_ring);
     #3;
     rst_ring_n = 1'b1;
+  endtask
+
+  // request guard
+  // Every sweep is placed for a request at a known edge of its frame. A
+  // request at another edge, or none by the time rst_ring_n falls after that
+  // edge, ends the run, so that a change in the ring node's timing can't
+  // leave the moments off the request's arrival unnoticed.
+  realtime table_rise = -1.0;
+  realtime settings_rise = -1.0;
+
+  always @(posedge dut.u_ring.tbl_req)
+    if (table_rise < 0.0)
+      table_rise = $realtime;
+
+  always @(posedge dut.u_ring.settings_req)
+    if (settings_rise < 0.0)
+      settings_rise = $realtime;
+
+  task automatic check_request(input string request, input realtime rise, input realtime start, input int ring_edge,
+                               input realtime cut, output bit after_request);
+    realtime due;
+    due = start + real'(ring_edge - 1) * RING_PERIOD;
+    after_request = rise >= 0.0 && rise < cut;
+    if (rise >= 0.0 && rise <= cut && !near(rise, due)) begin
+      $display("  %s: %s rose at %0.3f ns, clk_ring edge %0.2f of the frame", phase, request, rise,
+               (rise - start) / RING_PERIOD + 1.0);
+      $display("RINGRESET FAIL: %s: %s rose at clk_ring edge %0.0f of the frame, the moments are placed for edge %0d",
+               run_name(), request, (rise - start) / RING_PERIOD + 1.0, ring_edge);
+      $finish;
+    end
+    if ((rise < 0.0 || rise > cut) && cut > due + 0.05) begin
+      $display("  %s: %s still low at %0.3f ns, %0.3f ns after clk_ring edge %0d of the frame", phase, request, cut,
+               cut - due, ring_edge);
+      $display("RINGRESET FAIL: %s: %s did not rise at clk_ring edge %0d of the frame, where the moments are placed",
+               run_name(), request, ring_edge);
+      $finish;
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -335,6 +392,7 @@ module ring_reset_tb;
   // ---------------------------------------------------------------------
 
   localparam int TABLE_MOMENTS = 40;
+  localparam int TABLE_TRIALS = TABLE_MOMENTS + 2;
   localparam logic [7:0] BASELINE_WORD = 8'h05;
 
   int access_starts = 0;
@@ -356,6 +414,7 @@ module ring_reset_tb;
     int baseline_changed = 0;
     int control_wrong = 0;
     int taken = 0;
+    int requested = 0;
 
     reference_on = 1'b1;
     phase = "bring-up";
@@ -373,11 +432,14 @@ module ring_reset_tb;
                      reference_baseline));
     read_scan = scan_starts;
 
-    for (int moment = 0; moment < TABLE_MOMENTS; moment++) begin
+    for (int moment = 0; moment < TABLE_TRIALS; moment++) begin
       realtime request_edge;
       realtime first_capture;
       realtime reset_moment;
+      int reset_edge;
       int starts_before;
+      bit after_request;
+      string when;
 
       phase = $sformatf("moment %0d", moment);
 
@@ -388,19 +450,37 @@ module ring_reset_tb;
 
       // Status read with rst_ring_n falling on a grid of eighths of a clk_dsp
       // cycle around the first clk_dsp edge after tbl_req rises. The grid is
-      // offset by a sixteenth so that no moment meets a clk_dsp edge.
+      // offset by a sixteenth so that no moment meets a clk_dsp edge. The last
+      // two moments fall exactly on the copy's load edge and the request edge.
       @(posedge clk_ring);
-      request_edge = $realtime + 8.0 * RING_PERIOD;
+      request_edge = $realtime + real'(table_request_edge) * RING_PERIOD;
       first_capture = edge_after(dsp_edge, dsp_period, request_edge);
+      reset_edge = 0;
+      if (moment == TABLE_MOMENTS)
+        reset_edge = table_load_edge;
+      else if (moment == TABLE_MOMENTS + 1)
+        reset_edge = table_request_edge;
       reset_moment = first_capture + (real'(moment - 12) + 0.5) * dsp_period / 8.0;
-      for (int cycle = 6; cycle <= 9; cycle++)
-        if (near(reset_moment, $realtime + cycle * RING_PERIOD))
+      for (int ring_edge = table_load_edge - 1; ring_edge <= table_request_edge + 1; ring_edge++)
+        if (near(reset_moment, $realtime + real'(ring_edge) * RING_PERIOD))
           reset_moment += 0.1;
+      if (reset_edge > 0) begin
+        reset_moment = $realtime + real'(reset_edge) * RING_PERIOD;
+        when = $sformatf("reset at clk_ring edge %0d, where the %s", reset_edge,
+                         reset_edge == table_request_edge ? "request rises" : "copy loads");
+      end else begin
+        when = $sformatf("reset %0.3f clk_dsp cycles after tbl_req's first clk_dsp edge",
+                         (reset_moment - first_capture) / dsp_period);
+      end
       starts_before = access_starts;
+      table_rise = -1.0;
       fork
         ring_frame(COMMAND_WRITE, ADDR_TBL_CTRL, 16'h8000, 1'b0, control, reference_control);
-        ring_reset(reset_moment, 4 + moment % 3);
+        ring_reset(reset_moment, reset_edge, 4 + moment % 3);
       join
+      check_request("tbl_req", table_rise, frame_start, table_request_edge, reset_fall, after_request);
+      if (after_request)
+        requested++;
       if (access_starts != starts_before)
         taken++;
 
@@ -419,8 +499,7 @@ module ring_reset_tb;
       read_scan = scan_starts;
       if (word != reference_word) begin
         lost++;
-        fail($sformatf("reset %0.3f clk_dsp cycles after the request's first clk_dsp edge: noise word 0 reads %h, the reference's %h",
-                       (reset_moment - first_capture) / dsp_period, word, reference_word));
+        fail($sformatf("%s: noise word 0 reads %h, the reference's %h", when, word, reference_word));
       end
       if (reference_word == 64'd0) begin
         empty++;
@@ -435,17 +514,19 @@ module ring_reset_tb;
     end
 
     // The sweep must reach from moments that cut the request before u_tbl
-    // takes it to moments after.
-    if (taken == 0 || taken == TABLE_MOMENTS)
+    // takes it to moments after, most of them after tbl_req rose.
+    if (taken == 0 || taken == TABLE_TRIALS)
       fail($sformatf("u_tbl took the request at %0d of %0d moments, so the sweep missed its arrival", taken,
-                     TABLE_MOMENTS));
+                     TABLE_TRIALS));
+    if (2 * requested <= TABLE_TRIALS)
+      fail($sformatf("only %0d of %0d moments came after tbl_req rose", requested, TABLE_TRIALS));
 
     if (failures == 0)
-      $display("RINGRESET PASS: %s: %0d reset moments, %0d of them after u_tbl took the request, noise word 0 and baseline word %0d unchanged, TBL_CTRL 0x0000 after every reset",
-               run_name(), TABLE_MOMENTS, taken, BASELINE_WORD);
+      $display("RINGRESET PASS: %s: %0d reset moments (%0d across the arrival in u_tbl, 2 at the load and request edges), %0d after tbl_req rose at clk_ring edge %0d, %0d after u_tbl took the request, noise word 0 and baseline word %0d unchanged, TBL_CTRL 0x0000 after every reset",
+               run_name(), TABLE_TRIALS, TABLE_MOMENTS, requested, table_request_edge, taken, BASELINE_WORD);
     else
       $display("RINGRESET FAIL: %s: %0d of %0d reset moments lost noise word 0, %0d changed baseline word %0d, %0d read TBL_CTRL other than 0x0000, %0d without bins to lose (%0d failed checks)",
-               run_name(), lost, TABLE_MOMENTS, baseline_changed, BASELINE_WORD, control_wrong, empty, failures);
+               run_name(), lost, TABLE_TRIALS, baseline_changed, BASELINE_WORD, control_wrong, empty, failures);
   endtask
 
   // ---------------------------------------------------------------------
@@ -493,6 +574,7 @@ module ring_reset_tb;
     int reset_values = 0;
     int taken = 0;
     int trials = 0;
+    int requested = 0;
     logic [15:0] answer;
     logic [15:0] reference_answer;
 
@@ -502,36 +584,58 @@ module ring_reset_tb;
     // The request rises at a clk_ring edge placed at a quarter phase of
     // clk_afe (delay to the first clk_afe edge that can take it), and
     // rst_ring_n falls on a grid of half clk_afe cycles around that edge,
-    // offset by a quarter so that no moment meets a clk_afe edge.
+    // offset by a quarter so that no moment meets a clk_afe edge. The last
+    // two moments of each phase fall exactly on the copy's load edge and the
+    // request edge.
     for (int quarter = 0; quarter < SETTINGS_PHASES; quarter++) begin
-      for (int moment = 0; moment < SETTINGS_MOMENTS; moment++) begin
+      for (int moment = 0; moment < SETTINGS_MOMENTS + 2; moment++) begin
         realtime first_capture;
         realtime request_edge;
         realtime reset_moment;
         real delay;
+        int reset_edge;
         int cycles;
+        bit after_request;
+        string when;
 
         phase = $sformatf("phase %0d moment %0d", quarter, moment);
         restore_gains();
 
         delay = (real'(quarter) + 0.5) * afe_period / real'(SETTINGS_PHASES);
-        first_capture = edge_after(afe_edge, afe_period, $realtime + 13.0 * RING_PERIOD);
+        first_capture = edge_after(afe_edge, afe_period, $realtime + real'(settings_request_edge + 6) * RING_PERIOD);
         request_edge = first_capture - delay;
+        reset_edge = 0;
+        if (moment == SETTINGS_MOMENTS)
+          reset_edge = settings_load_edge;
+        else if (moment == SETTINGS_MOMENTS + 1)
+          reset_edge = settings_request_edge;
         reset_moment = first_capture + (real'(moment - 3) + 0.25) * afe_period / 2.0;
-        for (int cycle = -1; cycle <= 3; cycle++)
-          if (near(reset_moment, request_edge + cycle * RING_PERIOD))
+        for (int ring_edge = settings_load_edge - 1; ring_edge <= settings_request_edge + 3; ring_edge++)
+          if (near(reset_moment, request_edge + real'(ring_edge - settings_request_edge) * RING_PERIOD))
             reset_moment += 0.1;
+        if (reset_edge > 0) begin
+          reset_moment = request_edge + real'(reset_edge - settings_request_edge) * RING_PERIOD;
+          when = $sformatf("reset at clk_ring edge %0d, where the %s", reset_edge,
+                           reset_edge == settings_request_edge ? "request rises" : "copy loads");
+        end else begin
+          when = $sformatf("reset %0.3f clk_afe cycles after settings_req's first clk_afe edge",
+                           (reset_moment - first_capture) / afe_period);
+        end
         cycles = 4 + trials % 3;
-        align_ring(request_edge);
+        align_ring(request_edge, settings_request_edge);
 
         saw_written = 0;
         gain_errors = 0;
         watch_gains = 1;
+        settings_rise = -1.0;
         fork
           ring_frame(COMMAND_WRITE, ADDR_GAIN0, GAINS_WRITTEN[15:0], 1'b0, answer, reference_answer);
-          ring_reset(reset_moment, cycles);
+          ring_reset(reset_moment, reset_edge, cycles);
         join
         trials++;
+        check_request("settings_req", settings_rise, frame_start, settings_request_edge, reset_fall, after_request);
+        if (after_request)
+          requested++;
 
         if (saw_written)
           taken++;
@@ -540,8 +644,8 @@ module ring_reset_tb;
             reset_values++;
           else
             mixed++;
-          fail($sformatf("reset %0.3f clk_afe cycles after the request's first clk_afe edge (request %0.3f ns ahead): afe_gain shows %h while rst_ring_n is low",
-                         (reset_moment - first_capture) / afe_period, delay, bad_gains));
+          fail($sformatf("%s (request %0.3f ns ahead of that clk_afe edge): afe_gain shows %h while rst_ring_n is low",
+                         when, delay, bad_gains));
         end
 
         // the resend of the reset values after the release
@@ -557,10 +661,12 @@ module ring_reset_tb;
     if (taken == 0 || taken == trials)
       fail($sformatf("the written gains reached afe_gain in %0d of %0d trials, so the sweep missed the request's arrival",
                      taken, trials));
+    if (2 * requested <= trials)
+      fail($sformatf("only %0d of %0d moments came after settings_req rose", requested, trials));
 
     if (failures == 0)
-      $display("RINGRESET PASS: %s: %0d reset moments (%0d request phases, %0d moments each), afe_gain only old or written gains while rst_ring_n was low (written gains at %0d), reset values resent after every release",
-               run_name(), trials, SETTINGS_PHASES, SETTINGS_MOMENTS, taken);
+      $display("RINGRESET PASS: %s: %0d reset moments (%0d request phases, %0d across the arrival in u_seq and 2 at the load and request edges each), %0d after settings_req rose at clk_ring edge %0d, afe_gain only old or written gains while rst_ring_n was low (written gains at %0d), reset values resent after every release",
+               run_name(), trials, SETTINGS_PHASES, SETTINGS_MOMENTS, requested, settings_request_edge, taken);
     else
       $display("RINGRESET FAIL: %s: %0d of %0d reset moments showed the reset values on afe_gain while rst_ring_n was low, %0d a mix (%0d failed checks)",
                run_name(), reset_values, trials, mixed, failures);
@@ -609,9 +715,11 @@ module ring_reset_tb;
     for (int read = 0; read < EPOCH_READS; read++) begin
       realtime sample_edge;
       int starts;
+      realtime write_start;
       int sets;
       bit epoch;
       bit expected;
+      bit after_request;
 
       phase = $sformatf("read %0d", read);
 
@@ -625,12 +733,15 @@ module ring_reset_tb;
       next_start += real'(SCAN_TICKS * 16) * afe_period;
       sample_edge = next_start + 16.0 * afe_period + real'(COUNT_LATENCY + FIRST_OFFSET + read) * dsp_period;
       sample_edge = edge_after(dsp_edge, dsp_period, sample_edge - dsp_period / 2.0);
-      align_ring(sample_edge - 2.5 * dsp_period);
+      align_ring(sample_edge - 2.5 * dsp_period, table_request_edge);
+      table_rise = -1.0;
       ring_write(ADDR_TBL_CTRL, {TABLE_STATUS, 14'd0});
+      write_start = frame_start;
       if (scan_starts != starts + 1 || !near(scan_start_edge, next_start))
         fail($sformatf("scan started at %0.3f ns, %0.3f ns expected", scan_start_edge, next_start));
 
       table_result(word, reference_word);
+      check_request("tbl_req", table_rise, write_start, table_request_edge, $realtime, after_request);
       sets = int'(word[31:0]);
       epoch = word[51];
       expected = (sets == 0) ? 1'b0 : set_epoch[sets];
@@ -646,13 +757,14 @@ module ring_reset_tb;
       end
     end
 
-    // Reads must have met the count of a scan's first set
-    if (first_reads < 4)
-      fail($sformatf("only %0d of %0d reads returned the count of a scan's first set", first_reads, EPOCH_READS));
+    // Reads must have met the count of a scan's first set, and come before it
+    if (first_reads < 4 || first_reads > EPOCH_READS - 4)
+      fail($sformatf("%0d of %0d reads returned the count of a scan's first set, so the reads are not around its count",
+                     first_reads, EPOCH_READS));
 
     if (failures == 0)
-      $display("RINGRESET PASS: %s: %0d status reads around scan starts (%0d returned a scan's first set), bit 3 always the epoch of set sets",
-               run_name(), EPOCH_READS, first_reads);
+      $display("RINGRESET PASS: %s: %0d status reads around scan starts (%0d returned a scan's first set, %0d an earlier set), tbl_req at clk_ring edge %0d, bit 3 always the epoch of set sets",
+               run_name(), EPOCH_READS, first_reads, EPOCH_READS - first_reads, table_request_edge);
     else
       $display("RINGRESET FAIL: %s: %0d of %0d status reads with bit 3 not the epoch of set sets (%0d of %0d at a scan's first set) (%0d failed checks)",
                run_name(), wrong, EPOCH_READS, first_wrong, first_reads, failures);
@@ -663,6 +775,10 @@ module ring_reset_tb;
   initial begin
     void'($value$plusargs("part=%s", part));
     void'($value$plusargs("grade=%d", grade));
+    void'($value$plusargs("table_load=%d", table_load_edge));
+    void'($value$plusargs("table_request=%d", table_request_edge));
+    void'($value$plusargs("settings_load=%d", settings_load_edge));
+    void'($value$plusargs("settings_request=%d", settings_request_edge));
     if (grade == 160) begin
       dsp_period = 6.25;
       afe_period = 18.75;
@@ -673,6 +789,8 @@ module ring_reset_tb;
     void'($urandom(grade));
     $display("%s: clk_dsp %0.3f ns, clk_afe %0.3f ns, clk_ring %0.3f ns", run_name(), dsp_period, afe_period,
              RING_PERIOD);
+    $display("%s: table copy and request at clk_ring edges %0d and %0d, settings copy and request at %0d and %0d",
+             run_name(), table_load_edge, table_request_edge, settings_load_edge, settings_request_edge);
 
     case (part)
       "table": test_table();

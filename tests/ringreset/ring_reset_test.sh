@@ -4,18 +4,27 @@
 set -u
 
 usage() {
-  echo "usage: $0 [-fault release14] SOURCE WORK" >&2
+  echo "usage: $0 [-fault release14|request_edge] SOURCE WORK" >&2
   echo "SOURCE holds rtl/ and designs/sonora.json, WORK is emptied first" >&2
   echo "RINGRESET FAIL: $1"
   exit 2
 }
 
+# Release 1.4 raises both requests at the eighth clk_ring edge of the frame
+# and loads the table copy with the write, so its sweeps are placed there. The
+# request_edge fault keeps the moments placed for the current ring node on
+# release 1.4's sources, which the request guard must stop.
 fault=""
+edges=()
 if [ "${1:-}" = "-fault" ]; then
   [ $# -ge 2 ] || usage "-fault takes a name"
   fault=$2
   shift 2
-  [ "$fault" = "release14" ] || usage "unknown fault '$fault'"
+  case "$fault" in
+    release14) edges=(+table_load=7 +table_request=8 +settings_load=8 +settings_request=8) ;;
+    request_edge) ;;
+    *) usage "unknown fault '$fault'" ;;
+  esac
 fi
 [ $# -eq 2 ] || usage "no source or work folder given"
 
@@ -51,7 +60,7 @@ if [ -n "$fault" ]; then
   cp -r "$source_dir/rtl" "$source_dir/designs" "$work/source/" || fail "cannot copy $source_dir"
   source_dir=$work/source
   patch -p1 -d "$source_dir" --forward --no-backup-if-mismatch < "$bench_dir/release14.patch" > "$work/patch.log" 2>&1 \
-    || fail "$fault does not apply to the sources, see $work/patch.log"
+    || fail "release14.patch does not apply to the sources, see $work/patch.log"
   echo "fault $fault made in a copy of the sources"
 fi
 
@@ -97,7 +106,8 @@ for run in "${runs[@]}"; do
     wait -n
   done
   (
-    timeout "$run_limit_s" "$work/obj/Vring_reset_tb" +part="$part" +grade="$grade" > "$work/${part}_$grade.log" 2>&1
+    timeout "$run_limit_s" "$work/obj/Vring_reset_tb" +part="$part" +grade="$grade" "${edges[@]}" \
+      > "$work/${part}_$grade.log" 2>&1
     echo $? > "$work/${part}_$grade.status"
   ) &
 done
