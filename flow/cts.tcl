@@ -580,8 +580,12 @@ proc size_tree {} {
     }
   }
 
+  # Propagated clocks only, without reading the constraints again: their
+  # port delays take the register nearest the mean arrival as reference pin,
+  # which can be one of the twins, and OpenSTA crashes at the next search once
+  # a reference pin's instance is deleted.
   set ::clock_tree_built 1
-  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set levels {}
   foreach pattern {{_l1_\d+$} {_l2_\d+$} {_l3_\d+$} {_l4_\d+$} {_root(_\d+)?$} {_gate$} {_drive$}} {
