@@ -187,3 +187,4 @@ include power.mk
 include gating.mk
 include grade.mk
 include ringreset.mk
+include latency.mk

@@ -12,12 +12,12 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 checks: check-scan check-fourstate check-controller check-clocks check-gates check-tm2 check-lef check-liberty \
   check-final-floorplan report-test gating-test lane-test grade-test grade-equiv grade-lane-schedule grade-rpt-equiv \
-  grade-noise-access grade-handoff ring-reset-test
+  grade-noise-access grade-handoff ring-reset-test latency-test
 
 checks-fault: check-scan-fault check-fourstate-fault check-controller-fault check-clocks-fault check-tm2-fault \
   check-lef-fault check-liberty-fault check-floorplan-fault check-gates-fault report-test-fault gating-test-fault \
   load-report-fault power-report-fault nopen-mutants-fault lane-test-fault grade-test-fault grade-equiv-fault \
-  grade-lane-schedule-fault grade-rpt-equiv-fault grade-noise-access-fault grade-handoff-fault ring-reset-test-fault
+  grade-lane-schedule-fault grade-rpt-equiv-fault grade-noise-access-fault grade-handoff-fault ring-reset-test-fault latency-test-fault
 
 check-scan: signoff_final
 	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHAIN_LIST)
