@@ -982,3 +982,107 @@ Release 1.4), where both grades passed.
        cycle (1.2 mW for 224), the lanes' 32 cost under 0.2 mW, inside the
        2.69 mW left under the 36.0 mW goal.
      - ``power`` at both grades
+
+Change review: release 1.5
+--------------------------
+
+Release 1.5 repairs three defects of release 1.4 at the ring node and the
+table port and changes nothing else (specification, RTL freeze rows of
+``59985a5``, ``57639e3`` and ``2320f9a``). A ring reset during a table
+request cleared the select and address that ``u_tbl`` could still take, so
+it read-cleared noise word 0. A ring reset during a settings transfer
+reloaded the transfer copy with reset values at every ``clk_ring`` edge while
+the sequencer could still capture it. The status word's epoch bit was taken
+23 cycles after ``sets`` counted the set. The repair, its specification text
+and the crossing waivers' reasons were reviewed twice, against the
+requirements and the problem report only, by cycle-level simulation at both
+grades (zero-delay RTL, the synthesized netlist with delays added on the
+reset net, and a model with skew between the ring node's registers and its
+handshake flip-flops) and by worked cases. The first review (R1 to R3) read
+``59985a5`` and the second (R4, R5) read ``57639e3`` with the text of
+``c2f1f65``. Nothing of the repair was laid out for either review.
+
+The project's tests of the repair run at the ports at both grades
+(``make ring-reset-test``, run record Release 1.5): a status read with
+``rst_ring_n`` falling at each eighth of a ``clk_dsp`` cycle across the
+request's arrival, with noise word 0 and a baseline word checked against a
+second instance without the read, a ``GAIN0`` write with the sequencer
+stopped and ``rst_ring_n`` falling at each half ``clk_afe`` cycle across the
+request's arrival, and status reads around scan starts with bit 3 checked
+against ``sets``. Each part fails on release 1.4's RTL
+(``make ring-reset-test-fault``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R1
+     - The settings copy's load enable was ``settings_start && rst_n``.
+       As the reset asserts, the state and pending flags reset and
+       ``settings_start`` rises, so the enable stays low only if the reset
+       reaches the enable gate first. On the synthesized netlist with 1 ns
+       more delay on the reset at that gate, the copy took the reset values
+       in 10 of 24 trials and ``afe_gain`` showed ``0x8888888888`` during
+       the reset. The table copy's enable (idle state and ``table_write``)
+       has the same shape when a ``TBL_CTRL`` write commits as the reset
+       asserts.
+     - minor
+     - Fixed in ``57639e3``. Each copy loads under a flip-flop that resets
+       to 0 (``settings_load``, ``table_load``), so no enable can pulse as a
+       reset asserts.
+     - Argued from the structure; ``make ring-reset-test`` at the load and
+       request edges (R5)
+   * - R2
+     - The Settings text said that a ring reset leaves the shadow copy "as
+       the last transfer left them", while the sequencer may still capture
+       the request that the reset cut short (20 of 22 trials showed the
+       written gains at the release).
+     - minor
+     - Fixed in the text of ``c2f1f65``: the shadow copy holds the last
+       request that the sequencer captured.
+     - ``make ring-reset-test`` (settings part accepts old or written
+       gains)
+   * - R3
+     - An RTL comment put the first load after a ring reset one edge early.
+     - minor
+     - Fixed. The specification gives the fourth ``clk_ring`` edge after
+       ``rst_ring_n`` rises, as the review's runs showed.
+     - Review runs (80 trials)
+   * - R4
+     - With each copy loaded at the edge that raised its request, a ring
+       reset asserting at that edge, with the handshake flip-flops reset a
+       little after the registers, loaded the registers' reset values and
+       raised a short request. In a zero-delay model with 0.3 and 1 ns of
+       that skew, every placed trial failed (27 of 27): noise word 0 was
+       read-cleared, or ``afe_gain`` showed ``0x8888888888``.
+     - minor
+     - Fixed in ``2320f9a``. Each copy loads one ``clk_ring`` edge before its
+       request rises, so a reset at the load edge leaves the request low and
+       a reset at the request edge finds the copy stable. In the same model
+       30 of 30 trials passed. A settings transfer starts two cycles later
+       than in release 1.4 and a table request one cycle later (section
+       Settings gives the bounds).
+     - Review model; ``make ring-reset-test``
+   * - R5
+     - After ``57639e3`` the settings part of the ring-reset test still
+       placed its sweep at the old request edge, so most reset moments fell
+       before the request, and its check of the share of moments tripped
+       only at 0 or 40.
+     - minor
+     - Fixed in the test: every sweep is placed from the request edge that
+       the RTL produces, the run fails if the request rises elsewhere, and
+       reset moments at the load and request edges were added.
+     - ``make ring-reset-test``, ``make ring-reset-test-fault``
+
+Not covered by either review: the layout's reset-tree skew (the race of R1
+and R4 was modelled, not measured), gate-level simulation of the final
+netlist beyond the sign-off's, and the dsp side's answer, where ``tbl_data``
+loads and ``tbl_ack`` rises at one edge. A dsp reset asserting at that edge
+has the shape of R4 for the status word, whose fields are reset flip-flops.
+That code is release 1.4's and outside this change, so it stays as it is and
+is listed among the open items.
