@@ -45,7 +45,7 @@ fail() {
 for tool in verilator python3 git timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in gate_monitor.sv gating_equiv_tb.sv gating_reset_tb.sv reference_copy.py; do
+for file in gate_monitor.sv gating_equiv_tb.sv gating_reset_tb.sv reference_copy.py ring_repair.patch; do
   [ -f "$bench_dir/$file" ] || fail "$bench_dir/$file missing"
 done
 git -C "$repository" cat-file -e "$reference^{commit}" 2> /dev/null || fail "reference commit $reference not in $repository"
@@ -93,7 +93,10 @@ for file in $rtl; do
   [ -f "$source_dir/$file" ] || fail "$source_dir/$file missing"
   rtl_paths+=("$source_dir/$file")
 done
-mapfile -t reference_paths < <(python3 "$bench_dir/reference_copy.py" "$repository" "$reference" "$work/reference")
+# The reference takes release 1.5's ring node repair, which changes the
+# settings transfer's timing and the status word's epoch bit on purpose
+mapfile -t reference_paths < <(python3 "$bench_dir/reference_copy.py" "$repository" "$reference" "$work/reference" \
+  "$bench_dir/ring_repair.patch")
 [ ${#reference_paths[@]} -gt 0 ] || fail "cannot copy the sources of $reference"
 
 models=("$cell_dir/sg13g2_udp.v" "$cell_dir/sg13g2_stdcell.v")

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Copy the RTL of a reference commit with every module and package renamed to reference_NAME."""
+"""Copy the RTL of a reference commit with every module and package renamed to reference_NAME,
+after applying a patch to it if one is given."""
 
 import json
+import os
 import re
 import subprocess
 import sys
+import tempfile
 
 
 def git_show(repository, commit, path):
@@ -13,11 +16,27 @@ def git_show(repository, commit, path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: reference_copy.py REPOSITORY COMMIT FOLDER")
-    repository, commit, folder = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: reference_copy.py REPOSITORY COMMIT FOLDER [PATCH]")
+    repository, commit, folder = sys.argv[1:4]
     files = json.loads(git_show(repository, commit, "designs/sonora.json"))["files"]
     texts = {path: git_show(repository, commit, path) for path in files}
+
+    # A patch that does not apply whole stops the copy
+    if len(sys.argv) == 5:
+        with tempfile.TemporaryDirectory() as scratch:
+            for path, text in texts.items():
+                os.makedirs(os.path.dirname(f"{scratch}/{path}"), exist_ok=True)
+                with open(f"{scratch}/{path}", "w") as output:
+                    output.write(text)
+            with open(sys.argv[4]) as patch:
+                result = subprocess.run(["patch", "-p1", "-d", scratch, "--forward", "--no-backup-if-mismatch"],
+                                        stdin=patch, capture_output=True, text=True)
+            if result.returncode != 0:
+                sys.exit(f"{sys.argv[4]} does not apply to {commit}: {result.stdout.strip()}")
+            for path in files:
+                with open(f"{scratch}/{path}") as source:
+                    texts[path] = source.read()
 
     names = set()
     for text in texts.values():
