@@ -59,24 +59,24 @@ and both ends and ``scan_en`` are timed at 16 ns against ``scan_clk``.
 Chain    Domain    Flip-flops     Pulse-count flip-flop
 =======  ========  =============  ===========================================
 0 to 3   dsp       757 each       none (one lane each)
-4        dsp       756            ``u_occ_dsp.u_count_flop`` at position 734
+4        dsp       756            ``u_occ_dsp.u_count_flop`` at position 733
 5        dsp       757            none
-6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 114
-7        ring      403            none
+6        afe       1,263          ``u_occ_afe.u_count_flop`` at position 120
+7        ring      415            none
 =======  ========  =============  ===========================================
 
 Positions count from 0 at the flip-flop that ``scan_in`` feeds. In a shift of
 ``N`` edges, the bit at position ``p`` is the one applied at edge
 ``N - 1 - p``, counting edges from 0. In a full shift of 1,263 edges, for
-example, the dsp count is the bit on ``scan_in[4]`` at edge 528 and the afe
-count the bit on ``scan_in[6]`` at edge 1,148. The count flip-flop is loaded
+example, the dsp count is the bit on ``scan_in[4]`` at edge 529 and the afe
+count the bit on ``scan_in[6]`` at edge 1,142. The count flip-flop is loaded
 like any other: 0 gives one pulse and 1 gives two. The positions come from
-the stitched netlist of release 1.4 (the chain list among the hand-off
+the stitched netlist of release 1.5 (the chain list among the hand-off
 views), and the controller check and the scan shift simulation use them.
-Release 1.4 has 71 more flip-flops in the dsp domain and its chains were
-stitched again on its new layout, so a test program written for release 1.3
-(dsp count at position 725 of chain 4, afe count at 112 of chain 6) must take
-the new positions.
+Release 1.5 has 12 more flip-flops in the ring domain and its chains were
+stitched again on its new layout, so a test program written for release 1.4
+(dsp count at position 734 of chain 4, afe count at 114 of chain 6, ring
+chain of 403) must take the new positions.
 
 Capture in a fast domain
 ------------------------
@@ -108,9 +108,9 @@ Trigger to ``scan_en``  7 (sampling 1, synchronizer 2,        49 ns    146 ns   
                         gate closing 1)
 ======================  ====================================  =======  =======  ============
 
-In the controller check on the netlist of ``release-1.4``, which runs the
-clocks at 144 and 48 MHz, the first pulse came 22.2 to 26.8 ns after the
-trigger on ``clk_dsp`` and 74.3 to 83.2 ns after it on ``clk_afe``. The check simulates the netlist with the kit's
+In the controller check on the netlist of ``release-1.5``, which runs the
+clocks at 144 and 48 MHz, the first pulse came 21.6 to 24.4 ns after the
+trigger on ``clk_dsp`` and 63.7 to 79.3 ns after it on ``clk_afe``. The check simulates the netlist with the kit's
 functional cell models, whose only delay is a fixed clock-to-output time of
 the flip-flops and SRAMs, so these times leave out the clock insertion delay
 given in the integration notes. The trigger is

@@ -324,32 +324,34 @@ share of a leaf drew clocked at every edge (6.2 uW a flip-flop, release
 1.2's figures), the power that the gate, its subtree and its flip-flops draw
 now (power report of the sign-off), and the setup slack of its enable at its
 own clock arrival in functional mode at the slow corner (gate report), on
-release 1.3's layout at 144 MHz and on release 1.4's at 160 MHz (run
-``release-1.4``, where the divider's group has 50 flip-flops). In capture
+release 1.3's layout at 144 MHz and on release 1.5's at 160 MHz (run
+``release-1.5``, where the divider's group has 50 flip-flops). In capture
 mode every enable has over 4 ns at 144 MHz. On release 1.4's layout at
-160 MHz the lanes' gates have +2.51 ns or more and the noise estimator's
+160 MHz the lanes' gates had +2.51 ns or more and the noise estimator's
 gate +0.52 ns, from the lane controller's ``clear_active`` (the sign-off's
-parasitics, endpoint class report).
+parasitics, endpoint class report). On release 1.5's layout the lanes' and
+the noise estimator's gates were not measured apart, and the endpoint class
+report finds no failing setup endpoint, gate enables included.
 
 ======================================  =====  =======  ========  ========  ======  ========
-Gate                                    Flops  Enabled  1.2 (mW)  1.3 (mW)  Slack   1.4, 160
+Gate                                    Flops  Enabled  1.2 (mW)  1.3 (mW)  Slack   1.5, 160
 ======================================  =====  =======  ========  ========  ======  ========
-``u_corr.u_iq.g_bank.u_bank_gate``      452    0.164    2.802     0.756     +1.41   +1.43
-``u_corr.u_iq.g_queue.u_queue_gate``    105    0.092    0.651     0.100     +1.78   +1.83
-``u_corr.u_held_gate``                  16     0.082    0.099     0.020     +1.70   +1.63
-``u_corr.u_wdata_gate``                 32     0.010    0.198     0.016     +1.81   +1.40
-``u_corr.u_measured_gate``              32     0.010    0.198     0.007     +1.93   +1.87
-``u_corr.u_magnitude_gate``             32     0.010    0.198     0.006     +2.08   +2.15
-``u_corr.u_amplitude_gate``             23     0.010    0.143     0.005     +2.32   +2.08
-``u_lctl.u_set_gate``                   133    0.021    0.825     0.048     +1.46   +1.82
-``u_lctl.u_count_gate``                 48     0.021    0.298     0.010     +2.32   +1.88
-``u_refs.u_history_gate``               192    0.021    1.190     0.040     +1.47   +1.33
-``u_cent.u_wdata_gate``                 17     0.009    0.105     0.003     +2.56   +2.18
+``u_corr.u_iq.g_bank.u_bank_gate``      452    0.164    2.802     0.756     +1.41   +1.14
+``u_corr.u_iq.g_queue.u_queue_gate``    105    0.092    0.651     0.100     +1.78   +1.65
+``u_corr.u_held_gate``                  16     0.082    0.099     0.020     +1.70   +1.21
+``u_corr.u_wdata_gate``                 32     0.010    0.198     0.016     +1.81   +1.25
+``u_corr.u_measured_gate``              32     0.010    0.198     0.007     +1.93   +1.78
+``u_corr.u_magnitude_gate``             32     0.010    0.198     0.006     +2.08   +2.01
+``u_corr.u_amplitude_gate``             23     0.010    0.143     0.005     +2.32   +1.80
+``u_lctl.u_set_gate``                   133    0.021    0.825     0.048     +1.46   +1.58
+``u_lctl.u_count_gate``                 48     0.021    0.298     0.010     +2.32   +1.93
+``u_refs.u_history_gate``               192    0.021    1.190     0.040     +1.47   +1.13
+``u_cent.u_wdata_gate``                 17     0.009    0.105     0.003     +2.56   +2.23
 ``u_cent.u_search_gate``                75     0.010    0.465     0.007     +1.99   +1.62
-``u_cent.u_axis_gate``                  34     0.0002   0.211     0.002     +1.95   +2.21
-``u_cent.u_position_gate``              30     0.0001   0.186     0.002     +2.35   +2.02
-``u_cent.u_divider.u_divide_gate``      49     0.0014   0.304     0.003     +2.11   +1.54
-``u_tbl.u_data_gate``                   64     0.0000   0.397     0.003     +4.22   +4.05
+``u_cent.u_axis_gate``                  34     0.0002   0.211     0.002     +1.95   +2.09
+``u_cent.u_position_gate``              30     0.0001   0.186     0.002     +2.35   +2.05
+``u_cent.u_divider.u_divide_gate``      49     0.0014   0.304     0.003     +2.11   +1.87
+``u_tbl.u_data_gate``                   64     0.0000   0.397     0.003     +4.22   +3.94
 All sixteen                             1334            8.27      1.03
 ======================================  =====  =======  ========  ========  ======  ========
 

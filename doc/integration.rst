@@ -12,27 +12,27 @@ next to the chip's clock generator and test controller.
 
 The block comes in two speed grades from one layout: ``clk_dsp`` at 144 MHz
 for the 3 MS/s panel and at 160 MHz for the 3.33 MS/s panel, with
-``clk_afe`` at a third of it. Release 1.4 is that layout, built and closed
+``clk_afe`` at a third of it. Release 1.5 is that layout, built and closed
 at 160 MHz and signed off under the limits of both grades, so a chip of
 either grade takes the same GDS, abstract, netlist, timing models and pin
 order, and only the constraints differ (``sonora_144_*.sdc`` and
 ``sonora_160_*.sdc``). Every mask is new. The outline, the pins, the pin
 order and the abstract stay release 1.2's, so the chip places and routes the
 block as before. ``make signoff`` compares the abstract with release 1.2's
-(``doc/sonora_release12.lef``). On the workload the block draws 33.71 mW at
-144 MHz (7.75 mW of it in the clock network) and 37.34 mW at 160 MHz
-(8.58 mW), the sign-off's ``power_mw`` and ``clock_power_mw`` of run
-``release-1.4``, against 33.31 mW and 7.54 mW for release 1.3 at 144 MHz.
+(``doc/sonora_release12.lef``). On the workload the block draws 33.89 mW at
+144 MHz (7.91 mW of it in the clock network) and 37.55 mW at 160 MHz
+(8.76 mW), the sign-off's ``power_mw`` and ``clock_power_mw`` of run
+``release-1.5``, against 33.71 mW and 7.75 mW for release 1.4 at 144 MHz.
 
-The clock arrivals are new. A chip balanced to release 1.3's insertion
+The clock arrivals are new. A chip balanced to release 1.4's insertion
 delays must check the balance of every clock again against the table in
-Clock insertion delay. The mean ``clk_dsp`` arrival is 0.15 ns later at the
-slow corner, and the latest sink within 0.01 ns of release 1.3's. The SRAMs
-are clocked early on purpose, and the ``clk_afe`` arrivals moved by 0.09 ns
-at most.
+Clock insertion delay. The mean ``clk_dsp`` arrival is within 0.02 ns of
+release 1.4's at the slow corner and the latest sink 0.02 ns later, and the
+``clk_afe`` arrivals start 0.11 ns earlier. The SRAMs are clocked early on
+purpose.
 
-Every figure in these notes comes from the release 1.4 build (run
-``release-1.4`` in ``runs/``) unless another run is named. Timing figures
+Every figure in these notes comes from the release 1.5 build (run
+``release-1.5`` in ``runs/``) unless another run is named. Timing figures
 are those of the 160 MHz grade where the grade matters.
 
 Placement
@@ -184,35 +184,35 @@ and 0.8 ns of skew, in functional and capture mode.
 ====================  ========  ========================  ========================  ========================
 Tree                  Mode      Slow: min / mean / max    Typical                   Fast
 ====================  ========  ========================  ========================  ========================
-``clk_dsp``           func      2.06 / 2.30 / 2.44        1.30 / 1.45 / 1.55        0.88 / 0.98 / 1.04
-``clk_dsp``           capture   2.06 / 2.30 / 2.44        1.30 / 1.45 / 1.55        0.88 / 0.98 / 1.04
-``clk_afe``           func      1.27 / 1.29 / 1.33        0.80 / 0.82 / 0.84        0.53 / 0.55 / 0.57
-``clk_afe``           capture   1.27 / 1.29 / 1.33        0.80 / 0.82 / 0.84        0.53 / 0.55 / 0.57
-``clk_ring``          func      1.14 / 1.27 / 1.30        0.74 / 0.83 / 0.85        0.52 / 0.58 / 0.59
-``scan_clk``, dsp     shift     2.25 / 2.49 / 2.63        1.41 / 1.56 / 1.66        0.95 / 1.04 / 1.11
-``scan_clk``, afe     shift     1.83 / 1.85 / 1.89        1.18 / 1.19 / 1.22        0.79 / 0.81 / 0.83
-``scan_clk``, ring    shift     1.35 / 1.48 / 1.51        0.87 / 0.96 / 0.98        0.61 / 0.67 / 0.68
+``clk_dsp``           func      2.02 / 2.31 / 2.46        1.28 / 1.46 / 1.56        0.87 / 0.98 / 1.07
+``clk_dsp``           capture   2.02 / 2.31 / 2.46        1.28 / 1.46 / 1.56        0.87 / 0.98 / 1.07
+``clk_afe``           func      1.16 / 1.30 / 1.34        0.73 / 0.82 / 0.85        0.48 / 0.55 / 0.57
+``clk_afe``           capture   1.16 / 1.30 / 1.34        0.73 / 0.82 / 0.85        0.48 / 0.55 / 0.57
+``clk_ring``          func      1.26 / 1.28 / 1.32        0.82 / 0.84 / 0.86        0.56 / 0.59 / 0.60
+``scan_clk``, dsp     shift     2.22 / 2.50 / 2.65        1.39 / 1.57 / 1.67        0.94 / 1.05 / 1.14
+``scan_clk``, afe     shift     1.77 / 1.91 / 1.94        1.13 / 1.23 / 1.25        0.77 / 0.83 / 0.85
+``scan_clk``, ring    shift     1.47 / 1.50 / 1.53        0.95 / 0.97 / 1.00        0.66 / 0.68 / 0.70
 ====================  ========  ========================  ========================  ========================
 
 Times are in ns. The ring domain captures on ``scan_clk`` in capture mode,
-with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.38 ns at the
-slow corner and that of ``clk_afe`` 0.06 ns (0.16 ns and 0.04 ns at the fast
+with the arrivals of the shift row. The skew of ``clk_dsp`` is 0.44 ns at the
+slow corner and that of ``clk_afe`` 0.17 ns (0.21 ns and 0.09 ns at the fast
 corner). The earliest ``clk_dsp`` sinks are the SRAMs' clock pins, which the
-tree clocks 0.13 to 0.24 ns before the registers' mean at the slow corner, so
+tree clocks 0.12 to 0.29 ns before the registers' mean at the slow corner, so
 that their read stages keep room at 160 MHz. The registers alone arrive from
-2.14 to 2.44 ns at the slow corner.
+2.15 to 2.46 ns at the slow corner.
 
-Against release 1.3 (run ``release-1.3``), gated and ungated sinks now see
-the same stages. The ``clk_dsp`` mean is 0.15 ns later at the slow corner
-(2.15 to 2.30 ns) and the latest sink 0.005 ns later (2.43 to 2.44 ns). The
-``clk_afe`` spread fell from 0.17 to 0.06 ns.
+Against release 1.4 (run ``release-1.4``), the tree is built by the same
+scripts on the new placement. The registers' spread grew from 0.30 to
+0.31 ns at the slow corner, and the ``clk_afe`` spread from 0.06 to 0.17 ns,
+within its 0.8 ns limit.
 
 Each controller's own flip-flops sit on a buffer right at the clock pin,
 ahead of the tree. The Liberty models therefore give a minimum clock tree
-path of 0.20 ns for ``clk_dsp`` and ``clk_afe`` at the slow corner (0.08 ns
-at the fast one), which belongs to those flip-flops and not to any port
-path. The models' maximum clock tree paths (``clk_dsp`` 2.32 ns,
-``clk_afe`` 1.29 ns and ``clk_ring`` 1.29 ns at the slow corner) are the
+path of 0.19 to 0.20 ns for ``clk_dsp`` and ``clk_afe`` at the slow corner
+(0.08 ns at the fast one), which belongs to those flip-flops and not to any
+port path. The models' maximum clock tree paths (``clk_dsp`` 2.34 ns,
+``clk_afe`` 1.27 ns and ``clk_ring`` 1.25 ns at the slow corner) are the
 timer's clock latency without the 5% derate that the table above includes.
 
 Port timing
@@ -297,15 +297,15 @@ y = 90 + 180j um). With fewer connections the figures below no longer hold.
 =========================  ========================  =======================
 Figure                     Value                     Limit
 =========================  ========================  =======================
-Power, 144 MHz workload    33.7 mW (7.7 mW clock)    none
-Power, 160 MHz workload    37.3 mW (8.6 mW clock)    none
-Static IR drop, per rail   0.08% (0.90 mV)           3% (32.4 mV at 1.08 V)
+Power, 144 MHz workload    33.9 mW (7.9 mW clock)    none
+Power, 160 MHz workload    37.6 mW (8.8 mW clock)    none
+Static IR drop, per rail   0.10% (1.08 mV)           3% (32.4 mV at 1.08 V)
 =========================  ========================  =======================
 
-The figures are at the slow corner, from the sign-offs of ``release-1.4``
-(release 1.3: 33.3 mW, 7.5 mW clock, 0.09% drop). The drop is the 160 MHz
+The figures are at the slow corner, from the sign-offs of ``release-1.5``
+(release 1.4: 33.7 mW, 7.8 mW clock, 0.08% drop). The drop is the 160 MHz
 grade's, the larger. The drops of the block and the chip add, so the chip's
-TopMetal2, bumps and pads may take the remaining 2.92% of the 3% (31.5 mV).
+TopMetal2, bumps and pads may take the remaining 2.90% of the 3% (31.3 mV).
 
 Test
 ----
@@ -428,16 +428,16 @@ line of the file says that it is generated.
 Neither model holds a derate. Without it, the early and late arrivals at an
 output differ very little, because every output has one register and a port
 buffer behind it. This is the gap that the late model alone would leave in a
-chip's hold check, as the hand-off step of ``release-1.4`` printed it:
+chip's hold check, as the hand-off step of ``release-1.5`` printed it:
 
 ==========  ===============  ====================================
 Models      Late - early     Worst arc
 ==========  ===============  ====================================
-func slow   6.6 ps           ``cfg_out_frame`` from ``clk_ring``
-func typ    2.7 ps           ``cfg_out_data[2]`` from ``clk_ring``
-func fast   1.1 ps           ``cfg_out_data[6]`` from ``clk_ring``
-shift slow  6.9 ps           ``scan_out[7]`` from ``scan_clk``
-shift fast  1.3 ps           ``cfg_out_data[6]`` from ``scan_clk``
+func slow   8.1 ps           ``cfg_out_frame`` from ``clk_ring``
+func typ    3.4 ps           ``cfg_out_data[3]`` from ``clk_ring``
+func fast   1.1 ps           ``cfg_out_data[1]`` from ``clk_ring``
+shift slow  8.3 ps           ``cfg_out_frame`` from ``scan_clk``
+shift fast  1.2 ps           ``scan_out[7]`` from ``scan_clk``
 ==========  ===============  ====================================
 
 The block's real early and late spread is the 5% derate on cells and nets
@@ -470,11 +470,11 @@ earliest. The tolerances are 2 ps for delays and checks, 5% or 0.1 fF for
 capacitance, and 10% or 10 ps for slews, because the model gives the
 driver's slew and the layout the slew at the port after the wire. 2 ps is
 above the check's worst interpolation error (1.3 ps) and well below the
-widest gap between the early and the late models (6.9 ps, shift slow). The check
+widest gap between the early and the late models (8.3 ps, shift slow). The check
 prints a PASS or FAIL line for each model and a table of the item of each
 kind that comes nearest its tolerance.
 
-All ten models pass (run ``release-1.4``). Setup, hold and the clock tree
+All ten models pass (run ``release-1.5``). Setup, hold and the clock tree
 paths agree to within one unit of the models' fifth decimal (0.01 ps), and
 the rest comes nearest as follows (model minus layout):
 
@@ -482,10 +482,10 @@ the rest comes nearest as follows (model minus layout):
 Models      Clock to output      Input to output    Output slew   Capacitance
             (late / early)       (late / early)
 ==========  ===================  =================  ============  ===========
-func slow   -1.3 / -1.3 ps       none               +4.8 ps       +0.08 fF
-func typ    -1.3 / -1.3 ps       none               +3.0 ps       +0.08 fF
-func fast   -1.3 / -1.3 ps       none               +2.0 ps       +0.07 fF
-shift slow  -1.3 / -1.3 ps       -0.4 / -0.4 ps     +4.8 ps       +0.08 fF
+func slow   -1.2 / -1.2 ps       none               +5.1 ps       +0.08 fF
+func typ    -1.3 / -1.3 ps       none               +3.3 ps       +0.09 fF
+func fast   -1.3 / -1.3 ps       none               +2.1 ps       +0.07 fF
+shift slow  -1.2 / -1.2 ps       -0.4 / -0.4 ps     +5.1 ps       +0.08 fF
 shift fast  -1.3 / -1.3 ps       -0.4 / -0.4 ps     +2.2 ps       +0.07 fF
 ==========  ===================  =================  ============  ===========
 

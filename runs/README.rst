@@ -8,8 +8,10 @@ standard-cell area without fill. For the metal-only change of release 1.2
 (``chg-*``) the DRC column gives the router's markers. The ``r13-*`` trials
 of release 1.3 at the clock tree read their slack before the repair after
 the tree, on the placement estimate. The runs of release 1.4 (``m14-1``,
-``r14-*`` and ``release-1.4``) read ``clk_dsp`` at 160 MHz, and
-``release-1.4`` also has +0.681 ns of setup at 144 MHz. The records beside
+``r14-*`` and ``release-1.4``) and of release 1.5 (``r15-trial-1``,
+``release-1.5``) read ``clk_dsp`` at 160 MHz, and ``release-1.4`` and
+``release-1.5`` also have +0.681 and +0.721 ns of setup at 144 MHz. The area
+of ``r15-trial-1`` is the step figure, which leaves out antenna diodes. The records beside
 this file give the cause and the fix.
 
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
@@ -74,6 +76,10 @@ Run               Stage        WNS       TNS         Hold      Overflow   DRC   
 ``r14-trial-2``   sign-off     +0.062    0           +0.050    0          0      756,472      Release 1.4
 ``r14-trial-3``   sign-off     +0.007    0           +0.050    0          0      755,233      Release 1.4
 ``release-1.4``   sign-off     +0.007    0           +0.050    0          0      755,233      Release 1.4
+``size-1.4``      sign-off     n/a       n/a         n/a       n/a        n/a    n/a          Release 1.5
+``m15-latency``   own check    n/a       n/a         n/a       n/a        n/a    n/a          Release 1.5
+``r15-trial-1``   ECO          +0.175    0           +0.050    0          0      758,031      Release 1.5
+``release-1.5``   sign-off     +0.047    0           +0.048    0          0      756,697      Release 1.5
 ================  ===========  ========  ==========  ========  =========  =====  ===========  ===============================
 
 Records
@@ -113,11 +119,14 @@ Release 1.1                                                ``int-1`` to ``int-5`
 Own checks on planted faults                               ``release-1.1`` to ``release-1.3``
 Release 1.2                                                ``chg-1`` to ``chg-6``, ``release-1.2``
 Mutants                                                    ``mutants-1``, ``mutants-2``,
-                                                           ``release-1.2``, ``ci-9``
+                                                           ``release-1.2``, ``ci-9``, ``ci-15``
 Release 1.3 steps                                          ``r13-step-1``, ``r13-cts-1`` to
                                                            ``r13-cts-6``, ``r13-trial-1``
 Release 1.3                                                ``release-1.3``, ``ci-9``
 Release 1.4                                                ``m14-1``, ``r14-trial-1`` to
                                                            ``r14-trial-3``, ``release-1.4``,
                                                            ``ci-14``
+Release 1.5                                                ``size-1.4``, ``m15-latency``,
+                                                           ``r15-trial-1``, ``release-1.5``,
+                                                           ``ci-15``
 =========================================================  ============================================

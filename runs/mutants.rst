@@ -105,3 +105,27 @@ Mutant    Change                          Caught by
 
 The killing runs were listed by the mutant script in a run at three jobs
 before ``ci-9``; ``ci-9`` gave the same 16 of 16.
+
+Release 1.5
+-----------
+
+On the sources of release 1.5 (CI run ``ci-15``) the sign-off's draw catches
+26 of 30 and 18 of 20 in control logic. The control survivors are
+``u_rx.read_bin`` without its reset and ``!square_q`` stuck at 1, named
+before. Among all logic the survivors are ``u_rx.u_read_request_sync.q``
+without its reset, release 1.4's two lane mutants (29 and 30, which
+``make lane-test`` catches), and one new to this release, mutant 13:
+``u_tbl.access_start`` inverted as the condition that loads ``read_addr``.
+
+With that mutant ``read_addr`` follows ``tbl_addr`` in every cycle but an
+access start, so it differs from the design's only if ``tbl_addr`` changes
+while an access runs. The repaired ring node changes the copy only after a
+``TBL_CTRL`` write in its idle state, which it reaches after the
+acknowledge, or after a ring reset at least a release and a frame later
+(about 600 ns), while an access takes at most 40 ``clk_dsp`` cycles
+(278 ns at 144 MHz). Outside an access, ``read_addr`` reaches the noise table
+and baseline SRAM only through their ring-read branches, which need the
+request. So the mutant is equivalent under the specification's reset
+lengths, and no test at the ports can catch it. On release 1.4 the locked
+bench's noise test caught it, since a ring reset sent ``tbl_addr`` to 0
+under the running access. The draw stays as the sign-off makes it.
