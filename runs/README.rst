@@ -116,7 +116,7 @@ Timing models: early arrivals and shift mode               ``models-1``
 Control-net trees                                          ``place-5``, ``trees-0``, ``trees-1``
 Spare cells                                                ``release-1.1``, ``release-1.3``
 Release 1.1                                                ``int-1`` to ``int-5``, ``release-1.1``
-Own checks on planted faults                               ``release-1.1`` to ``release-1.3``
+Own checks on planted faults                               ``release-1.1`` to ``release-1.5``
 Release 1.2                                                ``chg-1`` to ``chg-6``, ``release-1.2``
 Mutants                                                    ``mutants-1``, ``mutants-2``,
                                                            ``release-1.2``, ``ci-9``, ``ci-15``

@@ -186,3 +186,70 @@ Hand-off views (new)   the three views of one grade                  GRADE HANDO
 build, each fault failing as required (a leaf of nine loads behind an
 inverter pair, 3 sinks behind a single inverter, 67 of 67 clusters without a
 leaf at a reach of 1 um).
+
+Release 1.5
+-----------
+
+``make checks-fault THREADS=8`` ran at commit ``6806991`` on a copy of the
+build of ``release-1.5`` (its ``build/flow`` and the 144 MHz sign-off's
+folder), every flow stage up to date, in 29 minutes, and exited 0 with every
+planted fault failing as required, the control-net and spare-reach faults
+that ``spares.mk`` adds to the target among them. The outputs:
+
+=====================  ============================================  ==========================================================================
+Check                  Fault                                         Output
+=====================  ============================================  ==========================================================================
+Scan shift             chain 3 cut at its middle flop                SCAN FAIL: 329 of 4917 bits wrong
+Scan shift             two neighbours of chain 5 swapped             SCAN FAIL: 3 links differ from the chain list
+Four-state             ``rst_afe_n`` left undriven                   FOURSTATE FAIL: unknown outputs in 9000 of 9000 clk_dsp cycles
+Controller             dsp pulse gate joined to its clock            CONTROLLER FAIL: 13 count errors, 17658 clk_dsp and 0 clk_afe phase faults
+Controller             afe count flop not read                       CONTROLLER FAIL: 2 count errors, 0 clk_dsp and 0 clk_afe phase faults
+Clock tree             a tenth of the specification's limits         CLOCKS FAIL: 24 misses over the limits
+Clock tree             a tenth of the clock-path transition limit    CLOCKS FAIL: 25 transition misses in clk_afe, clk_dsp, clk_ring, scan_clk
+TopMetal2              two 6 um lines 2 um apart                     TM2 FAIL: 2 edge pairs of TopMetal2 lines closer than 5.0 um (TM2.bR)
+LEF abstract           one signal pin moved by 2 um                  LEF FAIL: 1 items differ in build/checks/sonora_planted.lef
+LEF against 1.2        the same moved pin                            LEF FAIL: 1 items differ from doc/sonora_release12.lef: pin afe_drv_amp[0]
+Liberty models         slow model at the fast corner                 LIBERTY FAIL: func fast late, 1458 of 1783 items differ
+Liberty models         fast early model with the early derate        LIBERTY FAIL: func fast early, 308 of 1783 items differ
+Liberty models         late model as the early one, slow             LIBERTY FAIL: func slow early, 18 of 1783 items differ
+Liberty models         early model as the late one, slow             LIBERTY FAIL: func slow late, 18 of 1783 items differ
+Floorplan              leaves near a cluster filled to eight loads   FAIL spare_leaves 3 of 67 clusters lack a leaf with room
+Floorplan              lane 1's bank turned                          FAIL memory_orientation u_lane[1].u_bank.u_macro (R0, flush 1)
+Floorplan              the busiest spare cluster dropped             FAIL spare_spread ... 234.8 um from the nearest of 66 clusters
+Gate report            a hold limit of 5 ns                          GATES FAIL: 32 gates with a negative enable slack, no enable path or hold
+                                                                     under 5 ns on a crossing link
+Report tests           overrun bit without ``!register_free``        rpt_if: REPORT FAIL: same cycle, invalid, quiet set: report 2 taken as
+                                                                     6300000000000000, 2300000000000000 expected (and four more cases)
+Report tests           ``u_rpt`` joined to the afe reset             sonora: REPORT FAIL: rst_afe_n: 1 valid reports sent while quiet was set
+Gating tests           a changed enable term                         GATING FAIL: ... rpt_data differs
+Gating tests           ``!rst_n`` left out of a gate's enable        GATING FAIL: mid-run resets: u_corr.u_wdata_gate holds a value other than
+                                                                     its reset value
+Gating tests           a gate held open                              GATING FAIL: gate u_corr.u_measured_gate never opened or never closed
+Load report            a probe left unconnected                      LOADS FAIL: probe load_enable_663 is not driven in the netlist
+Load report            a report register that never loads            LOADS FAIL: the bench run +test=workload on the probed netlist did not pass
+Power report           a leaf buffer renamed                         POWER FAIL: 1 clock cells match no part: clk_dsp_regs_leaf_0
+No-pen mutants         an equivalent mutant                          MUTANTS FAIL: 0 of 1 killed, survived: overrun_without_to_waiting
+Lane test              waiting carry left out of the accumulator     LANES FAIL: 1 2 3 4
+Lane test              low tap saturation without its carry term     LANES FAIL: 1 2 3 4 stages
+Grades                 ``clk_afe`` as the grade divided by 3 in      GRADE FAIL: 160 MHz func: clk_afe period 18.867 ns, expected 18.75 ns
+                       integers
+Grades                 a grade of 150 MHz                            GRADE FAIL: 8 of 8 runs
+Grade lock step        a correlator queue that shifts every step     GATING FAIL: ... rpt_data differs
+Lane schedule          sets taken two cycles sooner                  SCHEDULE FAIL: cycle 318: word 15 read a third time before its write-back
+Report lock step       ``rpt_ready`` taken a cycle late              RPT FAIL: after the edge at 319000: rpt_valid 1 ... release 1.3 gives 0
+Noise access           a ring read that does not wait                NOISE FAIL: offset -4: word 56 read as 0000000000000000, release 1.3
+                                                                     reads 0000000000000079
+Hand-off views         the three views of one grade                  GRADE HANDOFF FAIL: 3 of 6 grade and mode views missing
+Ring reset (new)       release 1.4's ring node and table port, at    RINGRESET FAIL: table, 144 MHz: 16 of 42 reset moments lost noise word 0
+                       its own request edges                         (and settings 7 of 48, epoch 24 of 32, the same at 160 MHz but settings
+                                                                     4 of 48)
+Ring reset (new)       release 1.4's ring node at the repaired       RINGRESET FAIL: table, 144 MHz: tbl_req rose at clk_ring edge 8 of the
+                       design's request edges                        frame, the moments are placed for edge 9 (every part, both grades)
+Latency record (new)   ``clean_valid`` a cycle late                  LATENCY FAIL: workload_6.944_3.0: baseline flag cleared: 2 of 2 outside 25
+                                                                     to 25 (seen 26), and every other run
+Control nets           an inverter pair on a scan enable leaf        FAIL scan_en: 1 tree nets over the fanout of 8, worst fault_pair_1_net
+                                                                     with 9 loads
+Control nets           a single inverter                             FAIL scan_en: 3 sinks behind an odd number of inverters
+Spare reach            a reach of 1 um                               SPARE REACH FAIL: 67 of 67 clusters lack a leaf with room, and a flip-flop
+                                                                     is out of reach
+=====================  ============================================  ==========================================================================
