@@ -8,10 +8,10 @@ coil, and at the end of every scan reports the pen position on both axes to
 the MCU. While every coil's amplitude is zero it sends a report that no pen
 is present once rather than at every scan. A byte-wide configuration ring
 sets it up and reads its tables. The block has seven SRAMs, about 29,500
-cells, full scan in eight chains, a clock controller on each fast clock for at-speed capture, and clock gates on
-every large register group that seldom loads. It comes in two speed grades
-from one layout: `clk_dsp` at 144 MHz for the 3 MS/s panel and at 160 MHz
-for the 3.33 MS/s panel.
+cells, full scan in eight chains, a clock controller on each fast clock for
+at-speed capture, and clock gates on every large register group that seldom
+loads. It comes in two speed grades from one layout: `clk_dsp` at 144 MHz
+for the 3 MS/s panel and at 160 MHz for the 3.33 MS/s panel.
 
 ![Routed layout](runs/layout.png)
 
@@ -121,9 +121,10 @@ The test command, which CI runs on every landing, is
     signoff run signoff/sonora.toml --only lock,design,bench
 
 and CI's `.ci/run` adds coverage and mutants, the own report tests, the
-ring-reset test, the no-pen mutants, the flow through placement with the floorplan check
-(macros, pins, layers, chains, the spare cells and their leaves), and the
-early sign-off of the placed database under both grades' configurations.
+ring-reset test, the no-pen mutants, the flow through placement with the
+floorplan check (macros, pins, layers, chains, the spare cells and their
+leaves), and the early sign-off of the placed database under both grades'
+configurations.
 The integration notes in `doc/` describe the views and how they were made,
 and Clock controller programming is the test team's note.
 
