@@ -995,7 +995,7 @@ reloaded the transfer copy with reset values at every ``clk_ring`` edge while
 the sequencer could still capture it. The status word's epoch bit was taken
 23 cycles after ``sets`` counted the set. The repair, its specification text
 and the crossing waivers' reasons were reviewed twice, against the
-requirements and the problem report only, by cycle-level simulation at both
+requirements and the three defects' failing cases only, by cycle-level simulation at both
 grades (zero-delay RTL, the synthesized netlist with delays added on the
 reset net, and a model with skew between the ring node's registers and its
 handshake flip-flops) and by worked cases. The first review (R1 to R3) read

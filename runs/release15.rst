@@ -30,7 +30,7 @@ The status word's bit 3 was loaded at ``clean_valid``, 23 cycles after
 ``lane_start``, where ``sets`` counts the set. It is now loaded at
 ``lane_start``, when the set's tag is already held.
 
-Two reviews of the repair against the requirements and the problem report
+Two reviews of the repair against the requirements and the defects' cases
 (design review, Change review: release 1.5) found that each copy's load
 enable could still pulse, or load reset values, as a ring reset asserted
 with some skew in the reset tree (R1, R4). Each copy now loads under a
